@@ -1,0 +1,26 @@
+// Return buffer regfile wrapper
+
+module pb_rf_64x64 (
+  input  logic        clk,
+  input  logic        write_enable,
+  input  logic [5:0]  write_address,
+  input  logic [63:0] write_data,
+  input  logic        read_enable,
+  input  logic [5:0]  read_address,
+  output logic [63:0] read_data
+);
+
+  // Write whole words on both ports of one clock
+  fakeregfile_64x64 u_regfile (
+    .wclk      (clk),
+    .rclk      (clk),
+    .wen_in    (write_enable),
+    .ren_in    (read_enable),
+    .waddr_in  (write_address),
+    .raddr_in  (read_address),
+    .wdata_in  (write_data),
+    .wmask_in  ({64{1'b1}}),
+    .rdata_out (read_data)
+  );
+
+endmodule
