@@ -19,27 +19,29 @@ module pb_reorder_intake
   logic [ADDR_W-1:0] skid_addr;
   logic              accept;
   logic              main_free;
+  logic              skid_next;
 
-  // Close the port while held
-  assign rd_ready = ready_q & ~rd_hold;
-  assign accept = rd_valid & rd_ready;
+  // Accept only while ready
+  assign rd_ready = ready_q;
+  assign accept = rd_valid & ready_q;
 
   // Move on when the hash stage takes the request
   assign main_free = advance | ~request_valid;
+  assign skid_next = ~main_free & (skid_valid | accept);
 
   // Track main and skid occupancy
+  // The hold is registered here so that rd_ready comes from a flop, so the
+  // port closes one edge after rd_hold rises.
   always_ff @(posedge clk) begin
     if (reset) begin
       request_valid <= 1'b0;
       skid_valid <= 1'b0;
       ready_q <= 1'b0;
-    end else if (main_free) begin
-      request_valid <= skid_valid | accept;
-      skid_valid <= 1'b0;
-      ready_q <= 1'b1;
-    end else if (accept) begin
-      skid_valid <= 1'b1;
-      ready_q <= 1'b0;
+    end else begin
+      if (main_free)
+        request_valid <= skid_valid | accept;
+      skid_valid <= skid_next;
+      ready_q <= ~skid_next & ~rd_hold;
     end
   end
 

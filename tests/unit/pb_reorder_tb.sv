@@ -248,13 +248,15 @@ module pb_reorder_tb;
   end
 
   // Check the ready rules
+  logic rd_hold_seen;
   always @(posedge clk) begin
     if (rst_n) begin
       for (int l = 0; l < LANES; l++) begin
-        if (rd_hold && rd_ready[l])
+        if (rd_hold_seen && rd_ready[l])
           fail($sformatf("rd%0d_ready high during rd_hold", l));
       end
     end
+    rd_hold_seen <= rd_hold;
   end
 
   // Answer each group in order
@@ -578,6 +580,7 @@ module pb_reorder_tb;
     $display("pb_reorder_tb: rd_hold closes the ports");
     @(negedge clk);
     rd_hold = 1'b1;
+    @(posedge clk);
     begin
       int accepted_before;
       accepted_before = accepted[0] + accepted[1];

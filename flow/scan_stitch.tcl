@@ -1,0 +1,169 @@
+# Scan stitch
+
+source flow/setup.tcl
+read_db $build/4_global.odb
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Collect scan flops with their places
+set flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set box [$inst getBBox]
+  lappend flops [list $inst [$box xCenter] [$box yCenter]]
+}
+set flop_count [llength $flops]
+set chain_length [expr {int(ceil(double($flop_count) / $scan_chains))}]
+puts "scan stitch: $flop_count flops in $scan_chains chains of up to $chain_length"
+if {$chain_length > $max_chain_length} {
+  error "scan stitch: chains of $chain_length flops exceed $max_chain_length"
+}
+
+# Cut the core into strips along its longer side
+# Each chain takes one strip and runs through it in bands across the
+# strip, turning at every band, so that neighbours in a chain are
+# neighbours on the die. The last band is the one nearest the chain's
+# scan_out pin.
+set die [$block getDieArea]
+if {[$die dx] >= [$die dy]} {
+  set long 1
+  set short 2
+} else {
+  set long 2
+  set short 1
+}
+set band_width [ord::microns_to_dbu $scan_band_width]
+set flops [lsort -integer -index $long $flops]
+set chains {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set strip [lrange $flops [expr {$chain * $chain_length}] [expr {($chain + 1) * $chain_length - 1}]]
+  set bands {}
+  foreach flop $strip {
+    dict lappend bands [expr {[lindex $flop $short] / $band_width}] $flop
+  }
+  set pin [[$block findBTerm "scan_out\[$chain\]"] getBBox]
+  set pin_position [expr {$short == 1 ? [$pin xCenter] : [$pin yCenter]}]
+  set pin_band [expr {$pin_position / $band_width}]
+  set distances {}
+  foreach band [dict keys $bands] {
+    lappend distances [list [expr {abs($band - $pin_band)}] $band]
+  }
+  set order {}
+  set forward 1
+  foreach distance [lsort -integer -decreasing -index 0 $distances] {
+    set band [lindex $distance 1]
+    set members [lsort -integer -index $long [dict get $bands $band]]
+    if {!$forward} {
+      set members [lreverse $members]
+    }
+    foreach flop $members {
+      lappend order [lindex $flop 0]
+    }
+    set forward [expr {!$forward}]
+  }
+  lappend chains $order
+}
+
+# Free the scan outputs
+# The RTL ties them low. Their drivers go once nothing else reads them.
+proc remove_unread_drivers {net} {
+  global block
+  if {[llength [$net getBTerms]] > 0} return
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} return
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set inputs {}
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+        lappend inputs [$pin getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach input $inputs {
+      remove_unread_drivers $input
+    }
+  }
+  odb::dbNet_destroy $net
+}
+
+# Stitch the chains
+# A chain starts at scan_in[k], enters each flop at SI and leaves from QN,
+# so it inverts at every flop, and ends at scan_out[k].
+set report [open $build/reports/scan_chains.rpt w]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set net [$scan_in getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $scan_in connect $net
+  }
+  foreach inst [lindex $chains $chain] {
+    set scan_input [$inst findITerm SI]
+    $scan_input disconnect
+    $scan_input connect $net
+    set net [[$inst findITerm QN] getNet]
+  }
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set tied [$scan_out getNet]
+  $scan_out disconnect
+  $scan_out connect $net
+  if {$tied ne "NULL"} {
+    remove_unread_drivers $tied
+  }
+  set order [lindex $chains $chain]
+  puts $report "chain $chain: [llength $order] flops from [[lindex $order 0] getName] to [[lindex $order end] getName]"
+}
+close $report
+
+# Buffer scan_en
+# Each leaf buffer drives the SE pins of neighbouring flops along a chain,
+# and one root buffer for each chain drives its leaves.
+set scan_enable [$block findNet scan_en]
+set leaf_master [$db findMaster BUFx2_ASAP7_75t_R]
+set root_master [$db findMaster BUFx4_ASAP7_75t_R]
+proc place_at_centre {inst pins} {
+  set x 0
+  set y 0
+  foreach pin $pins {
+    set box [[$pin getInst] getBBox]
+    incr x [$box xCenter]
+    incr y [$box yCenter]
+  }
+  $inst setLocation [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]
+  $inst setPlacementStatus PLACED
+}
+set leaf_count 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set root [odb::dbInst_create $block $root_master "scan_enable_root_$chain"]
+  set root_net [odb::dbNet_create $block "scan_enable_root_$chain"]
+  [$root findITerm A] connect $scan_enable
+  [$root findITerm Y] connect $root_net
+  set order [lindex $chains $chain]
+  set leaf_inputs {}
+  for {set first 0} {$first < [llength $order]} {incr first $scan_enable_fanout} {
+    set leaf [odb::dbInst_create $block $leaf_master "scan_enable_leaf_${chain}_$leaf_count"]
+    set leaf_net [odb::dbNet_create $block "scan_enable_leaf_${chain}_$leaf_count"]
+    [$leaf findITerm A] connect $root_net
+    lappend leaf_inputs [$leaf findITerm A]
+    [$leaf findITerm Y] connect $leaf_net
+    set pins {}
+    foreach inst [lrange $order $first [expr {$first + $scan_enable_fanout - 1}]] {
+      set pin [$inst findITerm SE]
+      $pin disconnect
+      $pin connect $leaf_net
+      lappend pins $pin
+    }
+    place_at_centre $leaf $pins
+    incr leaf_count
+  }
+  place_at_centre $root $leaf_inputs
+}
+puts "scan stitch: scan_en drives $scan_chains roots and $leaf_count leaves"
+
+# Connect the new buffers' supplies
+global_connect
+
+write_db $build/5_stitch.odb

@@ -1,0 +1,24 @@
+Runs
+====
+
+Each row is one run of the flow at 889 ps on the slow corner. Setup and
+hold are in ps with ideal clocks up to placement, overflow counts congested
+edges after global routing, and area is the standard-cell area in um2.
+A dash marks a figure that the stage does not give.
+
+===========  ==========  ===================  ========  ========  =======  ========  ===  =========  ===========================
+Level        Run         Stage reached        WNS       TNS       Hold     Overflow  DRC  Area       Record
+===========  ==========  ===================  ========  ========  =======  ========  ===  =========  ===========================
+pb_group     first       synthesis            -86.3     \-        \-       \-        \-   2,199.9    ``first_synthesis.rst``
+pb_reorder   first       synthesis            -169.3    \-        \-       \-        \-   2,665.1    ``first_synthesis.rst``
+pb_top       first       synthesis            -27.3     \-        \-       \-        \-   2,059.1    ``first_synthesis.rst``
+pb_group     first       detailed placement   +33.2     0         -6.2     0         \-   2,605.6    ``first_placement.rst``
+pb_reorder   first       detailed placement   -122.8    -407.6    +1.4     0         \-   3,216.1    ``first_placement.rst``
+pb_group     second      detailed placement   +48.5     0         -2.9     0         \-   2,603.1    ``first_placement.rst``
+pb_reorder   second      detailed placement   +40.4     0         +1.4     0         \-   3,235.3    ``first_placement.rst``
+pb_group     third       detailed placement   +42.2     0         -2.9     0         \-   2,605.0    ``first_placement.rst``
+pb_reorder   third       detailed placement   +47.0     0         +1.4     0         \-   3,245.4    ``first_placement.rst``
+pb_group     bad inputs  stopped as expected  \-        \-        \-       \-        \-   \-         ``flow_checks.rst``
+===========  ==========  ===================  ========  ========  =======  ========  ===  =========  ===========================
+
+The synthesis slack comes from the synthesis timer, without wires.
