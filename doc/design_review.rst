@@ -1,0 +1,141 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, each time against the
+requirements and the plan alone, by working concrete cases through it. Every
+fault below was shown with its failing case and fixed in the plan. No
+requirement was relaxed. The covering runs are those of the top-level
+testbench, named by their arguments, and the checks are those of sign-off.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A credit spent at the top returned after five or six cycles, so half
+       the six credits were always in flight and bursts stalled a lane (1.90
+       to 1.96 writes per cycle against 1.99)
+     - high
+     - Three-cycle credit loop, encoding after the FIFO, depth 6 unless the
+       workload run meets the goal with less
+     - ``+test=workload +seed=1`` (write rate), the cycle model in the
+       specification
+   * - DR-2
+     - A write out of credit waited at the top while a later read of its
+       address reached the group first and returned the old cell
+     - high
+     - Hash at acceptance, per-group late-write flag that blocks dispatch, read
+       path one stage longer than the write path
+     - ``+test=raw``
+   * - DR-3
+     - Lane 0 won every tie for one group and starved lane 1, and a lane 1
+       write overtook an older lane 0 write to the same address
+     - medium
+     - Older write wins the last credit, no write passes an older write to the
+       same group on the other lane
+     - ``+test=same_group``
+   * - DR-4
+     - With ``eg*_ready`` low for one cycle the cell in flight had nowhere to
+       go, and a freed address in the handshake cycle had 19 ps of budget
+     - high
+     - Three-entry egress buffer with pops counted against cells in flight,
+       registered freed address once per cell
+     - ``+test=egress``
+   * - DR-5
+     - Transfers were accepted after a reset asserted, until the registered
+       readies cleared through the distribution stages
+     - medium
+     - Readies forced low by the synchronizer output, minimum reset length
+       counts the distribution stages
+     - ``+test=reset_clk``, ``+test=reset_axi``
+   * - DR-6
+     - An AXI-side strobe seen by two ``clk`` edges armed error injection
+       twice, and a one-cycle ``clk`` event could be missed by ``axi_clk``
+     - medium
+     - Strobes act on the first ``clk`` edge only, ``clk`` events held until
+       an ``axi_clk`` edge has seen them
+     - ``+test=registers``, ``+test=ecc``
+   * - DR-7
+     - About 1,990 wires had to cross a 30 um spine with 1,094 tracks
+     - high
+     - One shared write bus, hash copied to B at commit, spine of about 50 um,
+       die about 470 x 235 um
+     - Global route of the top without overflow in the spine
+   * - DR-8
+     - Hold into B's regfiles needed 3 to 7 buffers on about 1,190 nets, up to
+       19% of B's cell area against 10%
+     - high
+     - B's regfile clocks 30 to 40 ps ahead of A's return registers, minimum
+       output delay on A's returns
+     - Flat hold at the fast corner on the return paths, hold-buffer share at
+       each level
+   * - DR-9
+     - The top's own rows had only M1 and M2 rails and no path to the mesh
+     - medium
+     - M5 straps over the top's rows joined to M8, no M6 straps in the spine
+     - Power grid and IR checks of the top
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Resolution
+     - Covered by
+   * - 1
+     - A write waiting in the skid buffer behind a late write to another
+       group was not flagged, so a read of its address returned the old cell
+     - high
+     - The flag covers every held write that has had a credit check,
+       including one behind another write
+     - ``+test=raw``
+   * - 2
+     - A commit was taken while cells were still stored in the banks, and a
+       later read under the new mapping returned another cell with clean ECC
+     - high
+     - Idle includes no stored cell (writes accepted less addresses freed),
+       and the ports close before the final idle check
+     - ``+test=commit``
+   * - 3
+     - One lane with its egress stopped took all 64 slots of a return buffer
+       and blocked the other lane's reads to every group
+     - medium
+     - Each lane holds at most 48 slots of each return buffer
+     - ``+test=egress``
+   * - 4
+     - With alternating priority, lane 1 took the last credit in a same-cycle
+       pair of writes to one address, and lane 0's older data was stored last
+     - medium
+     - Lane 0 always wins between writes of one cycle
+     - ``+test=same_group``
+   * - 5
+     - A joint reset stopped ``axi_clk``, so AXI flops with synchronous reset
+       kept a pending response and strobes across the reset
+     - medium
+     - AXI outputs forced low, AXI reset held until ``axi_clk`` has given two
+       edges after the joint reset
+     - ``+test=reset_both``
+   * - 6
+     - With ``rst_n`` alone the AXI port accepted writes to registers still in
+       reset
+     - medium
+     - AXI readies held low from either reset until the register block's
+       distributed reset releases
+     - ``+test=reset_clk``
+
+None of the runs and checks named here has been made yet. The ordering model
+also checks case 1, and it can switch the old rule back on to show the failing
+case.

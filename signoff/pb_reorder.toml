@@ -1,0 +1,25 @@
+include = "signoff/pb_reorder.limits.toml"
+design = "designs/pb_reorder.json"
+
+[files]
+synth = "build/pb_reorder/synth.v"
+def = "build/pb_reorder/final.def"
+gds = "build/pb_reorder/final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched after placement; the RTL ties scan_out to 0"

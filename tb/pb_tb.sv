@@ -1,0 +1,2591 @@
+// Packet buffer testbench
+
+module pb_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import pb_ref_model::*;
+
+  localparam int RESET_CLK_CYCLES = 2;
+  localparam int RESET_AXI_CYCLES = 2;
+  localparam int SCAN_CHAINS = pb_pkg::SCAN_CHAINS;
+  localparam int SLOT_LIMIT = pb_pkg::LANE_SLOT_LIMIT;
+  localparam int RETURN_SLOTS = pb_pkg::RETURN_SLOTS;
+  localparam longint WATCHDOG_CYCLES = 40000;
+  localparam int ERROR_LIMIT = 20;
+
+  // Register map
+  localparam logic [7:0] REG_CTRL = 8'h00;
+  localparam logic [7:0] REG_STATUS = 8'h04;
+  localparam logic [7:0] REG_HASH_KEY = 8'h08;
+  localparam logic [7:0] REG_ACTIVE_KEY = 8'h0C;
+  localparam logic [7:0] REG_HASH_ROW = 8'h10;
+  localparam logic [7:0] REG_ACTIVE_ROW = 8'h40;
+  localparam logic [7:0] REG_ECC_CORR = 8'h80;
+  localparam logic [7:0] REG_ECC_UNCORR = 8'h90;
+  localparam logic [7:0] REG_FIFO_LEVEL = 8'hA0;
+  localparam logic [7:0] REG_RETBUF_LEVEL = 8'hA4;
+  localparam logic [7:0] REG_TRACKER_LEVEL = 8'hA8;
+  localparam logic [7:0] REG_STORED = 8'hAC;
+  localparam logic [7:0] REG_INJECT = 8'hB0;
+
+  localparam int STATUS_BUSY = 1;
+  localparam int STATUS_REFUSED = 2;
+  localparam int STATUS_SINGULAR = 3;
+  localparam int STATUS_DONE = 4;
+
+  // Run settings
+  string test_name;
+  int seed;
+  real period_ns;
+  real high_ns;
+  real low_ns;
+  real drive_ns;
+  real agent_ns;
+
+  // Clock
+  bit clk;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.889;
+    end
+    high_ns = $floor(period_ns * 500.0) / 1000.0;
+    low_ns = period_ns - high_ns;
+    drive_ns = $floor(period_ns * 125.0) / 1000.0;
+    agent_ns = drive_ns + 0.010;
+    forever begin
+      #(low_ns);
+      clk = 1;
+      #(high_ns);
+      clk = 0;
+    end
+  end
+
+  // Pins
+  logic rst_n;
+  logic axi_rst_n;
+
+  logic wr_valid [2];
+  logic wr_ready [2];
+  logic [DATA_W-1:0] wr_data [2];
+  logic [TAG_W-1:0] wr_tag [2];
+  logic [ADDR_W-1:0] wr_addr [2];
+
+  logic rd_valid [2];
+  logic rd_ready [2];
+  logic [ADDR_W-1:0] rd_addr [2];
+
+  logic fr_valid [2];
+  logic [ADDR_W-1:0] fr_addr [2];
+
+  logic eg_valid [2];
+  logic eg_ready [2];
+  logic [DATA_W-1:0] eg_data [2];
+  logic [TAG_W-1:0] eg_tag [2];
+  logic eg_err [2];
+
+  logic awvalid;
+  logic awready;
+  logic [7:0] awaddr;
+  logic wvalid;
+  logic wready;
+  logic [31:0] wdata;
+  logic [3:0] wstrb;
+  logic bvalid;
+  logic bready;
+  logic [1:0] bresp;
+  logic arvalid;
+  logic arready;
+  logic [7:0] araddr;
+  logic rvalid;
+  logic rready;
+  logic [31:0] rdata;
+  logic [1:0] rresp;
+
+  logic axi_phase;
+  logic scan_en;
+  logic [SCAN_CHAINS-1:0] scan_in;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  pb_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .axi_rst_n(axi_rst_n),
+    .wr0_valid(wr_valid[0]),
+    .wr0_ready(wr_ready[0]),
+    .wr0_data(wr_data[0]),
+    .wr0_tag(wr_tag[0]),
+    .wr0_addr(wr_addr[0]),
+    .wr1_valid(wr_valid[1]),
+    .wr1_ready(wr_ready[1]),
+    .wr1_data(wr_data[1]),
+    .wr1_tag(wr_tag[1]),
+    .wr1_addr(wr_addr[1]),
+    .rd0_valid(rd_valid[0]),
+    .rd0_ready(rd_ready[0]),
+    .rd0_addr(rd_addr[0]),
+    .rd1_valid(rd_valid[1]),
+    .rd1_ready(rd_ready[1]),
+    .rd1_addr(rd_addr[1]),
+    .fr0_valid(fr_valid[0]),
+    .fr0_addr(fr_addr[0]),
+    .fr1_valid(fr_valid[1]),
+    .fr1_addr(fr_addr[1]),
+    .eg0_valid(eg_valid[0]),
+    .eg0_ready(eg_ready[0]),
+    .eg0_data(eg_data[0]),
+    .eg0_tag(eg_tag[0]),
+    .eg0_err(eg_err[0]),
+    .eg1_valid(eg_valid[1]),
+    .eg1_ready(eg_ready[1]),
+    .eg1_data(eg_data[1]),
+    .eg1_tag(eg_tag[1]),
+    .eg1_err(eg_err[1]),
+    .s_axi_awvalid(awvalid),
+    .s_axi_awready(awready),
+    .s_axi_awaddr(awaddr),
+    .s_axi_wvalid(wvalid),
+    .s_axi_wready(wready),
+    .s_axi_wdata(wdata),
+    .s_axi_wstrb(wstrb),
+    .s_axi_bvalid(bvalid),
+    .s_axi_bready(bready),
+    .s_axi_bresp(bresp),
+    .s_axi_arvalid(arvalid),
+    .s_axi_arready(arready),
+    .s_axi_araddr(araddr),
+    .s_axi_rvalid(rvalid),
+    .s_axi_rready(rready),
+    .s_axi_rdata(rdata),
+    .s_axi_rresp(rresp),
+    .axi_phase(axi_phase),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Bench state
+  reference_model model;
+  random_source rng;
+  address_pool free_pool;
+  address_pool full_pool;
+
+  bit bench_ready;
+  bit trace;
+  bit checks_on;
+  bit joint_window;
+  longint cycle;
+  int errors;
+
+  matrix_t active_rows;
+  address_t active_key;
+
+  int suspect_group;
+  inject_t suspect_kind;
+  int expected_corrected [GROUPS];
+  int expected_uncorrectable [GROUPS];
+
+  // Handshakes of the coming edge, valid until the next falling edge
+  bit wr_fire [2];
+  bit rd_fire [2];
+  bit eg_fire [2];
+  bit fr_fire [2];
+  bit axi_edge;
+  bit aw_fire;
+  bit w_fire;
+  bit b_fire;
+  bit ar_fire;
+  bit r_fire;
+  logic [1:0] b_resp_seen;
+  logic [1:0] r_resp_seen;
+  logic [31:0] r_data_seen;
+  logic wr_ready_seen [2];
+  logic rd_ready_seen [2];
+  logic axi_phase_seen;
+  longint last_axi_edge;
+  longint aw_cycle;
+  longint w_cycle;
+  longint ar_cycle;
+  longint last_fr_cycle [2];
+  longint last_wr_fire_cycle;
+  longint closure_mark;
+  longint closure_mark_seen;
+  longint write_after_mark;
+  longint read_after_mark;
+
+  bit axi_write_open;
+  bit axi_read_open;
+  bit axi_abort;
+  bit axi_hold_bready;
+
+  // Throughput and latency bookkeeping
+  bit measuring;
+  longint window_cycles;
+  longint window_writes;
+  longint window_reads;
+  longint last_read_cycle [2];
+  longint first_valid_cycle [2];
+  longint last_write_cycle [2];
+  longint write_count [2];
+  longint longest_write_gap [2];
+  longint axi_reset_data_fires;
+
+  // Error reporting
+
+  function automatic void finish_bench();
+    $display("bench: %0d cycles, %0d writes, %0d reads, %0d cells delivered, %0d errors", cycle,
+             model.writes_accepted, model.reads_accepted, model.cells_delivered, errors);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end
+    else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endfunction
+
+  function automatic void fail(string text);
+    errors++;
+    $display("ERROR %s cycle %0d: %s", test_name, cycle, text);
+    if (errors >= ERROR_LIMIT) begin
+      $display("bench: error limit reached");
+      finish_bench();
+    end
+  endfunction
+
+  function automatic int group_now(address_t address);
+    return group_of(active_rows, active_key, address);
+  endfunction
+
+  // Sample pins before each rising edge
+  logic previous_phase;
+  logic eg_stalled [2];
+  logic [DATA_W-1:0] eg_held_data [2];
+  logic [TAG_W-1:0] eg_held_tag [2];
+  logic eg_held_err [2];
+  bit b_stalled;
+  bit r_stalled;
+  logic [31:0] r_held_data;
+
+  always @(negedge clk) begin : monitor
+    if (bench_ready && model != null) begin
+      cycle++;
+      if (cycle > WATCHDOG_CYCLES) begin
+        fail("watchdog expired");
+        finish_bench();
+      end
+
+      // Sample handshakes
+      for (int lane = 0; lane < 2; lane++) begin
+        wr_fire[lane] = wr_valid[lane] === 1'b1 && wr_ready[lane] === 1'b1;
+        rd_fire[lane] = rd_valid[lane] === 1'b1 && rd_ready[lane] === 1'b1;
+        eg_fire[lane] = eg_valid[lane] === 1'b1 && eg_ready[lane] === 1'b1;
+        fr_fire[lane] = fr_valid[lane] === 1'b1;
+      end
+      axi_edge = axi_phase === 1'b1;
+      axi_phase_seen = axi_phase;
+      if (axi_edge) begin
+        last_axi_edge = cycle;
+      end
+      for (int lane = 0; lane < 2; lane++) begin
+        wr_ready_seen[lane] = wr_ready[lane];
+        rd_ready_seen[lane] = rd_ready[lane];
+      end
+      aw_fire = axi_edge && awvalid === 1'b1 && awready === 1'b1;
+      w_fire = axi_edge && wvalid === 1'b1 && wready === 1'b1;
+      b_fire = axi_edge && bvalid === 1'b1 && bready === 1'b1;
+      ar_fire = axi_edge && arvalid === 1'b1 && arready === 1'b1;
+      r_fire = axi_edge && rvalid === 1'b1 && rready === 1'b1;
+      if (b_fire) begin
+        b_resp_seen = bresp;
+      end
+      if (r_fire) begin
+        r_data_seen = rdata;
+        r_resp_seen = rresp;
+      end
+
+      if (checks_on) begin
+        check_pins();
+      end
+      if (trace) begin
+        trace_cycle();
+      end
+
+      // Feed the scoreboard
+      if (checks_on && rst_n === 1'b1) begin
+        for (int lane = 0; lane < 2; lane++) begin
+          if (wr_fire[lane]) begin
+            int group;
+            inject_t kind;
+            group = group_now(wr_addr[lane]);
+            kind = (group == suspect_group) ? suspect_kind : INJECT_NONE;
+            model.write(lane, wr_addr[lane], wr_data[lane], wr_tag[lane], kind, group, cycle);
+            full_pool.add(wr_addr[lane]);
+            if (write_count[lane] > 0 && cycle - last_write_cycle[lane] > longest_write_gap[lane]) begin
+              longest_write_gap[lane] = cycle - last_write_cycle[lane];
+            end
+            last_write_cycle[lane] = cycle;
+            write_count[lane]++;
+            last_wr_fire_cycle = cycle;
+            if (closure_mark > 0 && cycle > closure_mark && write_after_mark < 0) begin
+              write_after_mark = cycle;
+            end
+            if (measuring) begin
+              window_writes++;
+            end
+            if (axi_rst_n !== 1'b1) begin
+              axi_reset_data_fires++;
+            end
+          end
+        end
+        for (int lane = 0; lane < 2; lane++) begin
+          if (rd_fire[lane]) begin
+            model.read(lane, rd_addr[lane], cycle);
+            last_read_cycle[lane] = cycle;
+            first_valid_cycle[lane] = -1;
+            if (closure_mark > 0 && cycle > closure_mark && read_after_mark < 0) begin
+              read_after_mark = cycle;
+            end
+            if (measuring) begin
+              window_reads++;
+            end
+          end
+        end
+        for (int lane = 0; lane < 2; lane++) begin
+          if (eg_valid[lane] === 1'b1) begin
+            model.shown(lane, cycle);
+            if (first_valid_cycle[lane] < 0) begin
+              first_valid_cycle[lane] = cycle;
+            end
+          end
+          if (eg_fire[lane]) begin
+            if (!model.egress(lane, eg_data[lane], eg_tag[lane], eg_err[lane])) begin
+              fail(model.message);
+            end
+          end
+          if (fr_fire[lane]) begin
+            last_fr_cycle[lane] = cycle;
+            if (!model.freed(lane, fr_addr[lane])) begin
+              fail(model.message);
+            end
+            free_pool.add(fr_addr[lane]);
+          end
+        end
+        if (!model.freed_in_time(cycle)) begin
+          fail(model.message);
+        end
+        if (measuring) begin
+          window_cycles++;
+        end
+      end
+      previous_phase = axi_phase;
+    end
+  end
+
+  // Print every transfer of the coming edge
+  function automatic void trace_cycle();
+    string line;
+    line = "";
+    for (int lane = 0; lane < 2; lane++) begin
+      if (wr_fire[lane]) line = {line, $sformatf(" wr%0d %0d g%0d tag %h", lane, wr_addr[lane], group_now(wr_addr[lane]), wr_tag[lane])};
+      if (rd_fire[lane]) line = {line, $sformatf(" rd%0d %0d", lane, rd_addr[lane])};
+      if (eg_fire[lane]) line = {line, $sformatf(" eg%0d tag %h err %b", lane, eg_tag[lane], eg_err[lane])};
+      if (fr_fire[lane]) line = {line, $sformatf(" fr%0d %0d", lane, fr_addr[lane])};
+      if (eg_valid[lane] === 1'b1 && !eg_fire[lane]) line = {line, $sformatf(" eg%0d held", lane)};
+      if (wr_valid[lane] === 1'b1 && !wr_fire[lane]) line = {line, $sformatf(" wr%0d waits", lane)};
+      if (rd_valid[lane] === 1'b1 && !rd_fire[lane]) line = {line, $sformatf(" rd%0d waits", lane)};
+    end
+    if (aw_fire) line = {line, $sformatf(" aw %h", awaddr)};
+    if (w_fire) line = {line, $sformatf(" w %h/%h", wdata, wstrb)};
+    if (b_fire) line = {line, " b"};
+    if (ar_fire) line = {line, $sformatf(" ar %h", araddr)};
+    if (r_fire) line = {line, $sformatf(" r %h", rdata)};
+    if (rst_n !== 1'b1) line = {line, " rst_n"};
+    if (axi_rst_n !== 1'b1) line = {line, " axi_rst_n"};
+    if (line != "") $display("trace %0d%s", cycle, line);
+  endfunction
+
+  // Pin rules that hold in every cycle
+  function automatic void check_pins();
+    bit clk_reset;
+    bit any_reset;
+    clk_reset = rst_n !== 1'b1;
+    any_reset = clk_reset || axi_rst_n !== 1'b1;
+
+    if (clk_reset) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        if (wr_ready[lane] !== 1'b0) fail($sformatf("wr%0d_ready is %b while rst_n is low", lane, wr_ready[lane]));
+        if (rd_ready[lane] !== 1'b0) fail($sformatf("rd%0d_ready is %b while rst_n is low", lane, rd_ready[lane]));
+        if (eg_valid[lane] !== 1'b0) fail($sformatf("eg%0d_valid is %b while rst_n is low", lane, eg_valid[lane]));
+        if (fr_valid[lane] !== 1'b0) fail($sformatf("fr%0d_valid is %b while rst_n is low", lane, fr_valid[lane]));
+      end
+    end
+    else begin
+      for (int lane = 0; lane < 2; lane++) begin
+        if ($isunknown(wr_ready[lane]) || $isunknown(rd_ready[lane]) || $isunknown(eg_valid[lane])
+            || $isunknown(fr_valid[lane])) begin
+          fail($sformatf("lane %0d handshake outputs unknown out of reset", lane));
+        end
+        if (eg_valid[lane] === 1'b1 && ($isunknown(eg_data[lane]) || $isunknown(eg_tag[lane]) || $isunknown(eg_err[lane]))) begin
+          fail($sformatf("eg%0d payload unknown while valid", lane));
+        end
+        if (fr_valid[lane] === 1'b1 && $isunknown(fr_addr[lane])) begin
+          fail($sformatf("fr%0d_addr unknown while valid", lane));
+        end
+
+        // Hold a refused cell unchanged
+        if (eg_stalled[lane]) begin
+          if (eg_valid[lane] !== 1'b1) begin
+            fail($sformatf("eg%0d_valid dropped before eg%0d_ready", lane, lane));
+          end
+          else if (eg_data[lane] !== eg_held_data[lane] || eg_tag[lane] !== eg_held_tag[lane]
+                   || eg_err[lane] !== eg_held_err[lane]) begin
+            fail($sformatf("eg%0d payload changed while waiting for eg%0d_ready", lane, lane));
+          end
+        end
+      end
+    end
+    for (int lane = 0; lane < 2; lane++) begin
+      eg_stalled[lane] = !clk_reset && eg_valid[lane] === 1'b1 && eg_ready[lane] !== 1'b1;
+      eg_held_data[lane] = eg_data[lane];
+      eg_held_tag[lane] = eg_tag[lane];
+      eg_held_err[lane] = eg_err[lane];
+    end
+
+    if (any_reset) begin
+      if (awready !== 1'b0) fail($sformatf("s_axi_awready is %b in reset", awready));
+      if (wready !== 1'b0) fail($sformatf("s_axi_wready is %b in reset", wready));
+      if (arready !== 1'b0) fail($sformatf("s_axi_arready is %b in reset", arready));
+      if (bvalid !== 1'b0) fail($sformatf("s_axi_bvalid is %b in reset", bvalid));
+      if (rvalid !== 1'b0) fail($sformatf("s_axi_rvalid is %b in reset", rvalid));
+      b_stalled = 0;
+      r_stalled = 0;
+    end
+    else if (axi_edge) begin
+      if (bvalid === 1'b1 && !axi_write_open) fail("write response with no write outstanding");
+      if (rvalid === 1'b1 && !axi_read_open) fail("read response with no read outstanding");
+      if (b_stalled && bvalid !== 1'b1) fail("s_axi_bvalid dropped before s_axi_bready");
+      if (r_stalled && (rvalid !== 1'b1 || rdata !== r_held_data)) fail("read response changed before s_axi_rready");
+      b_stalled = bvalid === 1'b1 && bready !== 1'b1;
+      r_stalled = rvalid === 1'b1 && rready !== 1'b1;
+      r_held_data = rdata;
+    end
+
+    // Expect axi_phase to toggle outside a joint reset
+    if (!joint_window && axi_phase === previous_phase) begin
+      fail($sformatf("axi_phase did not toggle (%b)", axi_phase));
+    end
+    if (!joint_window && $isunknown(axi_phase)) begin
+      fail("axi_phase unknown");
+    end
+  endfunction
+
+  // Traffic agents
+
+  typedef struct {
+    int delay;
+    address_t address;
+    data_t data;
+    tag_t tag;
+  } write_item_t;
+
+  typedef struct {
+    int delay;
+    address_t address;
+  } read_item_t;
+
+  typedef enum int {
+    READY_ALWAYS,
+    READY_RANDOM,
+    READY_LOW
+  } ready_mode_t;
+
+  write_item_t write_queue [2][$];
+  read_item_t read_queue [2][$];
+  bit write_random [2];
+  bit read_random [2];
+  int write_percent [2];
+  int read_percent [2];
+  int random_group [2];
+  ready_mode_t ready_mode [2];
+  int ready_percent [2];
+
+  always begin : agents
+    @(posedge clk);
+    #(agent_ns);
+    if (bench_ready) begin
+      for (int lane = 0; lane < 2; lane++) begin
+
+        // Offer writes
+        if (wr_valid[lane] === 1'b1 && wr_fire[lane]) begin
+          wr_valid[lane] = 0;
+        end
+        if (wr_valid[lane] !== 1'b1) begin
+          if (write_queue[lane].size() > 0) begin
+            if (write_queue[lane][0].delay > 0) begin
+              write_queue[lane][0].delay--;
+            end
+            else begin
+              write_item_t item;
+              item = write_queue[lane].pop_front();
+              wr_valid[lane] = 1;
+              wr_addr[lane] = item.address;
+              wr_data[lane] = item.data;
+              wr_tag[lane] = item.tag;
+            end
+          end
+          else if (write_random[lane] && rng.chance(write_percent[lane])) begin
+            address_t address;
+            if (pick_free(random_group[lane], address)) begin
+              wr_valid[lane] = 1;
+              wr_addr[lane] = address;
+              wr_data[lane] = rng.cell_data();
+              wr_tag[lane] = rng.cell_tag();
+            end
+          end
+        end
+
+        // Offer reads
+        if (rd_valid[lane] === 1'b1 && rd_fire[lane]) begin
+          rd_valid[lane] = 0;
+        end
+        if (rd_valid[lane] !== 1'b1) begin
+          if (read_queue[lane].size() > 0) begin
+            if (read_queue[lane][0].delay > 0) begin
+              read_queue[lane][0].delay--;
+            end
+            else begin
+              read_item_t item;
+              item = read_queue[lane].pop_front();
+              rd_valid[lane] = 1;
+              rd_addr[lane] = item.address;
+            end
+          end
+          else if (read_random[lane] && full_pool.size() > 0 && rng.chance(read_percent[lane])) begin
+            address_t address;
+            address = full_pool.pick(rng);
+            full_pool.remove(address);
+            rd_valid[lane] = 1;
+            rd_addr[lane] = address;
+          end
+        end
+
+        // Drive egress ready
+        case (ready_mode[lane])
+          READY_ALWAYS: eg_ready[lane] = 1;
+          READY_RANDOM: eg_ready[lane] = rng.chance(ready_percent[lane]);
+          default: eg_ready[lane] = 0;
+        endcase
+      end
+    end
+  end
+
+  function automatic bit pick_free(int group, output address_t address);
+    if (free_pool.size() == 0) begin
+      return 0;
+    end
+    address = free_pool.pick(rng);
+    if (group >= 0) begin
+      for (int attempt = 0; attempt < 64 && group_now(address) != group; attempt++) begin
+        address = free_pool.pick(rng);
+      end
+      if (group_now(address) != group) begin
+        return 0;
+      end
+    end
+    free_pool.remove(address);
+    return 1;
+  endfunction
+
+  // Queue helpers
+
+  function automatic void queue_write(int lane, address_t address, int delay = 0);
+    write_item_t item;
+    item.delay = delay;
+    item.address = address;
+    item.data = rng.cell_data();
+    item.tag = rng.cell_tag();
+    free_pool.remove(address);
+    write_queue[lane].push_back(item);
+  endfunction
+
+  function automatic void queue_read(int lane, address_t address, int delay = 0);
+    read_item_t item;
+    item.delay = delay;
+    item.address = address;
+    full_pool.remove(address);
+    read_queue[lane].push_back(item);
+  endfunction
+
+  function automatic address_t address_in_group(int group, int bank = -1);
+    address_t address;
+    do begin
+      address = address_t'(rng.below(CELLS));
+    end while (group_now(address) != group || (bank >= 0 && bank_of(active_rows, active_key, address) != bank));
+    return address;
+  endfunction
+
+  // Addresses of one group, all different, so that no write hides another
+  function automatic void distinct_addresses(int group, int count, ref address_t addresses [$]);
+    bit taken [CELLS];
+    addresses.delete();
+    while (addresses.size() < count) begin
+      address_t address;
+      address = address_in_group(group);
+      if (!taken[address]) begin
+        taken[address] = 1;
+        addresses.push_back(address);
+      end
+    end
+  endfunction
+
+  function automatic void stop_traffic();
+    for (int lane = 0; lane < 2; lane++) begin
+      write_random[lane] = 0;
+      read_random[lane] = 0;
+      random_group[lane] = -1;
+      write_queue[lane].delete();
+      read_queue[lane].delete();
+    end
+  endfunction
+
+  function automatic bit agents_quiet();
+    for (int lane = 0; lane < 2; lane++) begin
+      if (write_queue[lane].size() > 0 || read_queue[lane].size() > 0) return 0;
+      if (wr_valid[lane] === 1'b1 || rd_valid[lane] === 1'b1) return 0;
+      if (write_random[lane] || read_random[lane]) return 0;
+    end
+    return 1;
+  endfunction
+
+  // Time
+
+  task automatic step(int count = 1);
+    repeat (count) begin
+      @(posedge clk);
+      #(drive_ns);
+    end
+  endtask
+
+  // Wait until every queued transfer is done and every cell delivered
+  task automatic wait_quiet(int limit = 3000);
+    int waited;
+    waited = 0;
+    while ((!agents_quiet() || !model.drained()) && waited < limit) begin
+      step();
+      waited++;
+    end
+    if (waited >= limit) begin
+      fail($sformatf("traffic did not drain: %0d/%0d cells and %0d/%0d addresses outstanding",
+                     model.outstanding(0), model.outstanding(1), model.unfreed(0), model.unfreed(1)));
+      for (int lane = 0; lane < 2; lane++) begin
+        write_queue[lane].delete();
+        read_queue[lane].delete();
+      end
+    end
+    step(4);
+  endtask
+
+  task automatic wait_write_accepted(int lane, address_t address, output longint accept_cycle);
+    int waited;
+    waited = 0;
+    while (!(wr_fire[lane] && wr_addr[lane] == address) && waited < 2000) begin
+      step();
+      waited++;
+    end
+    if (waited >= 2000) fail($sformatf("write of %0d on lane %0d never accepted", address, lane));
+    accept_cycle = cycle;
+  endtask
+
+  task automatic wait_read_accepted(int lane, address_t address, output longint accept_cycle);
+    int waited;
+    waited = 0;
+    while (!(rd_fire[lane] && rd_addr[lane] == address) && waited < 2000) begin
+      step();
+      waited++;
+    end
+    if (waited >= 2000) fail($sformatf("read of %0d on lane %0d never accepted", address, lane));
+    accept_cycle = cycle;
+  endtask
+
+  // AXI master on clk edges that are axi_clk edges
+
+  task automatic axi_align();
+    while (axi_rst_n !== 1'b1 || !axi_edge) begin
+      step();
+    end
+  endtask
+
+  task automatic axi_write(input logic [7:0] address, input logic [31:0] value, input logic [3:0] strobe,
+                           output bit done);
+    bit address_done;
+    bit data_done;
+    int waited;
+    done = 0;
+    axi_align();
+    axi_abort = 0;
+    awvalid = 1;
+    awaddr = address;
+    wvalid = 1;
+    wdata = value;
+    wstrb = strobe;
+    bready = 0;
+    axi_write_open = 1;
+    address_done = 0;
+    data_done = 0;
+    aw_cycle = -1;
+    w_cycle = -1;
+    waited = 0;
+    forever begin
+      step();
+      if (axi_abort) begin
+        return;
+      end
+      if (rst_n === 1'b1) begin
+        waited++;
+      end
+      if (waited > 400) begin
+        fail($sformatf("AXI write to %h timed out", address));
+        awvalid = 0;
+        wvalid = 0;
+        axi_write_open = 0;
+        return;
+      end
+      if (axi_edge) begin
+        if (b_fire) begin
+          bready = 0;
+          axi_write_open = 0;
+          if (b_resp_seen !== 2'b00) fail($sformatf("AXI write to %h gave response %b", address, b_resp_seen));
+          done = 1;
+          return;
+        end
+        if (aw_fire) begin
+          awvalid = 0;
+          address_done = 1;
+          aw_cycle = cycle;
+        end
+        if (w_fire) begin
+          wvalid = 0;
+          data_done = 1;
+          w_cycle = cycle;
+        end
+        if (address_done && data_done) begin
+          bready = !axi_hold_bready;
+        end
+      end
+    end
+  endtask
+
+  task automatic axi_read(input logic [7:0] address, output logic [31:0] value, output bit done);
+    int waited;
+    done = 0;
+    value = 'x;
+    axi_align();
+    axi_abort = 0;
+    arvalid = 1;
+    araddr = address;
+    rready = 1;
+    axi_read_open = 1;
+    ar_cycle = -1;
+    waited = 0;
+    forever begin
+      step();
+      if (axi_abort) begin
+        return;
+      end
+      if (rst_n === 1'b1) begin
+        waited++;
+      end
+      if (waited > 400) begin
+        fail($sformatf("AXI read of %h timed out", address));
+        arvalid = 0;
+        rready = 0;
+        axi_read_open = 0;
+        return;
+      end
+      if (axi_edge) begin
+        if (ar_fire) begin
+          arvalid = 0;
+          ar_cycle = cycle;
+        end
+        if (r_fire) begin
+          rready = 0;
+          axi_read_open = 0;
+          if (r_resp_seen !== 2'b00) fail($sformatf("AXI read of %h gave response %b", address, r_resp_seen));
+          value = r_data_seen;
+          done = 1;
+          return;
+        end
+      end
+    end
+  endtask
+
+  task automatic reg_write(logic [7:0] address, logic [31:0] value, logic [3:0] strobe = 4'hF);
+    bit done;
+    axi_write(address, value, strobe, done);
+    if (!done) fail($sformatf("register write to %h did not complete", address));
+  endtask
+
+  task automatic reg_read(logic [7:0] address, output logic [31:0] value);
+    bit done;
+    axi_read(address, value, done);
+    if (!done) fail($sformatf("register read of %h did not complete", address));
+  endtask
+
+  task automatic reg_expect(logic [7:0] address, logic [31:0] expected, logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] value;
+    reg_read(address, value);
+    if ((value & mask) !== (expected & mask)) begin
+      fail($sformatf("register %h reads %h, expected %h (mask %h)", address, value, expected, mask));
+    end
+  endtask
+
+  // Resets
+
+  function automatic void forget_clk_domain();
+    model.clear();
+    full_pool.clear();
+    free_pool.fill();
+    for (int lane = 0; lane < 2; lane++) begin
+      if (wr_valid[lane] === 1'b1) free_pool.remove(wr_addr[lane]);
+    end
+    active_rows = identity_matrix();
+    active_key = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      expected_corrected[g] = 0;
+      expected_uncorrectable[g] = 0;
+      model.uncorrectable_seen[g] = 0;
+    end
+  endfunction
+
+  function automatic void assert_clk_reset();
+    rst_n = 0;
+    forget_clk_domain();
+  endfunction
+
+  function automatic void assert_axi_reset();
+    axi_rst_n = 0;
+    axi_abort = 1;
+    awvalid = 0;
+    wvalid = 0;
+    bready = 0;
+    arvalid = 0;
+    rready = 0;
+    axi_write_open = 0;
+    axi_read_open = 0;
+  endfunction
+
+  // Check readies and axi_phase over the eight edges after rst_n rises
+  task automatic watch_clk_release(bit joint, int axi_release_count);
+    for (int count = 1; count <= 8; count++) begin
+      step();
+      if (count == axi_release_count) begin
+        axi_rst_n = 1;
+      end
+      for (int lane = 0; lane < 2; lane++) begin
+        if (count <= 5 && (wr_ready_seen[lane] !== 1'b0 || rd_ready_seen[lane] !== 1'b0)) begin
+          fail($sformatf("lane %0d ready high before r6 (at r%0d)", lane, count));
+        end
+        if (count == 6 && (wr_ready_seen[lane] !== 1'b1 || rd_ready_seen[lane] !== 1'b1)) begin
+          fail($sformatf("lane %0d write or read ready still low at r6", lane));
+        end
+      end
+      if (joint) begin
+        if (count <= 3 && axi_phase_seen !== 1'b0) fail($sformatf("axi_phase %b at r%0d after a joint reset", axi_phase_seen, count));
+        if (count == 4 && axi_phase_seen !== 1'b1) fail("axi_clk did not restart at r4 after a joint reset");
+        if (count == 4) joint_window = 0;
+      end
+    end
+  endtask
+
+  task automatic pulse_clk_reset(int cycles = RESET_CLK_CYCLES);
+    assert_clk_reset();
+    step(cycles);
+    rst_n = 1;
+    watch_clk_release(0, 0);
+  endtask
+
+  // Release axi_rst_n and give the edge of the first AXI handshake (a3)
+  function automatic longint release_axi_reset();
+    axi_rst_n = 1;
+    return last_axi_edge + 6;
+  endfunction
+
+  // First axi_clk edge after a clk cycle, with axi_clk running
+  function automatic longint axi_edge_after(longint after);
+    longint edge_cycle;
+    edge_cycle = last_axi_edge;
+    while (edge_cycle <= after) begin
+      edge_cycle += 2;
+    end
+    return edge_cycle;
+  endfunction
+
+  // Wait for the ports to open after a reset
+  task automatic wait_ports_open();
+    int waited;
+    waited = 0;
+    while (!(wr_ready[0] === 1'b1 && wr_ready[1] === 1'b1 && rd_ready[0] === 1'b1 && rd_ready[1] === 1'b1)
+           && waited < 200) begin
+      step();
+      waited++;
+    end
+    if (waited >= 200) fail("write and read ports still closed 200 cycles after reset");
+  endtask
+
+  // Hash commit
+
+  typedef enum int {
+    COMMIT_DONE,
+    COMMIT_REFUSED,
+    COMMIT_SINGULAR,
+    COMMIT_LOST
+  } commit_t;
+
+  task automatic load_shadow(matrix_t rows, address_t key);
+    for (int i = 0; i < ADDR_W; i++) begin
+      reg_write(REG_HASH_ROW + 8'(4 * i), 32'(rows[i]));
+    end
+    reg_write(REG_HASH_KEY, 32'(key));
+  endtask
+
+  // Note the edge that took the commit response, after which the ports stay closed
+  function automatic void mark_closure();
+    closure_mark = cycle;
+    write_after_mark = -1;
+    read_after_mark = -1;
+    if (last_wr_fire_cycle == cycle) fail("write accepted at the edge that took the commit response");
+  endfunction
+
+  task automatic start_commit();
+    reg_write(REG_CTRL, 32'h1);
+    mark_closure();
+  endtask
+
+  task automatic finish_commit(matrix_t rows, address_t key, output commit_t outcome);
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    outcome = COMMIT_LOST;
+    do begin
+      reg_read(REG_STATUS, status);
+      polls++;
+    end while ((status[STATUS_BUSY] || status[4:2] == 3'b000) && polls < 300);
+    closure_mark_seen = closure_mark;
+    closure_mark = 0;
+    if (int'(status[STATUS_DONE]) + int'(status[STATUS_REFUSED]) + int'(status[STATUS_SINGULAR]) != 1) begin
+      fail($sformatf("commit ended with status %h", status));
+    end
+    if (status[STATUS_DONE]) outcome = COMMIT_DONE;
+    else if (status[STATUS_REFUSED]) outcome = COMMIT_REFUSED;
+    else if (status[STATUS_SINGULAR]) outcome = COMMIT_SINGULAR;
+    reg_write(REG_STATUS, 32'h1C);
+    reg_expect(REG_STATUS, 32'h0, 32'h1C);
+    if (outcome == COMMIT_DONE) begin
+      active_rows = rows;
+      active_key = key;
+    end
+    check_active_mapping();
+  endtask
+
+  task automatic commit_mapping(matrix_t rows, address_t key, output commit_t outcome);
+    load_shadow(rows, key);
+    start_commit();
+    finish_commit(rows, key, outcome);
+  endtask
+
+  task automatic check_active_mapping();
+    for (int i = 0; i < ADDR_W; i++) begin
+      reg_expect(REG_ACTIVE_ROW + 8'(4 * i), 32'(active_rows[i]));
+    end
+    reg_expect(REG_ACTIVE_KEY, 32'(active_key));
+  endtask
+
+  // Occupancy registers against the model at rest
+  task automatic check_rest_registers();
+    logic [31:0] stored;
+    reg_expect(REG_FIFO_LEVEL, 32'h0, 32'h0000_FFFF);
+    reg_expect(REG_RETBUF_LEVEL, 32'h0, 32'h7F7F_7F7F);
+    reg_expect(REG_TRACKER_LEVEL, 32'h0, 32'h0000_7F7F);
+    reg_read(REG_STORED, stored);
+    if (stored[11:0] != 12'(model.stored)) begin
+      fail($sformatf("STORED reads %0d, expected %0d", stored[11:0], model.stored));
+    end
+    reg_expect(REG_STATUS, {31'h0, model.stored == 0}, 32'h1);
+  endtask
+
+  task automatic check_ecc_counters();
+    for (int g = 0; g < GROUPS; g++) begin
+      reg_expect(REG_ECC_CORR + 8'(4 * g), 32'(expected_corrected[g]));
+      reg_expect(REG_ECC_UNCORR + 8'(4 * g), 32'(expected_uncorrectable[g]));
+    end
+  endtask
+
+  // Error injection
+
+  function automatic logic [31:0] inject_word(int group, int position0, int position1, bit double_error, bit arm);
+    logic [31:0] word;
+    word = '0;
+    word[8:0] = 9'(position0);
+    word[17:9] = 9'(position1);
+    word[18] = double_error;
+    word[21:20] = 2'(group);
+    word[31] = arm;
+    return word;
+  endfunction
+
+  task automatic arm_injection(int group, int position0, int position1, bit double_error);
+    reg_write(REG_INJECT, inject_word(group, position0, position1, double_error, 1'b1));
+  endtask
+
+  task automatic expect_disarmed();
+    logic [31:0] value;
+    reg_read(REG_INJECT, value);
+    if (value[31] !== 1'b0) fail("injection still armed after a write to its group");
+  endtask
+
+  // Write one cell with a known injection and read it back
+  task automatic injected_cell(int group, int position0, int position1, bit double_error, int lane);
+    injected_cell_as(group, position0, position1, double_error, lane, double_error ? INJECT_DOUBLE : INJECT_SINGLE);
+  endtask
+
+  task automatic injected_cell_as(int group, int position0, int position1, bit double_error, int lane, inject_t effect);
+    address_t address;
+    int baseline;
+    arm_injection(group, position0, position1, double_error);
+    reg_expect(REG_INJECT, inject_word(group, position0, position1, double_error, 1'b1));
+    address = address_in_group(group);
+    suspect_group = group;
+    suspect_kind = effect;
+    queue_write(lane, address);
+    wait_quiet();
+    suspect_group = -1;
+    expect_disarmed();
+    baseline = model.uncorrectable_seen[group];
+    queue_read(lane ^ 1, address);
+    wait_quiet();
+    if (effect == INJECT_DOUBLE) begin
+      if (model.uncorrectable_seen[group] != baseline + 1) begin
+        fail($sformatf("double error at %0d,%0d in group %0d not flagged on eg_err", position0, position1, group));
+      end
+      expected_uncorrectable[group]++;
+    end
+    else if (effect == INJECT_SINGLE) begin
+      expected_corrected[group]++;
+    end
+    check_ecc_counters();
+  endtask
+
+  // Start-up
+
+  // Set every piece of bench state, since gate-level runs start it at random
+  function automatic void clear_bench_state();
+    bench_ready = 0;
+    checks_on = 0;
+    joint_window = 0;
+    cycle = 0;
+    errors = 0;
+    measuring = 0;
+    window_cycles = 0;
+    window_writes = 0;
+    window_reads = 0;
+    axi_reset_data_fires = 0;
+    axi_write_open = 0;
+    axi_read_open = 0;
+    axi_abort = 0;
+    axi_hold_bready = 0;
+    axi_edge = 0;
+    previous_phase = 0;
+    last_axi_edge = 0;
+    aw_cycle = -1;
+    w_cycle = -1;
+    ar_cycle = -1;
+    last_wr_fire_cycle = -1;
+    closure_mark = 0;
+    closure_mark_seen = 0;
+    write_after_mark = -1;
+    read_after_mark = -1;
+    b_stalled = 0;
+    r_stalled = 0;
+    for (int lane = 0; lane < 2; lane++) begin
+      wr_fire[lane] = 0;
+      rd_fire[lane] = 0;
+      eg_fire[lane] = 0;
+      fr_fire[lane] = 0;
+      eg_stalled[lane] = 0;
+      write_random[lane] = 0;
+      read_random[lane] = 0;
+      last_read_cycle[lane] = -1;
+      last_write_cycle[lane] = -1;
+      last_fr_cycle[lane] = -1;
+      write_count[lane] = 0;
+      longest_write_gap[lane] = 0;
+    end
+    for (int g = 0; g < GROUPS; g++) begin
+      expected_corrected[g] = 0;
+      expected_uncorrectable[g] = 0;
+    end
+  endfunction
+
+  task automatic power_up();
+    rst_n = 0;
+    axi_rst_n = 0;
+    joint_window = 1;
+    step(2 * RESET_AXI_CYCLES + 2);
+    bench_ready = 1;
+    checks_on = 1;
+    rst_n = 1;
+    axi_rst_n = 1;
+    step(6);
+    joint_window = 0;
+    wait_ports_open();
+  endtask
+
+  function automatic void idle_pins();
+    rst_n = 1;
+    axi_rst_n = 1;
+    for (int lane = 0; lane < 2; lane++) begin
+      wr_valid[lane] = 0;
+      wr_data[lane] = '0;
+      wr_tag[lane] = '0;
+      wr_addr[lane] = '0;
+      rd_valid[lane] = 0;
+      rd_addr[lane] = '0;
+      eg_ready[lane] = 1;
+      ready_mode[lane] = READY_ALWAYS;
+      ready_percent[lane] = 100;
+      write_percent[lane] = 100;
+      read_percent[lane] = 100;
+      random_group[lane] = -1;
+      first_valid_cycle[lane] = -1;
+    end
+    awvalid = 0;
+    awaddr = '0;
+    wvalid = 0;
+    wdata = '0;
+    wstrb = '0;
+    bready = 0;
+    arvalid = 0;
+    araddr = '0;
+    rready = 0;
+    scan_en = 0;
+    scan_in = '0;
+    suspect_group = -1;
+    suspect_kind = INJECT_NONE;
+    active_rows = identity_matrix();
+    active_key = '0;
+  endfunction
+
+  initial begin : main
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    trace = $test$plusargs("trace");
+    clear_bench_state();
+    model = new();
+    rng = new(longint'(seed) * 1000 + longint'(test_name.len()));
+    free_pool = new();
+    full_pool = new();
+    free_pool.fill();
+    idle_pins();
+    $display("bench: test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+
+    if (test_name == "reset_both") begin
+      random_start();
+    end
+    else begin
+      power_up();
+    end
+
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "raw": test_raw();
+      "same_group": test_same_group();
+      "egress": test_egress();
+      "reset_clk": test_reset_clk();
+      "reset_axi": test_reset_axi();
+      "reset_both": test_reset_both();
+      "registers": test_registers();
+      "commit": test_commit();
+      "ecc": test_ecc();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    // Drain and compare at rest
+    stop_traffic();
+    for (int lane = 0; lane < 2; lane++) begin
+      ready_mode[lane] = READY_ALWAYS;
+    end
+    wait_quiet();
+    step(40);
+    if (!model.drained()) fail("cells outstanding at the end");
+    check_rest_registers();
+    check_ecc_counters();
+    finish_bench();
+  end
+
+  // Workload
+
+  task automatic test_workload();
+    localparam int PREFILL = 512;
+    localparam int WARMUP = 100;
+    localparam int WINDOW = 1500;
+    real write_rate;
+    real read_rate;
+
+    $display("workload: prefill %0d cells", PREFILL);
+    write_random[0] = 1;
+    write_random[1] = 1;
+    while (model.writes_accepted < PREFILL) begin
+      step();
+    end
+
+    $display("workload: both write and both read lanes offered every cycle");
+    read_random[0] = 1;
+    read_random[1] = 1;
+    step(WARMUP);
+    window_cycles = 0;
+    window_writes = 0;
+    window_reads = 0;
+    measuring = 1;
+    step(WINDOW);
+    measuring = 0;
+    write_rate = real'(window_writes) / real'(window_cycles);
+    read_rate = real'(window_reads) / real'(window_cycles);
+    $display("workload: %0d writes and %0d reads in %0d cycles, %0d cells stored, %0d addresses free",
+             window_writes, window_reads, window_cycles, model.stored, free_pool.size());
+    $display("FIGURE write_rate %0.3f", write_rate);
+    $display("FIGURE read_rate %0.3f", read_rate);
+    stop_traffic();
+    wait_quiet();
+  endtask
+
+  // Read latency without contention
+
+  task automatic test_latency();
+    address_t addresses [16];
+    int worst;
+    int best;
+    for (int i = 0; i < 16; i++) begin
+      addresses[i] = address_in_group(i % GROUPS, (i / GROUPS) % 2);
+      queue_write(i % 2, addresses[i]);
+    end
+    wait_quiet();
+    step(20);
+    worst = 0;
+    best = 1000;
+    for (int i = 0; i < 16; i++) begin
+      int lane;
+      longint accepted;
+      int latency;
+      lane = (i / 2) % 2;
+      queue_read(lane, addresses[i]);
+      wait_read_accepted(lane, addresses[i], accepted);
+      wait_quiet();
+      latency = int'(first_valid_cycle[lane] - 1 - accepted);
+      if (last_fr_cycle[lane] != accepted + 13) begin
+        fail($sformatf("address freed %0d cycles after the read, expected between edges 12 and 13",
+                       last_fr_cycle[lane] - accepted - 1));
+      end
+      if (latency > worst) worst = latency;
+      if (latency < best) best = latency;
+      step(i % 3);
+    end
+    $display("latency: %0d to %0d cycles over 16 reads", best, worst);
+    if (best != worst) fail($sformatf("read latency varies without contention (%0d to %0d)", best, worst));
+    $display("FIGURE read_latency %0d", worst);
+  endtask
+
+  // Read after write
+
+  task automatic flood_group(int lane, int group, int count, address_t avoid);
+    for (int i = 0; i < count; i++) begin
+      address_t address;
+      do address = address_in_group(group); while (address == avoid);
+      queue_write(lane, address);
+    end
+  endtask
+
+  task automatic raw_case(string scenario, int distance, inout string summary);
+    address_t target;
+    int write_lane;
+    int read_lane;
+    int group;
+    longint accepted;
+    longint read_cycle;
+    write_lane = (distance < 0 ? -distance : distance) % 2;
+    read_lane = ((distance < 0 ? -distance : distance) / 2) % 2;
+    group = rng.below(GROUPS);
+    target = address_in_group(scenario == "behind_late" ? (group + 1) % GROUPS : group);
+
+    // Store an older cell first
+    queue_write(read_lane, target);
+    wait_quiet();
+
+    if (scenario == "stalled") begin
+      flood_group(write_lane ^ 1, group, 40, target);
+      flood_group(write_lane, group, 8, target);
+    end
+    else if (scenario == "behind_late") begin
+      flood_group(write_lane ^ 1, group, 40, target);
+      flood_group(write_lane, group, 8, target);
+    end
+
+    if (distance >= 0) begin
+      queue_write(write_lane, target);
+      if (scenario == "plain" && distance == 0) begin
+        queue_read(read_lane, target);
+        wait_write_accepted(write_lane, target, accepted);
+      end
+      else begin
+        wait_write_accepted(write_lane, target, accepted);
+        if (distance == 0) begin
+          fail("same-edge read needs an unstalled write port");
+        end
+        else begin
+          queue_read(read_lane, target, distance - 1);
+        end
+      end
+    end
+    else begin
+      queue_read(read_lane, target);
+      wait_read_accepted(read_lane, target, read_cycle);
+      queue_write(write_lane, target, -distance - 1);
+    end
+    wait_quiet();
+    summary = {summary, $sformatf(" %0d:%0d", distance, first_valid_cycle[read_lane] - 1 - last_read_cycle[read_lane])};
+  endtask
+
+  task automatic test_raw();
+    string scenarios [3] = '{"plain", "stalled", "behind_late"};
+    string summary;
+    foreach (scenarios[s]) begin
+      $display("raw: %s writes, reads 0 to 8 cycles later", scenarios[s]);
+      summary = "";
+      for (int distance = (s == 0 ? 0 : 1); distance <= 8; distance++) begin
+        raw_case(scenarios[s], distance, summary);
+      end
+      $display("raw: read latency by distance%s", summary);
+    end
+    $display("raw: reads accepted before the write (either cell allowed)");
+    summary = "";
+    for (int distance = -3; distance < 0; distance++) begin
+      raw_case("plain", distance, summary);
+    end
+    same_edge_stalled();
+  endtask
+
+  // Same-edge read of a write that then waits for credit
+  task automatic same_edge_stalled();
+    $display("raw: same-edge reads of writes held for credit");
+    for (int i = 0; i < 6; i++) begin
+      address_t target;
+      int group;
+      int write_lane;
+      int read_lane;
+      write_lane = i % 2;
+      read_lane = (i / 2) % 2;
+      group = rng.below(GROUPS);
+      target = address_in_group(i >= 3 ? (group + 1) % GROUPS : group);
+      queue_write(read_lane, target);
+      wait_quiet();
+      flood_group(write_lane ^ 1, group, 40, target);
+      flood_group(write_lane, group, 6, target);
+      queue_write(write_lane, target);
+      while (!(wr_valid[write_lane] === 1'b1 && wr_addr[write_lane] == target)) begin
+        step();
+      end
+      queue_read(read_lane, target);
+      wait_quiet();
+    end
+  endtask
+
+  // Both lanes on one group
+
+  task automatic test_same_group();
+    address_t targets [$];
+    int group;
+    group = rng.below(GROUPS);
+
+    $display("same_group: both lanes stream into group %0d with same-address pairs", group);
+    for (int lane = 0; lane < 2; lane++) begin
+      write_count[lane] = 0;
+      longest_write_gap[lane] = 0;
+    end
+    for (int i = 0; i < 300; i++) begin
+      address_t first;
+      address_t second;
+      first = address_in_group(group);
+      second = (i % 5 == 0) ? first : address_in_group(group);
+      queue_write(0, first);
+      queue_write(1, second);
+      if (i % 5 == 0) targets.push_back(first);
+    end
+    wait_quiet();
+    $display("same_group: lane writes %0d and %0d, longest gaps %0d and %0d cycles", write_count[0],
+             write_count[1], longest_write_gap[0], longest_write_gap[1]);
+    for (int lane = 0; lane < 2; lane++) begin
+      if (longest_write_gap[lane] > 24) fail($sformatf("lane %0d starved for %0d cycles", lane, longest_write_gap[lane]));
+    end
+    foreach (targets[i]) begin
+      queue_read(i % 2, targets[i]);
+    end
+    wait_quiet();
+
+    $display("same_group: same-address pairs in one cycle without stalls");
+    targets.delete();
+    for (int i = 0; i < 16; i++) begin
+      address_t address;
+      address = address_in_group(i % GROUPS);
+      queue_write(0, address, 6);
+      queue_write(1, address, 6);
+      targets.push_back(address);
+    end
+    wait_quiet();
+    foreach (targets[i]) begin
+      queue_read(i % 2, targets[i]);
+    end
+    wait_quiet();
+
+    $display("same_group: both lanes read one group at the same edge");
+    begin
+      address_t pairs [12];
+      int late_lane;
+      int previous_late;
+      previous_late = -1;
+      for (int i = 0; i < 12; i++) begin
+        pairs[i] = address_in_group(group);
+        queue_write(i % 2, pairs[i]);
+      end
+      wait_quiet();
+      for (int i = 0; i < 6; i++) begin
+        longint accepted [2];
+        int latency [2];
+        queue_read(0, pairs[2 * i]);
+        queue_read(1, pairs[2 * i + 1]);
+        fork
+          wait_read_accepted(0, pairs[2 * i], accepted[0]);
+          wait_read_accepted(1, pairs[2 * i + 1], accepted[1]);
+        join
+        wait_quiet();
+        for (int lane = 0; lane < 2; lane++) begin
+          latency[lane] = int'(first_valid_cycle[lane] - 1 - accepted[lane]);
+        end
+        late_lane = latency[1] > latency[0] ? 1 : 0;
+        $display("same_group: pair %0d latencies %0d and %0d", i, latency[0], latency[1]);
+        if (accepted[0] != accepted[1]) fail("paired reads not accepted at one edge");
+        else if (latency[late_lane] != 12 || latency[late_lane ^ 1] != 11) begin
+          fail($sformatf("reads of one group at one edge took %0d and %0d cycles, expected 11 and 12", latency[0], latency[1]));
+        end
+        else if (late_lane == previous_late) fail("dispatch priority did not alternate between the lanes");
+        previous_late = late_lane;
+        step(3 + i);
+      end
+    end
+
+    for (int target_group = 0; target_group < GROUPS; target_group++) begin
+      meet_in_group(target_group);
+      hold_one_bank(target_group);
+    end
+
+    $display("same_group: later write on the other lane while the older one waits for credit");
+    for (int i = 0; i < 12; i++) begin
+      int stalled_lane;
+      int blocked_group;
+      int other_group;
+      address_t target;
+      longint accepted;
+      stalled_lane = i % 2;
+      blocked_group = rng.below(GROUPS);
+      other_group = (blocked_group + 1 + rng.below(GROUPS - 1)) % GROUPS;
+      target = address_in_group(other_group);
+      flood_group(stalled_lane, blocked_group, 10, target);
+      queue_write(stalled_lane, target);
+      wait_write_accepted(stalled_lane, target, accepted);
+      queue_write(stalled_lane ^ 1, target, (i / 2) % 4);
+      wait_quiet();
+      queue_read(i % 2, target);
+      wait_quiet();
+    end
+  endtask
+
+  // Writes and reads of both lanes on six addresses of one group
+  task automatic meet_in_group(int group);
+    address_t hot [6];
+    $display("same_group: writes and reads meet on six addresses of group %0d", group);
+    for (int i = 0; i < 6; i++) begin
+      do hot[i] = address_in_group(group, i % 2); while (i >= 2 && (hot[i] == hot[i - 2] || (i >= 4 && hot[i] == hot[i - 4])));
+      queue_write(i % 2, hot[i]);
+    end
+    wait_quiet();
+    for (int i = 0; i < 400; i++) begin
+      queue_write(i % 2, hot[rng.below(6)]);
+      queue_read(i % 2, hot[rng.below(6)], rng.chance(20) ? 1 : 0);
+    end
+    wait_quiet();
+    foreach (hot[i]) queue_read(i % 2, hot[i]);
+    wait_quiet();
+  endtask
+
+  // Writes to a bank that reads keep busy
+  task automatic hold_one_bank(int group);
+    address_t held [$];
+    address_t fresh [$];
+    $display("same_group: writes keep flowing while reads hold bank 0 of group %0d", group);
+    distinct_addresses(group, 136, fresh);
+    for (int i = fresh.size() - 1; i >= 0; i--) begin
+      if (bank_of(active_rows, active_key, fresh[i]) != 0) fresh.delete(i);
+    end
+    for (int i = 0; i < 16; i++) begin
+      held.push_back(fresh.pop_back());
+      queue_write(i % 2, held[i]);
+    end
+    wait_quiet();
+    for (int lane = 0; lane < 2; lane++) begin
+      write_count[lane] = 0;
+      longest_write_gap[lane] = 0;
+    end
+    for (int i = 0; i < 240; i++) begin
+      queue_read(i % 2, held[i % held.size()]);
+    end
+    foreach (fresh[i]) begin
+      queue_write(i % 2, fresh[i]);
+    end
+    wait_quiet();
+    $display("same_group: %0d and %0d writes to the busy bank, longest gaps %0d and %0d cycles", write_count[0],
+             write_count[1], longest_write_gap[0], longest_write_gap[1]);
+    for (int lane = 0; lane < 2; lane++) begin
+      if (longest_write_gap[lane] > 24) fail($sformatf("lane %0d writes held %0d cycles behind reads of one bank", lane, longest_write_gap[lane]));
+    end
+    foreach (fresh[i]) queue_read(i % 2, fresh[i]);
+    wait_quiet();
+  endtask
+
+  // Egress back-pressure
+
+  task automatic prefill(int count, int group = -1);
+    for (int lane = 0; lane < 2; lane++) begin
+      random_group[lane] = group;
+      write_random[lane] = 1;
+    end
+    while (model.writes_accepted < count) begin
+      step();
+    end
+    for (int lane = 0; lane < 2; lane++) begin
+      write_random[lane] = 0;
+      random_group[lane] = -1;
+    end
+    wait_quiet();
+  endtask
+
+  task automatic test_egress();
+    address_t stopped_reads [$];
+    address_t running_reads [$];
+    int start;
+    logic [31:0] value;
+
+    $display("egress: random eg_ready on both lanes");
+    prefill(400);
+    for (int round = 0; round < 3; round++) begin
+      int percents [3] = '{50, 85, 20};
+
+      for (int lane = 0; lane < 2; lane++) begin
+        ready_mode[lane] = READY_RANDOM;
+        ready_percent[lane] = percents[(round + lane) % 3];
+        write_random[lane] = 1;
+        write_percent[lane] = 50;
+        read_random[lane] = 1;
+        read_percent[lane] = 70;
+      end
+      step(300);
+    end
+    stop_traffic();
+    for (int lane = 0; lane < 2; lane++) begin
+      ready_mode[lane] = READY_ALWAYS;
+      write_percent[lane] = 100;
+      read_percent[lane] = 100;
+    end
+    wait_quiet();
+
+    // Visit every lane and group twice, so that a slot count left wrong by the first visit shows
+    for (int scenario = 0; scenario < 4 * GROUPS; scenario++) begin
+      int group;
+      int stopped;
+      stopped = scenario % 2;
+      group = (scenario / 2 + scenario) % GROUPS;
+      $display("egress: eg%0d_ready held low, lane %0d reads group %0d only", stopped, stopped, group);
+      stopped_reads.delete();
+      running_reads.delete();
+      full_pool.clear();
+      for (int i = 0; i < 70; i++) begin
+        stopped_reads.push_back(address_in_group(group));
+        queue_write(i % 2, stopped_reads[i]);
+      end
+      for (int i = 0; i < 60; i++) begin
+        running_reads.push_back(address_t'(rng.below(CELLS)));
+        if (i % 3 == 0) running_reads[i] = address_in_group(group);
+        queue_write(i % 2, running_reads[i]);
+      end
+      wait_quiet();
+      ready_mode[stopped] = READY_LOW;
+      foreach (stopped_reads[i]) queue_read(stopped, stopped_reads[i]);
+      step(150);
+      reg_read(REG_RETBUF_LEVEL, value);
+      $display("egress: return buffer levels %0d %0d %0d %0d with lane %0d stopped", value[6:0], value[14:8],
+               value[22:16], value[30:24], stopped);
+      if (value[8 * group +: 7] > 7'(SLOT_LIMIT)) fail($sformatf("stopped lane holds %0d slots of group %0d", value[8 * group +: 7], group));
+      if (value[8 * group +: 7] < 7'(SLOT_LIMIT - 8)) fail($sformatf("stopped lane holds only %0d slots of group %0d", value[8 * group +: 7], group));
+      reg_read(REG_TRACKER_LEVEL, value);
+      $display("egress: tracker levels %0d %0d", value[6:0], value[14:8]);
+      foreach (running_reads[i]) queue_read(stopped ^ 1, running_reads[i]);
+      start = int'(cycle);
+      while (model.outstanding(stopped ^ 1) > 0 || read_queue[stopped ^ 1].size() > 0) begin
+        step();
+        if (cycle - start > 1500) begin
+          fail($sformatf("lane %0d blocked while eg%0d_ready is low (review case 3)", stopped ^ 1, stopped));
+          break;
+        end
+      end
+      $display("egress: lane %0d finished %0d reads in %0d cycles while lane %0d held %0d", stopped ^ 1,
+               running_reads.size(), cycle - start, stopped, model.outstanding(stopped));
+      if (cycle - start > running_reads.size() + 30) begin
+        fail($sformatf("lane %0d slowed to %0d cycles for %0d reads while eg%0d_ready is low", stopped ^ 1,
+                       cycle - start, running_reads.size(), stopped));
+      end
+      ready_mode[stopped] = READY_RANDOM;
+      ready_percent[stopped] = 30;
+      step(100);
+      ready_mode[stopped] = READY_ALWAYS;
+      wait_quiet();
+    end
+  endtask
+
+
+  // Background traffic
+
+  task automatic background_traffic(int write_chance, int read_chance, int ready_chance);
+    for (int lane = 0; lane < 2; lane++) begin
+      write_random[lane] = 1;
+      write_percent[lane] = write_chance;
+      read_random[lane] = 1;
+      read_percent[lane] = read_chance;
+      ready_mode[lane] = ready_chance >= 100 ? READY_ALWAYS : READY_RANDOM;
+      ready_percent[lane] = ready_chance;
+    end
+  endtask
+
+  // Write and read one address right after a reset ends
+  task automatic first_cycle_access(int lane);
+    address_t target;
+    target = address_t'(rng.below(CELLS));
+    queue_write(lane, target);
+    queue_read(lane ^ 1, target);
+  endtask
+
+  // Leave one cell waiting at a stopped egress lane so that the slice stays busy
+  task automatic hold_cell_at_egress();
+    address_t address;
+    address = address_in_group(rng.below(GROUPS));
+    queue_write(0, address);
+    wait_quiet();
+    ready_mode[0] = READY_LOW;
+    queue_read(0, address);
+    step(30);
+  endtask
+
+  // Reset of the clk domain alone
+
+  task automatic test_reset_clk();
+    logic [31:0] value;
+
+    $display("reset_clk: rst_n at minimum length in each cycle of an AXI write, traffic running");
+    for (int offset = 0; offset < 12; offset++) begin
+      logic [31:0] key;
+      bit done;
+      longint fall;
+      longint first_edge;
+      longint accepted;
+      key = 32'(rng.below(1 << ADDR_W) | 1);
+      background_traffic(60, 60, 80);
+      step(20 + offset % 2);
+      fork
+        begin
+          axi_write(REG_HASH_KEY, key, 4'hF, done);
+        end
+        begin
+          step(offset);
+          fall = cycle;
+          assert_clk_reset();
+          step(RESET_CLK_CYCLES);
+          first_cycle_access(offset % 2);
+          rst_n = 1;
+          first_edge = axi_edge_after(cycle + 4);
+          watch_clk_release(0, 0);
+        end
+      join
+      if (!done) fail("AXI write open across rst_n did not complete");
+      accepted = aw_cycle > w_cycle ? aw_cycle : w_cycle;
+      if (accepted > fall && accepted < first_edge) begin
+        fail($sformatf("AXI write handshake %0d cycles before the first axi_clk edge after r4", first_edge - accepted));
+      end
+      reg_read(REG_HASH_KEY, value);
+      if (accepted > fall && value != key) begin
+        fail($sformatf("HASH_KEY reads %h, write of %h accepted after rst_n fell was lost", value, key));
+      end
+      if (value != key && value != 0) fail($sformatf("HASH_KEY reads %h after rst_n, expected %h or 0", value, key));
+      reg_write(REG_HASH_KEY, key ^ 32'h7FF);
+      reg_expect(REG_HASH_KEY, key ^ 32'h7FF);
+      reg_expect(REG_HASH_ROW + 8'h0C, 32'h8);
+      stop_traffic();
+      wait_quiet();
+      reg_write(REG_HASH_KEY, 0);
+    end
+
+    $display("reset_clk: rst_n in each cycle after a read is accepted");
+    for (int offset = 0; offset < 14; offset++) begin
+      address_t target;
+      longint accepted;
+      target = address_in_group(offset % GROUPS);
+      queue_write(0, target);
+      wait_quiet();
+      queue_read(offset % 2, target);
+      wait_read_accepted(offset % 2, target, accepted);
+      step(offset);
+      assert_clk_reset();
+      step(RESET_CLK_CYCLES);
+      first_cycle_access(offset % 2);
+      rst_n = 1;
+      watch_clk_release(0, 0);
+      wait_quiet();
+    end
+
+    $display("reset_clk: register access offered at once after rst_n");
+    for (int offset = 0; offset < 4; offset++) begin
+      logic [31:0] key;
+      longint release_cycle;
+      longint first_edge;
+      longint handshake;
+      key = 32'(rng.below(1 << ADDR_W) | 1);
+      reg_write(REG_HASH_KEY, key);
+      arm_injection(offset, 5, 9, 1);
+      step(offset);
+      assert_clk_reset();
+      step(RESET_CLK_CYCLES);
+      rst_n = 1;
+      release_cycle = cycle;
+      first_edge = axi_edge_after(release_cycle + 4);
+      fork
+        watch_clk_release(0, 0);
+        begin
+          if (offset % 2 == 0) begin
+            reg_expect(REG_HASH_KEY, 0);
+            handshake = ar_cycle;
+          end
+          else begin
+            reg_write(REG_HASH_KEY, key);
+            handshake = aw_cycle > w_cycle ? aw_cycle : w_cycle;
+          end
+        end
+      join
+      if (handshake < first_edge || handshake > first_edge + 2) begin
+        fail($sformatf("AXI handshake at r%0d, expected the first or second axi_clk edge after r4 (r%0d, r%0d)",
+                       handshake - release_cycle, first_edge - release_cycle, first_edge + 2 - release_cycle));
+      end
+      reg_expect(REG_HASH_KEY, offset % 2 == 0 ? 0 : key);
+      reg_expect(REG_INJECT, 0);
+      reg_write(REG_HASH_KEY, 0);
+      background_traffic(80, 80, 100);
+      step(60);
+      stop_traffic();
+      wait_quiet();
+    end
+
+    $display("reset_clk: commit in progress abandoned");
+    hold_cell_at_egress();
+    load_shadow(rng.invertible_matrix(), 11'h5);
+    reg_write(REG_CTRL, 32'h1);
+    step(40);
+    reg_expect(REG_STATUS, 32'h2, 32'h1E);
+    pulse_clk_reset();
+    ready_mode[0] = READY_ALWAYS;
+    reg_expect(REG_STATUS, 32'h1, 32'h1F);
+    check_active_mapping();
+    step(300);
+    reg_expect(REG_STATUS, 32'h1, 32'h1F);
+  endtask
+
+  // Reset of the AXI domain alone
+
+  task automatic test_reset_axi();
+    logic [31:0] key;
+    logic [31:0] value;
+
+    $display("reset_axi: counters and a sticky status bit set before the resets");
+    for (int g = 0; g < GROUPS; g++) begin
+      injected_cell(g, 3 + g, 0, 0, g % 2);
+    end
+    load_shadow(identity_matrix() ^ matrix_t'(1), '0);
+    reg_write(REG_CTRL, 32'h1);
+    step(60);
+    reg_expect(REG_STATUS, 32'h8, 32'h1E);
+    load_shadow(identity_matrix(), '0);
+    key = 32'h155;
+    reg_write(REG_HASH_KEY, key);
+
+    $display("reset_axi: axi_rst_n at minimum length in each cycle of an AXI write, traffic running");
+    background_traffic(70, 70, 90);
+    for (int offset = 0; offset < 12; offset++) begin
+      logic [31:0] next_key;
+      bit done;
+      bit both_accepted;
+      longint fall;
+      longint third_edge;
+      longint data_fires;
+      longint handshake;
+      next_key = 32'(rng.below(1 << ADDR_W));
+      data_fires = axi_reset_data_fires;
+      fork
+        begin
+          axi_write(REG_HASH_KEY, next_key, 4'hF, done);
+        end
+        begin
+          step(offset);
+          fall = cycle;
+          assert_axi_reset();
+          step(2 * RESET_AXI_CYCLES);
+          third_edge = release_axi_reset();
+        end
+      join
+      both_accepted = aw_cycle >= 0 && w_cycle >= 0 && aw_cycle <= fall && w_cycle <= fall;
+      if (axi_reset_data_fires == data_fires) fail("write ports stopped during axi_rst_n alone");
+
+      // Offer an access at once, which completes its handshakes at a3
+      if (offset % 2 == 0) begin
+        reg_read(REG_HASH_KEY, value);
+        handshake = ar_cycle;
+        if (done && value != next_key) fail($sformatf("HASH_KEY reads %h after a completed write of %h", value, next_key));
+        if (!both_accepted && value != key) fail($sformatf("HASH_KEY %h changed by a write that was not fully accepted", value));
+        if (value != key && value != next_key) fail($sformatf("HASH_KEY reads %h, expected %h or %h", value, key, next_key));
+        key = value;
+      end
+      else begin
+        key = 32'(rng.below(1 << ADDR_W));
+        reg_write(REG_HASH_KEY, key);
+        handshake = aw_cycle > w_cycle ? aw_cycle : w_cycle;
+        reg_expect(REG_HASH_KEY, key);
+      end
+      if (handshake != third_edge) begin
+        fail($sformatf("first AXI handshake %0d cycles after axi_rst_n rose, expected %0d (a3)", handshake - fall - 4,
+                       third_edge - fall - 4));
+      end
+      reg_expect(REG_STATUS, 32'h8, 32'h1E);
+      reg_expect(REG_INJECT, 32'h0, 32'h8000_0000);
+      step(rng.below(3));
+    end
+    stop_traffic();
+    wait_quiet();
+    drain_stored();
+
+    $display("reset_axi: commit in progress continues");
+    hold_cell_at_egress();
+    reg_write(REG_STATUS, 32'h8);
+    reg_write(REG_CTRL, 32'h1);
+    step(30);
+    assert_axi_reset();
+    step(2 * RESET_AXI_CYCLES);
+    void'(release_axi_reset());
+    reg_expect(REG_STATUS, 32'h2, 32'h1E);
+    step(300);
+    reg_expect(REG_STATUS, 32'h4, 32'h1E);
+    reg_write(REG_STATUS, 32'h4);
+    ready_mode[0] = READY_ALWAYS;
+    wait_quiet();
+    check_active_mapping();
+
+    $display("reset_axi: counters survive");
+    check_ecc_counters();
+    reg_write(REG_HASH_KEY, 0);
+  endtask
+
+  // Both resets
+
+  task automatic random_start();
+    longint release_cycle;
+    logic [31:0] value;
+    $display("reset_both: random inputs with no reset, then both resets at their minimum length");
+    for (int i = 0; i < 24; i++) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        wr_valid[lane] = rng.chance(50);
+        wr_addr[lane] = address_t'(rng.next());
+        wr_data[lane] = rng.cell_data();
+        rd_valid[lane] = rng.chance(50);
+        rd_addr[lane] = address_t'(rng.next());
+        eg_ready[lane] = rng.chance(50);
+      end
+      awvalid = rng.chance(30);
+      awaddr = 8'(rng.below(48) * 4);
+      wvalid = rng.chance(30);
+      wdata = 32'(rng.next());
+      wstrb = 4'hF;
+      arvalid = rng.chance(30);
+      araddr = 8'(rng.below(48) * 4);
+      bready = rng.chance(50);
+      rready = rng.chance(50);
+      step();
+    end
+    idle_pins();
+    joint_window = 1;
+    rst_n = 0;
+    axi_rst_n = 0;
+    bench_ready = 1;
+    checks_on = 1;
+    step(RESET_CLK_CYCLES);
+    rst_n = 1;
+    axi_rst_n = 1;
+    release_cycle = cycle;
+    fork
+      watch_clk_release(1, 0);
+      begin
+        reg_read(REG_STATUS, value);
+        if (ar_cycle != release_cycle + 8) fail($sformatf("first AXI handshake at r%0d after the joint reset, expected r8", ar_cycle - release_cycle));
+        if (value[4:1] != 4'b0000) fail($sformatf("STATUS %h after the joint reset", value));
+      end
+    join
+  endtask
+
+  // Apply both resets at minimum length, with the pin edges shifted by variant
+  task automatic joint_reset(int variant);
+    longint release_cycle;
+    logic [31:0] value;
+    joint_window = 1;
+    assert_axi_reset();
+    if (variant == 3) begin
+      step(1);
+    end
+    assert_clk_reset();
+    step(RESET_CLK_CYCLES);
+    if (variant == 2) begin
+      axi_rst_n = 1;
+      step(1);
+    end
+    first_cycle_access(variant % 2);
+    rst_n = 1;
+    release_cycle = cycle;
+    if (variant == 0 || variant == 3) begin
+      axi_rst_n = 1;
+    end
+    fork
+      watch_clk_release(1, variant == 1 ? 2 : 0);
+      begin
+        reg_read(REG_STATUS, value);
+        if (ar_cycle != release_cycle + 8) fail($sformatf("first AXI handshake at r%0d after the joint reset, expected r8", ar_cycle - release_cycle));
+        if (value[4:1] != 4'b0000) fail($sformatf("STATUS %h after a joint reset", value));
+      end
+    join
+  endtask
+
+  task automatic test_reset_both();
+    check_reset_values();
+
+    $display("reset_both: joint reset in each clk cycle of an AXI write with its response held");
+    for (int offset = 0; offset < 8; offset++) begin
+      bit done;
+      background_traffic(60, 60, 80);
+      load_shadow(active_rows ^ matrix_t'(offset + 1), address_t'(offset));
+      axi_hold_bready = 1;
+      fork
+        begin
+          axi_write(offset < 4 ? REG_INJECT : REG_CTRL,
+                    offset < 4 ? inject_word(offset, 1, 2, 1, 1) : 32'h1, 4'hF, done);
+        end
+        begin
+          step(offset + 1);
+          joint_reset(offset % 4);
+        end
+      join
+      axi_hold_bready = 0;
+      reg_expect(REG_STATUS, 32'h0, 32'h1E);
+      reg_expect(REG_INJECT, 32'h0);
+      reg_expect(REG_HASH_KEY, 32'h0);
+      reg_expect(REG_HASH_ROW, 32'h1);
+      step(40);
+      stop_traffic();
+      wait_quiet();
+    end
+
+    $display("reset_both: joint reset with a commit in progress");
+    hold_cell_at_egress();
+    reg_write(REG_CTRL, 32'h1);
+    step(20);
+    reg_expect(REG_STATUS, 32'h2, 32'h1E);
+    joint_reset(0);
+    ready_mode[0] = READY_ALWAYS;
+    step(300);
+    reg_expect(REG_STATUS, 32'h1, 32'h1F);
+  endtask
+
+  // Register access
+
+  function automatic logic [31:0] reset_value(logic [7:0] address);
+    if (address >= REG_HASH_ROW && address < REG_HASH_ROW + 8'(4 * ADDR_W)) begin
+      return 32'(1) << ((address - REG_HASH_ROW) / 4);
+    end
+    if (address >= REG_ACTIVE_ROW && address < REG_ACTIVE_ROW + 8'(4 * ADDR_W)) begin
+      return 32'(1) << ((address - REG_ACTIVE_ROW) / 4);
+    end
+    return 32'h0;
+  endfunction
+
+  task automatic check_reset_values();
+    for (int offset = 0; offset < 256; offset += 4) begin
+      if (offset == REG_STATUS) begin
+        reg_expect(8'(offset), 32'h1);
+      end
+      else begin
+        reg_expect(8'(offset), reset_value(8'(offset)));
+      end
+    end
+  endtask
+
+  function automatic logic [31:0] merge_bytes(logic [31:0] old, logic [31:0] value, logic [3:0] strobe);
+    logic [31:0] merged;
+    for (int i = 0; i < 4; i++) begin
+      merged[8*i +: 8] = strobe[i] ? value[8*i +: 8] : old[8*i +: 8];
+    end
+    return merged;
+  endfunction
+
+  task automatic test_registers();
+    logic [31:0] value;
+    commit_t outcome;
+    address_t address;
+
+    $display("registers: reset values of every offset");
+    check_reset_values();
+
+    $display("registers: byte strobes on read-write registers");
+    for (int i = 0; i < 24; i++) begin
+      logic [3:0] strobe;
+      logic [31:0] data;
+      logic [7:0] target;
+      target = (i % 3 == 0) ? REG_HASH_KEY : REG_HASH_ROW + 8'(4 * (i % ADDR_W));
+      reg_read(target, value);
+      strobe = 4'(rng.below(16));
+      data = 32'(rng.next());
+      reg_write(target, data, strobe);
+      reg_expect(target, merge_bytes(value, data, strobe) & 32'h7FF);
+    end
+    for (int i = 0; i < 8; i++) begin
+      logic [3:0] strobe;
+      logic [31:0] data;
+      reg_read(REG_INJECT, value);
+      strobe = 4'(rng.below(8));
+      data = 32'(rng.next()) & 32'h7FFF_FFFF;
+      reg_write(REG_INJECT, data, strobe);
+      reg_expect(REG_INJECT, merge_bytes(value, data, strobe) & 32'h0037_FFFF);
+    end
+    reg_write(REG_INJECT, 32'h0);
+    load_shadow(identity_matrix(), '0);
+
+    $display("registers: read-only and unmapped offsets ignore writes");
+    for (int i = 0; i < 13; i++) begin
+      logic [7:0] targets [13] = '{REG_ACTIVE_KEY, REG_ACTIVE_ROW, REG_ACTIVE_ROW + 8'h28, REG_ECC_CORR,
+                                  REG_ECC_UNCORR + 8'hC, REG_FIFO_LEVEL, REG_RETBUF_LEVEL, REG_TRACKER_LEVEL,
+                                  REG_STORED, 8'h3C, 8'hB4, 8'hFC, 8'h70};
+      reg_write(targets[i], 32'hFFFF_FFFF);
+      reg_expect(targets[i], reset_value(targets[i]));
+    end
+    reg_write(REG_CTRL, 32'h0);
+    reg_expect(REG_CTRL, 32'h0);
+
+    $display("registers: the two low address bits are ignored");
+    reg_write(REG_HASH_ROW + 8'h7, 32'h123);
+    reg_expect(REG_HASH_ROW + 8'h4, 32'h123);
+    reg_expect(REG_HASH_ROW + 8'h5, 32'h123);
+    reg_write(REG_HASH_ROW + 8'h6, 32'h2);
+    reg_expect(REG_HASH_ROW + 8'h4, 32'h2);
+
+    $display("registers: sticky status bits and write-one-to-clear");
+    address = address_in_group(1);
+    queue_write(0, address);
+    wait_quiet();
+    commit_mapping(identity_matrix(), 11'h1, outcome);
+    if (outcome != COMMIT_REFUSED) fail("commit with a stored cell not refused");
+    queue_read(0, address);
+    wait_quiet();
+    status_sticky_cases();
+
+    $display("registers: corrected errors counted in each cycle of the AXI period");
+    ecc_events_each_phase();
+
+    $display("registers: counter clear strobe");
+    reg_write(REG_CTRL, 32'h2, 4'hE);
+    check_ecc_counters();
+    reg_write(REG_CTRL, 32'h2, 4'h1);
+    for (int g = 0; g < GROUPS; g++) begin
+      expected_corrected[g] = 0;
+      expected_uncorrectable[g] = 0;
+    end
+    check_ecc_counters();
+
+    $display("registers: injection consumed in each cycle of the AXI period");
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        address_t target;
+        address_t second;
+        address_t pair [$];
+        int baseline;
+        int group;
+        group = rng.below(GROUPS);
+        arm_injection(group, 17, 200, 1);
+        distinct_addresses(group, 2, pair);
+        target = pair[0];
+        second = pair[1];
+        while (axi_phase !== 1'(phase)) step();
+        suspect_group = group;
+        suspect_kind = INJECT_DOUBLE;
+        queue_write(lane, target);
+        queue_write(lane, second, 1);
+        wait_quiet();
+        suspect_group = -1;
+        expect_disarmed();
+        baseline = model.uncorrectable_seen[group];
+        queue_read(0, target);
+        wait_quiet();
+        if (model.uncorrectable_seen[group] != baseline + 1) fail("armed injection missed the first write");
+        queue_read(1, second);
+        wait_quiet();
+        if (model.uncorrectable_seen[group] != baseline + 1) fail("injection corrupted a second write");
+        expected_uncorrectable[group]++;
+      end
+    end
+    check_ecc_counters();
+  endtask
+
+  // Sticky status bits set at varied clk cycles and cleared by strobes
+  task automatic status_sticky_cases();
+    logic [31:0] value;
+    for (int i = 0; i < 4; i++) begin
+      matrix_t rows;
+      rows = rng.invertible_matrix();
+      rows[i + 2] = rows[i];
+      load_shadow(rows, '0);
+      step(i);
+      reg_write(REG_CTRL, 32'h1);
+      step(60);
+      reg_read(REG_STATUS, value);
+      if (value[4:1] != 4'b0100) fail($sformatf("STATUS %h after a singular commit", value));
+      reg_write(REG_STATUS, 32'h1C, 4'hE);
+      reg_expect(REG_STATUS, 32'h8, 32'h1C);
+      reg_write(REG_STATUS, 32'h4, 4'h1);
+      reg_expect(REG_STATUS, 32'h8, 32'h1C);
+      reg_write(REG_STATUS, 32'h8, 4'h1);
+      reg_expect(REG_STATUS, 32'h1, 32'h1F);
+    end
+    check_active_mapping();
+    load_shadow(identity_matrix(), '0);
+  endtask
+
+  task automatic ecc_events_each_phase();
+    address_t targets [$];
+    int group;
+    logic [31:0] value;
+    logic [31:0] previous;
+    group = rng.below(GROUPS);
+    distinct_addresses(group, 4, targets);
+    foreach (targets[i]) begin
+      arm_injection(group, rng.below(CODE_BITS), 0, 0);
+      queue_write(i % 2, targets[i]);
+      wait_quiet();
+      expect_disarmed();
+    end
+    reg_read(REG_ECC_CORR + 8'(4 * group), previous);
+    fork
+      begin
+        foreach (targets[i]) begin
+          longint accepted;
+          while (axi_phase !== 1'(i % 2)) step();
+          queue_read(i % 2, targets[i]);
+          wait_read_accepted(i % 2, targets[i], accepted);
+          step(1 + i);
+        end
+      end
+      begin
+        for (int i = 0; i < 10; i++) begin
+          reg_read(REG_ECC_CORR + 8'(4 * group), value);
+          if (value < previous || value > previous + 4) fail($sformatf("ECC_CORR%0d moved from %0d to %0d", group, previous, value));
+          previous = value;
+        end
+      end
+    join
+    wait_quiet();
+    expected_corrected[group] += 4;
+    check_ecc_counters();
+  endtask
+
+  // Commit refusals and new mappings
+
+  task automatic test_commit();
+    commit_t outcome;
+    address_t address;
+    matrix_t rows;
+    address_t key;
+
+    $display("commit: refused with a cell stored");
+    address = 11'd5;
+    queue_write(0, address);
+    wait_quiet();
+    reg_expect(REG_STATUS, 32'h0, 32'h1);
+    commit_mapping(identity_matrix(), 11'h1, outcome);
+    if (outcome != COMMIT_REFUSED) fail("commit accepted with a cell stored (review case 2)");
+    queue_read(1, address);
+    wait_quiet();
+    reg_expect(REG_STATUS, 32'h1, 32'h1);
+
+    $display("commit: refused while a cell waits at a stopped egress lane");
+    address = address_in_group(2);
+    queue_write(1, address);
+    wait_quiet();
+    ready_mode[0] = READY_LOW;
+    queue_read(0, address);
+    step(30);
+    reg_expect(REG_STORED, 32'h0);
+    reg_expect(REG_STATUS, 32'h0, 32'h1);
+    load_shadow(identity_matrix(), 11'h2);
+    start_commit();
+    queue_write(1, address_in_group(3));
+    finish_commit(identity_matrix(), 11'h2, outcome);
+    if (outcome != COMMIT_REFUSED) fail("commit accepted with a cell in the egress buffer");
+    $display("commit: write port reopened %0d cycles after the commit response", write_after_mark - closure_mark_seen);
+    if (write_after_mark - closure_mark_seen < 248 || write_after_mark - closure_mark_seen > 300) begin
+      fail($sformatf("refused commit waited %0d cycles for idle, expected 256", write_after_mark - closure_mark_seen));
+    end
+    ready_mode[0] = READY_ALWAYS;
+    wait_quiet();
+    drain_stored();
+
+    $display("commit: refused under traffic, ports closed until it ends, second strobe ignored");
+    background_traffic(100, 100, 100);
+    step(30);
+    load_shadow(identity_matrix(), 11'h3);
+    start_commit();
+    reg_write(REG_CTRL, 32'h1);
+    finish_commit(identity_matrix(), 11'h3, outcome);
+    if (outcome != COMMIT_REFUSED) fail("commit accepted during traffic");
+    $display("commit: ports reopened %0d cycles (writes) and %0d cycles (reads) after the commit response",
+             write_after_mark - closure_mark_seen, read_after_mark - closure_mark_seen);
+    if (write_after_mark < 0 || write_after_mark - closure_mark_seen > 300) begin
+      fail($sformatf("write port closed for %0d cycles by a refused commit", write_after_mark - closure_mark_seen));
+    end
+    if (read_after_mark < 0 || read_after_mark - closure_mark_seen > 300) begin
+      fail($sformatf("read port closed for %0d cycles by a refused commit", read_after_mark - closure_mark_seen));
+    end
+    stop_traffic();
+    wait_quiet();
+    step(300);
+    reg_expect(REG_STATUS, 32'h0, 32'h1E);
+    drain_stored();
+
+    $display("commit: singular matrices refused");
+    for (int i = 0; i < 4; i++) begin
+      rows = rng.invertible_matrix();
+      if (i == 0) rows[4] = '0;
+      else if (i == 3) rows = last_column_dependent(rows);
+      else rows[i] = rows[i + 5] ^ rows[i + 6];
+      commit_mapping(rows, address_t'(rng.next()), outcome);
+      if (outcome != COMMIT_SINGULAR) fail("singular matrix not refused");
+    end
+
+    for (int round = 0; round < 2; round++) begin
+      rows = rng.invertible_matrix();
+      key = address_t'(rng.next());
+      $display("commit: new mapping %0d accepted while idle, a write offered during the commit", round);
+      load_shadow(rows, key);
+      start_commit();
+      address = address_t'(rng.below(CELLS));
+      queue_write(round, address);
+      finish_commit(rows, key, outcome);
+      if (outcome != COMMIT_DONE) fail($sformatf("commit of an invertible matrix ended as %s", outcome.name()));
+      $display("commit: write port reopened %0d cycles after the commit response", write_after_mark - closure_mark_seen);
+      if (write_after_mark - closure_mark_seen < 16 || write_after_mark - closure_mark_seen > 300) begin
+        fail($sformatf("write accepted %0d cycles after the commit response", write_after_mark - closure_mark_seen));
+      end
+      reg_expect(REG_STATUS, 32'h0, 32'h1E);
+      queue_read(round ^ 1, address);
+      wait_quiet();
+
+      // Check that writes and reads use the new mapping
+      for (int g = 0; g < GROUPS; g++) begin
+        injected_cell(g, 40 + g, 41 + g, 1, g % 2);
+      end
+      background_traffic(80, 80, 90);
+      step(400);
+      stop_traffic();
+      wait_quiet();
+      drain_stored();
+    end
+  endtask
+
+  // Replace the last column by a sum of the others, so that only the last pivot is missing
+  function automatic matrix_t last_column_dependent(matrix_t rows);
+    address_t columns;
+    columns = address_t'(rng.below(1 << (ADDR_W - 1)) | 1);
+    for (int i = 0; i < ADDR_W; i++) begin
+      rows[i][ADDR_W - 1] = ^(rows[i][ADDR_W - 2:0] & columns[ADDR_W - 2:0]);
+    end
+    return rows;
+  endfunction
+
+  // Read every stored cell so that nothing stays behind
+  task automatic drain_stored();
+    int lane;
+    lane = 0;
+    while (full_pool.size() > 0) begin
+      address_t address;
+      address = full_pool.members[0];
+      full_pool.remove(address);
+      queue_read(lane, address);
+      lane ^= 1;
+    end
+    wait_quiet();
+  endtask
+
+  // Injected errors at the ports
+
+  task automatic test_ecc();
+    int positions [8] = '{0, 1, 127, 255, 256, 277, 278, 287};
+
+    $display("ecc: single errors corrected at every field boundary");
+    foreach (positions[i]) begin
+      injected_cell(i % GROUPS, positions[i], 0, 0, i % 2);
+    end
+    check_ecc_counters();
+
+    $display("ecc: double errors flagged on eg_err");
+    for (int i = 0; i < 8; i++) begin
+      int first;
+      int second;
+      first = positions[i];
+      second = positions[(i + 3) % 8];
+      injected_cell((i + 1) % GROUPS, first, second, 1, i % 2);
+    end
+    check_ecc_counters();
+
+    $display("ecc: equal positions flip one bit, positions above 287 flip nothing");
+    injected_cell_as(0, 77, 77, 1, 0, INJECT_SINGLE);
+    injected_cell_as(1, 300, 0, 0, 1, INJECT_NONE);
+    injected_cell_as(2, 511, 20, 1, 0, INJECT_SINGLE);
+    injected_cell_as(3, 288, 400, 1, 1, INJECT_NONE);
+
+    $display("ecc: injection disarmed by a write of zero");
+    arm_injection(2, 10, 11, 1);
+    reg_write(REG_INJECT, 32'h0, 4'h8);
+    expect_disarmed();
+    queue_write(0, address_in_group(2));
+    wait_quiet();
+
+    $display("ecc: lane 0 takes the injection when both lanes write the group together");
+    for (int i = 0; i < 2; i++) begin
+      address_t first;
+      address_t second;
+      address_t pair [$];
+      int baseline;
+      int group;
+      group = rng.below(GROUPS);
+      arm_injection(group, 30, 31, 1);
+      distinct_addresses(group, 2, pair);
+      first = pair[0];
+      second = pair[1];
+      queue_write(0, first);
+      queue_write(1, second);
+      suspect_group = group;
+      suspect_kind = INJECT_DOUBLE;
+      wait_quiet();
+      suspect_group = -1;
+      baseline = model.uncorrectable_seen[group];
+      queue_read(0, second);
+      wait_quiet();
+      if (model.uncorrectable_seen[group] != baseline) fail("lane 1 write took the injection");
+      queue_read(1, first);
+      wait_quiet();
+      if (model.uncorrectable_seen[group] != baseline + 1) fail("lane 0 write did not take the injection");
+      expected_uncorrectable[group]++;
+    end
+
+    $display("ecc: exactly one write corrupted while writes stream into the group");
+    for (int i = 0; i < 4; i++) begin
+      address_t targets [$];
+      int group;
+      int baseline;
+      group = rng.below(GROUPS);
+      baseline = model.uncorrectable_seen[group];
+      distinct_addresses(group, 40, targets);
+      foreach (targets[j]) begin
+        queue_write(0, targets[j], (j == 0) ? i : 0);
+      end
+      suspect_group = group;
+      suspect_kind = INJECT_DOUBLE;
+      step(4);
+      arm_injection(group, 50 + i, 60 + i, 1);
+      wait_quiet();
+      suspect_group = -1;
+      expect_disarmed();
+      foreach (targets[j]) queue_read(j % 2, targets[j]);
+      wait_quiet();
+      $display("ecc: %0d of %0d streamed cells flagged", model.uncorrectable_seen[group] - baseline, targets.size());
+      if (model.uncorrectable_seen[group] - baseline != 1) begin
+        fail($sformatf("injection corrupted %0d writes, expected exactly one", model.uncorrectable_seen[group] - baseline));
+      end
+      expected_uncorrectable[group]++;
+    end
+
+    $display("ecc: single error corrupts exactly one streamed write");
+    for (int i = 0; i < 2; i++) begin
+      address_t targets [$];
+      int group;
+      group = rng.below(GROUPS);
+      distinct_addresses(group, 30, targets);
+      foreach (targets[j]) begin
+        queue_write(i, targets[j]);
+      end
+      step(3);
+      arm_injection(group, 90, 0, 0);
+      wait_quiet();
+      expect_disarmed();
+      foreach (targets[j]) queue_read(j % 2, targets[j]);
+      wait_quiet();
+      expected_corrected[group]++;
+      check_ecc_counters();
+    end
+
+    sweep_single_errors();
+
+    $display("ecc: counters cleared");
+    reg_write(REG_CTRL, 32'h2);
+    for (int g = 0; g < GROUPS; g++) begin
+      expected_corrected[g] = 0;
+      expected_uncorrectable[g] = 0;
+    end
+    check_ecc_counters();
+  endtask
+
+  // Flip every codeword bit once in every group
+  task automatic sweep_single_errors();
+    address_t targets [$];
+    $display("ecc: single error at each of the %0d codeword positions in every group", CODE_BITS);
+    for (int g = 0; g < GROUPS; g++) begin
+      distinct_addresses(g, CODE_BITS, targets);
+      suspect_group = g;
+      suspect_kind = INJECT_SINGLE;
+      foreach (targets[p]) begin
+        arm_injection(g, p, 0, 0);
+        queue_write(p % 2, targets[p]);
+
+        // Let the write leave the FIFO before the positions change
+        step(4);
+      end
+      wait_quiet();
+      suspect_group = -1;
+      expect_disarmed();
+      foreach (targets[p]) begin
+        queue_read(p % 2, targets[p]);
+      end
+      wait_quiet();
+      expected_corrected[g] += CODE_BITS;
+    end
+    check_ecc_counters();
+  endtask
+
+  // Mixed random traffic
+
+  task automatic test_random();
+    commit_t outcome;
+    int armed_group;
+    logic [31:0] value;
+
+    $display("random: random invertible mapping");
+    commit_mapping(rng.invertible_matrix(), address_t'(rng.next()), outcome);
+    if (outcome != COMMIT_DONE) fail("commit of an invertible matrix refused");
+
+    armed_group = -1;
+    for (int round = 0; round < 12; round++) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        write_random[lane] = 1;
+        write_percent[lane] = 30 + rng.below(71);
+        read_random[lane] = 1;
+        read_percent[lane] = 30 + rng.below(71);
+        random_group[lane] = rng.chance(25) ? int'(rng.below(GROUPS)) : -1;
+        ready_mode[lane] = rng.chance(30) ? READY_ALWAYS : READY_RANDOM;
+        ready_percent[lane] = 10 + rng.below(91);
+      end
+      $display("random: round %0d, write %0d%% %0d%%, read %0d%% %0d%%, ready %0d%% %0d%%", round, write_percent[0],
+               write_percent[1], read_percent[0], read_percent[1], ready_percent[0], ready_percent[1]);
+      for (int access = 0; access < 6; access++) begin
+        case (rng.below(6))
+          0: begin
+            reg_read(REG_FIFO_LEVEL, value);
+            for (int g = 0; g < GROUPS; g++) begin
+              if (value[4*g +: 4] > 4'(pb_pkg::COLLISION_FIFO_DEPTH)) fail($sformatf("FIFO_LEVEL %h above depth", value));
+            end
+          end
+          1: begin
+            reg_read(REG_RETBUF_LEVEL, value);
+            for (int g = 0; g < GROUPS; g++) begin
+              if (value[8*g +: 7] > 7'(RETURN_SLOTS)) fail($sformatf("RETBUF_LEVEL %h above 64", value));
+            end
+          end
+          2: begin
+            reg_read(REG_TRACKER_LEVEL, value);
+            if (value[6:0] > 7'd64 || value[14:8] > 7'd64) fail($sformatf("TRACKER_LEVEL %h above 64", value));
+          end
+          3: begin
+            logic [31:0] row;
+            int index;
+            index = rng.below(ADDR_W);
+            row = 32'(rng.next()) & 32'h7FF;
+            reg_write(REG_HASH_ROW + 8'(4 * index), row);
+            reg_expect(REG_HASH_ROW + 8'(4 * index), row);
+          end
+          4: begin
+            if (armed_group >= 0) begin
+              reg_read(REG_INJECT, value);
+              if (!value[31]) begin
+                expected_corrected[armed_group]++;
+                armed_group = -1;
+              end
+            end
+            else begin
+              armed_group = rng.below(GROUPS);
+              arm_injection(armed_group, rng.below(CODE_BITS), 0, 0);
+            end
+          end
+          default: begin
+            reg_read(REG_STORED, value);
+            if (value[11:0] > 12'd2048) fail($sformatf("STORED %0d above 2048", value));
+          end
+        endcase
+      end
+      step(150 + rng.below(150));
+    end
+    stop_traffic();
+    wait_quiet();
+    if (armed_group >= 0) begin
+      reg_read(REG_INJECT, value);
+      if (!value[31]) begin
+        expected_corrected[armed_group]++;
+      end
+      else begin
+        reg_write(REG_INJECT, 32'h0);
+      end
+    end
+    drain_stored();
+    check_ecc_counters();
+  endtask
+
+endmodule
