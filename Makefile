@@ -78,7 +78,9 @@ $(BUILD)/%/detail_place.stamp: $(BUILD)/%/5_stitch.odb FORCE
 $(BUILD)/%/6_place.odb $(BUILD)/%/place.def: $(BUILD)/%/detail_place.stamp
 	@$(call run_layout,$*,detail_place)
 
-place: $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/place.def)
+place: $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/place.def) place-top
+
+include flow/backend.mk
 
 # Pictures
 doc/images/%_place.png: $(BUILD)/%/place.def flow/picture.tcl
@@ -88,7 +90,7 @@ doc/images/%_place.png: $(BUILD)/%/place.def flow/picture.tcl
 	  $(picture) flow/picture.tcl > $(BUILD)/$*/logs/picture.log 2>&1 || { tail -20 $(BUILD)/$*/logs/picture.log; exit 1; }
 	@test -s $@ || { tail -5 $(BUILD)/$*/logs/picture.log; exit 1; }
 
-pictures: $(foreach level,$(PARTITIONS),doc/images/$(level)_place.png)
+pictures: $(foreach level,$(PARTITIONS),doc/images/$(level)_place.png) doc/images/pb_top_place.png
 
 # Floorplan and scan targets
 check-floorplan: $(foreach level,$(PARTITIONS),check-floorplan-$(level))
@@ -108,34 +110,44 @@ equivalence-%: $(BUILD)/%/6_place.odb
 	@$(call prove_equivalence,$*)
 
 # Early sign-off of the constraints
-# The partitions are judged on their placed DEF, the top on its netlist.
+# Every level is judged on its placed DEF, the top with the partitions'
+# timing views.
 early: $(foreach level,$(LEVELS),early-$(level))
 
-early-pb_top: $(BUILD)/pb_top/synth.v
+early-pb_top: $(BUILD)/pb_top/place.def abstracts
 	signoff run signoff/pb_top.toml --early $<
 
 early-%: $(BUILD)/%/place.def
 	signoff run signoff/$*.toml --early $<
+
+include flow/top.mk
 
 # Continuous integration
 # The flow places the main partition, checks it against the floorplan and
 # scan targets and proves its placed netlist equal to the RTL.
 ci-flow: $(BUILD)/pb_group/place.def check-floorplan-pb_group equivalence-pb_group
 
-ci: ci-flow early
+ci: ci-flow early bench
 
 # Model checking
 model:
 	$(MAKE) -C model
 
-# Testbench and sign-off
-# These stay failing until the testbench and the sign-off configurations
-# define them, because a check that can't run must not pass.
-bench:
-	@echo "bench: no testbench target is defined"; exit 1
+# Testbench and mutants under the sign-off command
+# Each level gets a folder of its own, because a run empties its folder.
+BENCH_CHECKS ?= lock,design,bench,mutants
+bench: $(foreach level,$(LEVELS),bench-$(level))
 
+bench-%: FORCE
+	@echo "bench: $* ($(BENCH_CHECKS))"
+	@mkdir -p $(BUILD)/checks
+	@signoff run signoff/$*.toml --only $(BENCH_CHECKS) --out $(BUILD)/checks/$*-bench \
+	  > $(BUILD)/checks/$*-bench.log 2>&1 || { tail -40 $(BUILD)/checks/$*-bench.log; exit 1; }
+	@grep -E '^(PASS|FAIL|SIGNOFF)|survivor' $(BUILD)/checks/$*-bench.log | sed 's/^/bench: $* /'
+
+# Whole sign-off, one level at a time, partitions first
 signoff:
-	@echo "signoff: no sign-off target is defined"; exit 1
+	@echo "signoff: no whole sign-off target is defined yet"; exit 1
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))

@@ -89,7 +89,9 @@
   "platform": "asap7",
   "flow": {
     "config": "Makefile",
-    "sdc": []
+    "sdc": [
+      "constraints/pb_top.func.sdc"
+    ]
   },
   "goal": {
     "figure": "bench_write_rate",

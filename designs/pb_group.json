@@ -88,8 +88,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/pb_group.func.sdc",
-      "constraints/pb_group.shift.sdc"
+      "constraints/pb_group.func.sdc"
     ]
   },
   "goal": {

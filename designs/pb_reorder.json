@@ -87,8 +87,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/pb_reorder.func.sdc",
-      "constraints/pb_reorder.shift.sdc"
+      "constraints/pb_reorder.func.sdc"
     ]
   },
   "goal": {

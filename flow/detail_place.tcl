@@ -63,7 +63,7 @@ file delete $build/reports/place.congestion
 global_route -allow_congestion -verbose -congestion_report_file $build/reports/place.congestion
 set overflow 0
 if {[file exists $build/reports/place.congestion]} {
-  set overflow [llength [regexp -all -inline {<bbox} [read [open $build/reports/place.congestion]]]]
+  set overflow [llength [regexp -all -inline {violation type} [read [open $build/reports/place.congestion]]]]
 }
 puts "place: $overflow congested edges after global routing"
 

@@ -19,6 +19,15 @@ pb_reorder   second      detailed placement   +40.4     0         +1.4     0    
 pb_group     third       detailed placement   +42.2     0         -2.9     0         \-   2,605.0    ``first_placement.rst``
 pb_reorder   third       detailed placement   +47.0     0         +1.4     0         \-   3,245.4    ``first_placement.rst``
 pb_group     bad inputs  stopped as expected  \-        \-        \-       \-        \-   \-         ``flow_checks.rst``
+pb_top       first       detailed placement   +47.5     0         +52.4    22        \-   3,713.3    ``top_placement.rst``
+pb_top       second      global placement     \-        \-        \-       \-        \-   \-         ``top_placement.rst``
+pb_top       third       detailed placement   +38.6     0         +53.1    0         \-   3,784.3    ``top_placement.rst``
+pb_top       fourth      detailed placement   +42.5     0         +50.3    1         \-   3,701.4    ``top_placement.rst``
+pb_top       fifth       detailed placement   +35.0     0         +38.9    35        \-   3,711.9    ``top_placement.rst``
+pb_top       sixth       detailed placement   +38.1     0         +51.2    0         \-   3,805.3    ``top_placement.rst``
+pb_top       seventh     detailed placement   +37.7     0         +41.8    0         \-   3,813.7    ``top_placement.rst``
 ===========  ==========  ===================  ========  ========  =======  ========  ===  =========  ===========================
 
-The synthesis slack comes from the synthesis timer, without wires.
+The synthesis slack comes from the synthesis timer, without wires. The
+second run of ``pb_top`` stopped in detailed placement. The figures of
+``pb_top`` rest on the partitions' views of their placed databases.

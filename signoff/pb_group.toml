@@ -1,5 +1,13 @@
-include = "signoff/pb_group.limits.toml"
+include = ["signoff/pb_group.limits.toml", "constraints/pb_group.ports.toml"]
 design = "designs/pb_group.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pb_group.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pb_group.shift.sdc"]
 
 [files]
 synth = "build/pb_group/synth.v"

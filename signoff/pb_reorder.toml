@@ -1,5 +1,13 @@
-include = "signoff/pb_reorder.limits.toml"
+include = ["signoff/pb_reorder.limits.toml", "constraints/pb_reorder.ports.toml"]
 design = "designs/pb_reorder.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pb_reorder.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pb_reorder.shift.sdc"]
 
 [files]
 synth = "build/pb_reorder/synth.v"

@@ -1,5 +1,13 @@
-include = "signoff/pb_top.limits.toml"
+include = ["signoff/pb_top.limits.toml", "constraints/pb_top.ports.toml"]
 design = "design.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pb_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pb_top.shift.sdc"]
 
 [files]
 synth = "build/pb_top/synth.v"

@@ -4,3 +4,54 @@
 # The partitions are hardened apart and stand here as black boxes.
 set macros {}
 set blackboxes {pb_group pb_reorder}
+
+# Partitions
+set partitions $blackboxes
+set group_pattern {^u_group(\d)$}
+
+# Floorplan
+# The margin is a whole number of rows and of M4 pitches, so that the west
+# pins of pb_reorder stay on the top's tracks, and it holds the buffers of
+# the ports on the north and east edges.
+set margin 2.16
+set channel 8.0
+set partition_grid 0.432
+set partition_halo 1.08
+set tap_distance 25
+
+# Register block in the south-west corner, beside the register port, as
+# shares of the west column's width and of the die's height
+set register_block_pattern {^(u_register_block|u_axi_slave|u_clock_divider|u_reset_sync_axi|u_reset_sync_register)\.}
+set register_block_share {0.5 0.3}
+
+# Spine wires across the cut between the group columns
+set spine_wires 1353
+set spine_track_use 0.70
+set spine_layers {M4 M6}
+
+# Routing
+set top_routing_layer M7
+
+# Power grid
+# Bumps stand on a square array with VDD and VSS alternating like a
+# checkerboard, so each rail's bumps are twice the array pitch apart along
+# both axes. The mesh pitch is half the array pitch, so that one strap of
+# each rail passes under every bump.
+set rail_strap_pitch 5.4
+set partition_strap_pitch 10.8
+set bump_pitch 20.0
+set bump_size 10.0
+set mesh_pitch [expr {$bump_pitch / 2}]
+
+# Placement
+set place_density 0.60
+set port_buffer BUFx4_ASAP7_75t_R
+
+# Scan
+# The top's own chains take the last five scan ports, after the chains of
+# the four groups and of pb_reorder.
+set scan_chains 5
+set first_scan_port 21
+set max_chain_length 1100
+set scan_band_width 2.7
+set scan_enable_fanout 32

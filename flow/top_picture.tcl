@@ -1,0 +1,26 @@
+# Top layout picture
+
+set build $::env(BUILD_DIR)
+set platform $::env(PLATFORM_DIR)
+source flow/pb_top/settings.tcl
+
+# Read the layout
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach partition $partitions {
+  read_lef [file dirname $build]/$partition/$partition.lef
+}
+read_def $::env(DEF)
+
+# Show cells and partitions without the grid
+gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Instances/*" visible true
+
+# Save the whole die, 2400 pixels wide
+# The offscreen view has no size of its own, so the area is given. Below
+# about 4 pixels per um the viewer leaves standard cells out.
+set die [[ord::get_db_block] getDieArea]
+set area [lmap corner [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $corner}]
+save_image -area $area -width 2400 $::env(IMAGE)

@@ -1,0 +1,137 @@
+# Top power grid
+
+source flow/top_setup.tcl
+read_db $build/2_scan.odb
+
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set width [ord::dbu_to_microns [$die dx]]
+set height [ord::dbu_to_microns [$die dy]]
+
+# Connect supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Lay the bump array
+# The array is centred on the die, and a site holds VDD where the sum of
+# its column and row is even.
+proc bump_origin {length} {
+  global bump_pitch bump_size
+  set sites [expr {int(floor(($length - $bump_size) / $bump_pitch)) + 1}]
+  list $sites [expr {($length - ($sites - 1) * $bump_pitch) / 2}]
+}
+lassign [bump_origin $width] columns x_origin
+lassign [bump_origin $height] rows y_origin
+
+# Find the offset of the first strap of a mesh layer
+# Each column or row of bumps has a VDD strap a quarter of the mesh pitch
+# before it and a VSS strap a quarter after it.
+proc mesh_offset {origin strap_width} {
+  global mesh_pitch
+  set offset [expr {$origin - $mesh_pitch / 4 - $strap_width / 2}]
+  expr {$offset - floor($offset / $mesh_pitch) * $mesh_pitch}
+}
+
+# Rails, straps and mesh over the top's rows
+# M5 straps stand over the top's own rows only and join the M8 mesh
+# through stacked vias. The top draws no M6 straps, so the spine's
+# horizontal tracks stay free for signals.
+set mesh_width 1.6
+set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $rail_strap_pitch -offset 0.3
+add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
+  -offset [mesh_offset $y_origin $mesh_width] -starts_with POWER
+add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
+  -offset [mesh_offset $x_origin $mesh_width] -starts_with POWER
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+
+# Vias above M5
+# The router's default via arrays break the cut spacing on V6 and V8, so
+# these stacks take the cut pitches that passed the kit's rules.
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# Partition supply pins
+# M7 straps cross the M6 supply pins of every partition and rise to the
+# mesh.
+set partition_strap_width 0.544
+define_pdn_grid -name partitions -macro -cells {pb_group pb_reorder} -voltage_domains CORE
+add_pdn_stripe -grid partitions -layer M7 -width $partition_strap_width \
+  -spacing [expr {$partition_strap_pitch / 2 - $partition_strap_width}] -pitch $partition_strap_pitch -offset 1.0
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid partitions -layers {M7 M8}
+
+pdngen
+
+# Record the bump feed points
+# Sign-off feeds each rail at points on the M9 straps under its bumps,
+# three along every strap that passes under a bump.
+set points {VDD {} VSS {}}
+set half [ord::microns_to_dbu [expr {$bump_size / 2}]]
+foreach net_name {VDD VSS} {
+  set straps {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
+      lappend straps [list [$box xMin] [$box xMax]]
+    }
+  }
+  set straps [lsort -unique $straps]
+  for {set column 0} {$column < $columns} {incr column} {
+    for {set row 0} {$row < $rows} {incr row} {
+      if {(($column + $row) % 2 == 0) != ($net_name eq "VDD")} continue
+      set x [ord::microns_to_dbu [expr {$x_origin + $column * $bump_pitch}]]
+      set y [expr {$y_origin + $row * $bump_pitch}]
+      set found 0
+      foreach strap $straps {
+        lassign $strap low high
+        set centre [expr {($low + $high) / 2}]
+        if {$centre < $x - $half || $centre > $x + $half} continue
+        foreach step {-1 0 1} {
+          dict lappend points $net_name [list [ord::dbu_to_microns $centre] [expr {$y + $step * $bump_size / 4}]]
+        }
+        set found 1
+      }
+      if {!$found} {
+        error "power grid: no $net_name strap under the bump at column $column, row $row"
+      }
+    }
+  }
+}
+set sources [open $build/power_sources.toml w]
+puts $sources "\[power\]"
+foreach net_name {VDD VSS} {
+  set entries [lmap point [dict get $points $net_name] {format {["M9", %.3f, %.3f]} {*}$point}]
+  puts $sources "sources.$net_name = \[\n  [join $entries ",\n  "]\n\]"
+}
+close $sources
+puts "power grid: $columns x $rows bumps at [format %.1f $bump_pitch] um from [format %.2f $x_origin] [format %.2f $y_origin] um, [llength [dict get $points VDD]] VDD and [llength [dict get $points VSS]] VSS feed points"
+
+# Check every supply pin
+set open 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+    if {[$iterm getNet] eq "NULL"} {
+      if {[incr open] <= 10} {
+        puts "power grid: [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+      }
+    }
+  }
+}
+if {$open} {
+  error "power grid: $open supply pins are unconnected"
+}
+
+# Check the grid
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
+puts "power grid: every supply pin reaches VDD or VSS"
+
+write_db $build/3_power.odb
