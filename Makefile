@@ -121,6 +121,7 @@ early-%: $(BUILD)/%/place.def
 	signoff run signoff/$*.toml --early $<
 
 include flow/top.mk
+include scripts/checks.mk
 
 # Continuous integration
 # The flow places the main partition, checks it against the floorplan and

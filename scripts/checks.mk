@@ -1,0 +1,179 @@
+# Own checks
+
+include tools/checks.mk
+
+CHECKS := $(BUILD)/checks_own
+cell_models := $(CHECKS)/cells.v
+macro_models := $(sort $(wildcard models/fake*.sv))
+rtl_models := $(sort $(wildcard models/*.sv))
+
+# Targets of the specification
+utilization_target_pct := 56
+utilization_tolerance_pct := 0.5
+hold_buffer_limit_pct := 10
+slvt_limit_pct := 25
+insertion_limit_ps := 595
+axi_insertion_limit_ps := 714
+skew_limit_ps := 100
+return_lead_ps := 30 40
+
+# Layouts and netlists of a level
+# A check takes the latest netlist or database that the flow has
+# written, and never starts the flow itself.
+level_netlist = $(firstword $(wildcard $(BUILD)/$(1)/final.v) $(BUILD)/$(1)/place.v)
+latest_database = $(firstword $(wildcard $(addprefix $(BUILD)/$(1)/,final.odb 9_route.odb 8_global_route.odb 7_cts.odb 6_place.odb)))
+tree_database = $(firstword $(wildcard $(addprefix $(BUILD)/$(1)/,final.odb 9_route.odb 8_global_route.odb 7_cts.odb)))
+require = for file in $(1); do test -f $$file || { echo "$(2): $$file is missing"; exit 1; }; done
+
+# Run a check on a bad input
+# The check must fail, and for the reason that the pattern names.
+expect_failure = if ( $(3) ) > $(1) 2>&1; then echo "bad input: accepted, see $(1)"; exit 1; fi; \
+  grep -E '$(2)' $(1) | head -3 | sed 's/^/bad input: /'; \
+  grep -qE '$(2)' $(1) || { echo "bad input: failed for another reason, see $(1)"; tail -5 $(1); exit 1; }
+
+.PHONY: checks scan reset-unknowns utilization cell-mix clock-insertion flat-timing checks-bad-inputs
+
+checks: scan reset-unknowns utilization cell-mix clock-insertion flat-timing
+
+# Scan shift
+# Every level shifts a random pattern through all of its chains. The top
+# runs twice, with its partitions as stubs that pass each chain through
+# one register, and linked with the partitions' own netlists.
+scan: scan-pb_group scan-pb_reorder scan-pb_top scan-slice
+
+$(cell_models): scripts/cell_models.tcl
+	@mkdir -p $(@D)
+	@tclsh scripts/cell_models.tcl $(PLATFORM_DIR)/verilog/stdcell $@
+
+run_scan = ports=$$(grep -vc '^\#' $(CHECKS)/scan/$(1)/chains.txt); \
+  $(call simulate_netlist,scan_shift_tb,LEVEL=$(2) SCAN_PORTS=$$ports,scripts/scan_shift_tb.sv $(3) $(cell_models) $(macro_models) +chains=$(CHECKS)/scan/$(1)/chains.txt) \
+  2>&1 | tee $(CHECKS)/scan/$(1)/shift.log | grep --line-buffered -E '^(scan|ERROR|FATAL)'
+
+scan-pb_group scan-pb_reorder: scan-%: $(cell_models) FORCE
+	@echo "scan: $* on $(call level_netlist,$*)"
+	@$(call require,$(call level_netlist,$*),scan)
+	@tclsh scripts/scan_chains.tcl $* level $(BUILD) $(CHECKS)/scan/$*
+	@$(call run_scan,$*,$*,$(call level_netlist,$*))
+
+scan-pb_top: $(cell_models) FORCE
+	@echo "scan: pb_top on $(call level_netlist,pb_top), partitions as stubs"
+	@$(call require,$(foreach level,$(LEVELS),$(call level_netlist,$(level))),scan)
+	@tclsh scripts/scan_chains.tcl pb_top blackbox $(BUILD) $(CHECKS)/scan/pb_top \
+	  $(call level_netlist,pb_group) $(call level_netlist,pb_reorder)
+	@$(call run_scan,pb_top,pb_top,$(call level_netlist,pb_top) $(CHECKS)/scan/pb_top/stubs.sv)
+
+scan-slice: $(cell_models) FORCE
+	@echo "scan: pb_top linked with the netlists of its partitions"
+	@$(call require,$(foreach level,$(LEVELS),$(call level_netlist,$(level))),scan)
+	@tclsh scripts/scan_chains.tcl pb_top slice $(BUILD) $(CHECKS)/scan/slice
+	@$(call run_scan,slice,pb_top,$(foreach level,$(LEVELS),$(call level_netlist,$(level))))
+
+# Control outputs after reset
+reset-unknowns: FORCE
+	@echo "reset: four-state simulation of the RTL from unknown registers"
+	@mkdir -p $(CHECKS)/reset
+	@$(call simulate_rtl,reset_unknowns_tb,$(pb_top_sources) $(rtl_models) scripts/reset_unknowns_tb.sv) \
+	  2>&1 | tee $(CHECKS)/reset/sim.log | grep --line-buffered -E '^(reset|ERROR|FATAL)'
+
+# Utilization of the partitions at floorplan
+utilization: $(foreach level,$(PARTITIONS),utilization-$(level))
+
+utilization-%: FORCE
+	@echo "utilization: $* at floorplan"
+	@$(call require,$(BUILD)/$*/2_scan.odb,utilization)
+	@mkdir -p $(CHECKS)/utilization
+	@LEVEL=$* DATABASE=$(BUILD)/$*/2_scan.odb REPORT=$(CHECKS)/utilization/$*.rpt \
+	  TARGET_PCT=$(utilization_target_pct) TOLERANCE_PCT=$(utilization_tolerance_pct) \
+	  $(layout) -log $(CHECKS)/utilization/$*.log scripts/utilization.tcl > /dev/null \
+	  || { grep -E '^(utilization|Error)' $(CHECKS)/utilization/$*.log; exit 1; }
+	@grep '^utilization' $(CHECKS)/utilization/$*.log
+
+# Hold buffer and SLVT shares of every level
+# The name pattern of hold buffers is first held against the database
+# from before any repair. A level whose latest database is from before
+# the clock tree has had no hold repair yet, which fails.
+cell-mix: $(foreach level,$(LEVELS),cell-mix-$(level))
+
+run_cell_mix = LEVEL=$(1) HOLD_LIMIT_PCT=$(hold_buffer_limit_pct) SLVT_LIMIT_PCT=$(slvt_limit_pct) \
+  $(layout) -log $(CHECKS)/cell_mix/$(1)$(2).log scripts/cell_mix.tcl > /dev/null \
+  || { grep -E '^(cell mix|Error)' $(CHECKS)/cell_mix/$(1)$(2).log; exit 1; }; \
+  grep '^cell mix' $(CHECKS)/cell_mix/$(1)$(2).log
+
+cell-mix-%: FORCE
+	@echo "cell mix: $* on $(call latest_database,$*)"
+	@$(call require,$(BUILD)/$*/5_stitch.odb $(call latest_database,$*),cell mix)
+	@mkdir -p $(CHECKS)/cell_mix
+	@DATABASE=$(BUILD)/$*/5_stitch.odb BEFORE_REPAIR=1 HOLD_REPAIRED=0 REPORT=/dev/null $(call run_cell_mix,$*,_before_repair)
+	@DATABASE=$(call latest_database,$*) REPORT=$(CHECKS)/cell_mix/$*.rpt \
+	  HOLD_REPAIRED=$(if $(call tree_database,$*),1,0) $(call run_cell_mix,$*)
+
+# Clock insertion and skew
+# Each partition is measured from its own clk port, and the top adds its
+# tree's arrival at every partition instance.
+clock-insertion: clock-insertion-pb_top
+
+run_clock = LEVEL=$(1) DATABASE=$(2) OUT_DIR=$(3) PLATFORM_DIR=$(PLATFORM_DIR) \
+  SKEW_LIMIT_PS=$(skew_limit_ps) RETURN_LEAD_PS="$(return_lead_ps)" \
+  INSERTION_LIMIT_PS=$(insertion_limit_ps) AXI_INSERTION_LIMIT_PS=$(axi_insertion_limit_ps) \
+  $(layout) -log $(3)/$(1).log scripts/clock_insertion.tcl
+
+clock-insertion-pb_group clock-insertion-pb_reorder: clock-insertion-%: FORCE
+	@echo "clock: $* on $(call tree_database,$*)"
+	@test -n "$(call tree_database,$*)" || { echo "clock: $* has no database with a clock tree"; exit 1; }
+	@mkdir -p $(CHECKS)/clock
+	@$(call run_clock,$*,$(call tree_database,$*),$(CHECKS)/clock) > /dev/null \
+	  || { grep -E '^(clock|Error)' $(CHECKS)/clock/$*.log; exit 1; }
+	@grep -E '^clock' $(CHECKS)/clock/$*.log; cat $(CHECKS)/clock/$*.rpt
+
+clock-insertion-pb_top: clock-insertion-pb_group clock-insertion-pb_reorder FORCE
+	@echo "clock: pb_top on $(or $(call tree_database,pb_top),no database with a clock tree)"
+	@$(call run_clock,pb_top,$(call tree_database,pb_top),$(CHECKS)/clock) > /dev/null \
+	  || { grep -E '^(clock|Error)' $(CHECKS)/clock/pb_top.log; echo "clock: report in $(CHECKS)/clock/pb_top.rpt"; exit 1; }
+	@grep -E '^clock' $(CHECKS)/clock/pb_top.log
+	@echo "clock: report in $(CHECKS)/clock/pb_top.rpt"
+
+# Flat timing across the hierarchy
+# Each level's final netlist and parasitics come from its sign-off run.
+FLAT_LEVEL_DIR ?= $(BUILD)/signoff/LEVEL
+
+flat-timing: FORCE
+	@echo "flat: pb_top with its partitions from $(FLAT_LEVEL_DIR)"
+	@mkdir -p $(CHECKS)/flat
+	@LEVEL_DIR=$(FLAT_LEVEL_DIR) REPORT_DIR=$(CHECKS)/flat PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(layout) -log $(CHECKS)/flat/flat.log scripts/flat_timing.tcl > /dev/null \
+	  || { grep -E '^(flat|Error)' $(CHECKS)/flat/flat.log; exit 1; }
+	@grep '^flat' $(CHECKS)/flat/flat.log
+
+# Bad inputs
+# Each check is run once on an input that it must reject.
+bad_lefs = $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_256x32.lef)
+bad_reset_sources = $(subst rtl/common/pb_reset_sync.sv,tests/cases/reset_sync_ignored.sv,$(pb_top_sources))
+
+bad_scan = $(call simulate_netlist,scan_shift_tb,LEVEL=scan_broken_chain SCAN_PORTS=2,scripts/scan_shift_tb.sv \
+  tests/cases/scan_broken_chain.v $(cell_models) +chains=tests/cases/scan_broken_chain.chains)
+bad_reset = $(call simulate_rtl,reset_unknowns_tb,$(bad_reset_sources) $(rtl_models) scripts/reset_unknowns_tb.sv)
+bad_utilization = LEVEL=pb_group DEF=tests/cases/bad_block.def LEFS="$(bad_lefs)" REPORT=$(CHECKS)/bad/utilization.rpt \
+  TARGET_PCT=$(utilization_target_pct) TOLERANCE_PCT=$(utilization_tolerance_pct) $(layout) scripts/utilization.tcl
+bad_cell_mix = LEVEL=pb_group DEF=tests/cases/bad_block.def LEFS="$(bad_lefs)" REPORT=$(CHECKS)/bad/cell_mix.rpt \
+  HOLD_REPAIRED=1 HOLD_LIMIT_PCT=$(hold_buffer_limit_pct) SLVT_LIMIT_PCT=$(slvt_limit_pct) $(layout) scripts/cell_mix.tcl
+bad_clock = $(call run_clock,pb_group,$(BUILD)/pb_group/6_place.odb,$(CHECKS)/bad/clock)
+bad_flat = LEVEL_DIR=$(CHECKS)/bad/flat/LEVEL REPORT_DIR=$(CHECKS)/bad/flat PLATFORM_DIR=$(PLATFORM_DIR) \
+  $(layout) scripts/flat_timing.tcl
+
+checks-bad-inputs: $(cell_models) FORCE
+	@mkdir -p $(CHECKS)/bad/clock
+	@echo "bad input: scan chain with a skipped flop"
+	@$(call expect_failure,$(CHECKS)/bad/scan.log,FAILS,$(bad_scan))
+	@echo "bad input: reset synchronizer without its clear"
+	@$(call expect_failure,$(CHECKS)/bad/reset.log,is unknown,$(bad_reset))
+	@echo "bad input: block with a nearly empty core, SLVT cells and hold buffers"
+	@$(call expect_failure,$(CHECKS)/bad/utilization.log,misses its target,$(bad_utilization))
+	@$(call expect_failure,$(CHECKS)/bad/cell_mix.log,exceeds,$(bad_cell_mix))
+	@echo "bad input: placed partition without a clock tree"
+	@$(call expect_failure,$(CHECKS)/bad/clock.log,has no clock tree,$(bad_clock))
+	@echo "bad input: netlists without parasitics"
+	@for level in $(LEVELS); do mkdir -p $(CHECKS)/bad/flat/$$level/layout; \
+	  ln -sf $(abspath $(BUILD))/$$level/place.v $(CHECKS)/bad/flat/$$level/layout/final.v; done
+	@$(call expect_failure,$(CHECKS)/bad/flat.log,inputs are missing,$(bad_flat))
+	@echo "bad input: every check failed as it must"

@@ -1,0 +1,104 @@
+# Flat timing across the hierarchy
+
+set level_dir $::env(LEVEL_DIR)
+set report_dir $::env(REPORT_DIR)
+source scripts/check_setup.tcl
+file mkdir $report_dir
+
+# Name the inputs
+# Each level brings its final netlist and its extracted parasitics at
+# each corner. The partitions' parasitics are read under the path of
+# every instance.
+set corners {slow SS fast FF}
+set instances {u_group0 pb_group u_group1 pb_group u_group2 pb_group u_group3 pb_group u_reorder pb_reorder}
+proc level_file {level name} {
+  global level_dir
+  return [string map [list LEVEL $level] $level_dir]/$name
+}
+set inputs [list constraints/pb_top.func.sdc]
+foreach level {pb_group pb_reorder pb_top} {
+  lappend inputs [level_file $level layout/final.v]
+  foreach {corner extraction} $corners {
+    lappend inputs [level_file $level parasitics/$extraction.spef]
+  }
+}
+require_files flat $inputs
+
+# Link the slice
+read_libraries {fakeram_256x128 fakeram7_256x32 fakeregfile_64x64}
+foreach level {pb_group pb_reorder pb_top} {
+  read_verilog [level_file $level layout/final.v]
+}
+link_design pb_top
+puts "flat: linked pb_top with its partitions"
+
+proc read_parasitics {} {
+  global corners instances
+  foreach {corner extraction} $corners {
+    read_spef -corner $corner [level_file pb_top parasitics/$extraction.spef]
+    foreach {instance level} $instances {
+      read_spef -corner $corner -path $instance [level_file $level parasitics/$extraction.spef]
+    }
+  }
+}
+
+# Read parasitics around the constraints
+# The constraints place the port budgets at the registers' mean clock
+# arrival, which needs the wires, and the loads that they set are timed
+# rightly only once the parasitics are read again.
+read_parasitics
+set ::clock_tree_built 1
+read_sdc constraints/pb_top.func.sdc
+read_parasitics
+set_propagated_clock [all_clocks]
+
+# Derate the macros
+# The bank and return buffer macros have a typical view only, so they
+# carry twice the cells' derate, as in each partition's own constraints.
+set macro_cells [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32 */fakeregfile_64x64}]
+set_timing_derate -early -cell_delay 0.90 $macro_cells
+set_timing_derate -late -cell_delay 1.10 $macro_cells
+
+# Time every corner
+set failures {}
+set report [open $report_dir/summary.rpt w]
+puts $report "Flat timing of pb_top with its partitions, in ps"
+puts $report ""
+puts $report [format "%-34s %-5s %10s %12s" Paths Corner "Worst slack" "Total negative"]
+proc record {title corner worst total} {
+  global report failures
+  puts $report [format "%-34s %-5s %10.1f %12.1f" $title $corner $worst $total]
+  if {$worst < 0} {
+    lappend failures "$title at the $corner corner: [format %.1f $worst] ps"
+  }
+}
+foreach {corner extraction} $corners {
+  puts "flat: timing the $corner corner"
+  record "setup, all paths" $corner [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner]
+  record "hold, all paths" $corner [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]
+  report_checks -path_delay max -corner $corner -group_path_count 20 -format full_clock_expanded \
+    > $report_dir/$corner.setup
+  report_checks -path_delay min -corner $corner -group_path_count 20 -format full_clock_expanded \
+    > $report_dir/$corner.hold
+
+  # Time the returns from each group into the return buffers
+  for {set g 0} {$g < 4} {incr g} {
+    set returns [get_pins u_group$g/rt_*]
+    foreach {kind check} {setup max hold min} {
+      with_output_to_variable text [list report_checks -path_delay $check -corner $corner -through $returns -format end]
+      set slacks [regexp -all -inline {\s(-?\d+\.\d+)\s+\(?(?:MET|VIOLATED)} $text]
+      set worst [tcl::mathfunc::min {*}[lmap {all slack} $slacks {set slack}]]
+      record "$kind, u_group$g returns to u_reorder" $corner $worst [expr {min($worst, 0)}]
+    }
+  }
+}
+puts $report ""
+puts $report "Verdict: [expr {[llength $failures] ? "FAIL\n  [join $failures "\n  "]" : "pass"}]"
+close $report
+foreach failure $failures {
+  puts "flat: $failure"
+}
+if {[llength $failures]} {
+  error "flat: [llength $failures] timing misses"
+}
+puts "flat: pass at the slow and fast corners"
