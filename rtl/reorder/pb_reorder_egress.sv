@@ -38,7 +38,8 @@ module pb_reorder_egress
   logic                        ring_empty;
   logic [CELL_W-1:0]           ring_head;
   logic [CELL_W-1:0]           refill;
-  logic [CELL_W-1:0]           outgoing;
+  logic [CELL_W-2:0]           outgoing;
+  logic                        outgoing_err;
   logic                        load_output;
   logic                        to_ring;
   logic                        from_ring;
@@ -92,7 +93,17 @@ module pb_reorder_egress
 
   always_ff @(posedge clk) begin
     if (load_output)
-      outgoing <= refill;
+      outgoing <= refill[CELL_W-2:0];
+  end
+
+  // Load the error flag with the cell only
+  // eg_err is reset and stays low while no cell is held, so that it is never
+  // unknown at the port, while the wide word stays without reset.
+  always_ff @(posedge clk) begin
+    if (reset)
+      outgoing_err <= 1'b0;
+    else if (load_output)
+      outgoing_err <= eg_valid_d & refill[CELL_W-1];
   end
 
   // Count room for both outcomes of eg_ready
@@ -125,7 +136,8 @@ module pb_reorder_egress
     end
   end
 
-  assign {eg_err, eg_tag, eg_data} = outgoing;
+  assign {eg_tag, eg_data} = outgoing;
+  assign eg_err = outgoing_err;
   assign holding = arrival | eg_valid;
 
 endmodule

@@ -150,6 +150,7 @@ module pb_top
 
   logic [LANES-1:0]                     reorder_rd_ready;
   logic [LANES-1:0]                     reorder_eg_valid;
+  logic [LANES-1:0]                     reorder_eg_err;
   logic [LANES-1:0]                     reorder_fr_valid;
   logic [GROUPS-1:0][LEVEL_W-1:0]       retbuf_level;
   logic [LANES-1:0][LEVEL_W-1:0]        tracker_level;
@@ -507,12 +508,12 @@ module pb_top
     .eg0_ready(eg0_ready),
     .eg0_data(eg0_data),
     .eg0_tag(eg0_tag),
-    .eg0_err(eg0_err),
+    .eg0_err(reorder_eg_err[0]),
     .eg1_valid(reorder_eg_valid[1]),
     .eg1_ready(eg1_ready),
     .eg1_data(eg1_data),
     .eg1_tag(eg1_tag),
-    .eg1_err(eg1_err),
+    .eg1_err(reorder_eg_err[1]),
     .fr0_valid(reorder_fr_valid[0]),
     .fr0_addr(fr0_addr),
     .fr1_valid(reorder_fr_valid[1]),
@@ -529,11 +530,13 @@ module pb_top
     .scan_out(reorder_scan_out)
   );
 
-  // Force ready and valid low while the clk reset is asserted
+  // Force ready, valid and error flags low while the clk reset is asserted
   assign rd0_ready = reorder_rd_ready[0] & egress_reset_sync_n;
   assign rd1_ready = reorder_rd_ready[1] & egress_reset_sync_n;
   assign eg0_valid = reorder_eg_valid[0] & egress_reset_sync_n;
   assign eg1_valid = reorder_eg_valid[1] & egress_reset_sync_n;
+  assign eg0_err = reorder_eg_err[0] & egress_reset_sync_n;
+  assign eg1_err = reorder_eg_err[1] & egress_reset_sync_n;
   assign fr0_valid = reorder_fr_valid[0] & egress_reset_sync_n;
   assign fr1_valid = reorder_fr_valid[1] & egress_reset_sync_n;
 
