@@ -6,28 +6,41 @@ hold are in ps with ideal clocks up to placement, overflow counts congested
 edges after global routing, and area is the standard-cell area in um2.
 A dash marks a figure that the stage does not give.
 
-===========  ==========  ===================  ========  ========  =======  ========  ===  =========  ===========================
-Level        Run         Stage reached        WNS       TNS       Hold     Overflow  DRC  Area       Record
-===========  ==========  ===================  ========  ========  =======  ========  ===  =========  ===========================
-pb_group     first       synthesis            -86.3     \-        \-       \-        \-   2,199.9    ``first_synthesis.rst``
-pb_reorder   first       synthesis            -169.3    \-        \-       \-        \-   2,665.1    ``first_synthesis.rst``
-pb_top       first       synthesis            -27.3     \-        \-       \-        \-   2,059.1    ``first_synthesis.rst``
-pb_group     first       detailed placement   +33.2     0         -6.2     0         \-   2,605.6    ``first_placement.rst``
-pb_reorder   first       detailed placement   -122.8    -407.6    +1.4     0         \-   3,216.1    ``first_placement.rst``
-pb_group     second      detailed placement   +48.5     0         -2.9     0         \-   2,603.1    ``first_placement.rst``
-pb_reorder   second      detailed placement   +40.4     0         +1.4     0         \-   3,235.3    ``first_placement.rst``
-pb_group     third       detailed placement   +42.2     0         -2.9     0         \-   2,605.0    ``first_placement.rst``
-pb_reorder   third       detailed placement   +47.0     0         +1.4     0         \-   3,245.4    ``first_placement.rst``
-pb_group     bad inputs  stopped as expected  \-        \-        \-       \-        \-   \-         ``flow_checks.rst``
-pb_top       first       detailed placement   +47.5     0         +52.4    22        \-   3,713.3    ``top_placement.rst``
-pb_top       second      global placement     \-        \-        \-       \-        \-   \-         ``top_placement.rst``
-pb_top       third       detailed placement   +38.6     0         +53.1    0         \-   3,784.3    ``top_placement.rst``
-pb_top       fourth      detailed placement   +42.5     0         +50.3    1         \-   3,701.4    ``top_placement.rst``
-pb_top       fifth       detailed placement   +35.0     0         +38.9    35        \-   3,711.9    ``top_placement.rst``
-pb_top       sixth       detailed placement   +38.1     0         +51.2    0         \-   3,805.3    ``top_placement.rst``
-pb_top       seventh     detailed placement   +37.7     0         +41.8    0         \-   3,813.7    ``top_placement.rst``
-===========  ==========  ===================  ========  ========  =======  ========  ===  =========  ===========================
+===========  ==========  ===================  ========  ========  =======  ========  =====  =========  ===========================
+Level        Run         Stage reached        WNS       TNS       Hold     Overflow  DRC    Area       Record
+===========  ==========  ===================  ========  ========  =======  ========  =====  =========  ===========================
+pb_group     first       synthesis            -86.3     \-        \-       \-        \-     2,199.9    ``first_synthesis.rst``
+pb_reorder   first       synthesis            -169.3    \-        \-       \-        \-     2,665.1    ``first_synthesis.rst``
+pb_top       first       synthesis            -27.3     \-        \-       \-        \-     2,059.1    ``first_synthesis.rst``
+pb_group     first       detailed placement   +33.2     0         -6.2     0         \-     2,605.6    ``first_placement.rst``
+pb_reorder   first       detailed placement   -122.8    -407.6    +1.4     0         \-     3,216.1    ``first_placement.rst``
+pb_group     second      detailed placement   +48.5     0         -2.9     0         \-     2,603.1    ``first_placement.rst``
+pb_reorder   second      detailed placement   +40.4     0         +1.4     0         \-     3,235.3    ``first_placement.rst``
+pb_group     third       detailed placement   +42.2     0         -2.9     0         \-     2,605.0    ``first_placement.rst``
+pb_reorder   third       detailed placement   +47.0     0         +1.4     0         \-     3,245.4    ``first_placement.rst``
+pb_group     bad inputs  stopped as expected  \-        \-        \-       \-        \-     \-         ``flow_checks.rst``
+pb_top       first       detailed placement   +47.5     0         +52.4    22        \-     3,713.3    ``top_placement.rst``
+pb_top       second      global placement     \-        \-        \-       \-        \-     \-         ``top_placement.rst``
+pb_top       third       detailed placement   +38.6     0         +53.1    0         \-     3,784.3    ``top_placement.rst``
+pb_top       fourth      detailed placement   +42.5     0         +50.3    1         \-     3,701.4    ``top_placement.rst``
+pb_top       fifth       detailed placement   +35.0     0         +38.9    35        \-     3,711.9    ``top_placement.rst``
+pb_top       sixth       detailed placement   +38.1     0         +51.2    0         \-     3,805.3    ``top_placement.rst``
+pb_top       seventh     detailed placement   +37.7     0         +41.8    0         \-     3,813.7    ``top_placement.rst``
+pb_group     clock 1     clock tree           +13.6     0         +5.2     \-        \-     2,830.1    ``first_route.rst``
+pb_reorder   clock 2     clock tree           +13.2     0         +5.6     \-        \-     3,547.4    ``first_route.rst``
+pb_reorder   route 1     global route         -70.5     -694.1    +4.9     1,600     \-     3,504.2    ``first_route.rst``
+pb_reorder   route 2     global route         -163.5    -14,205   -6.3     28        \-     3,455.4    ``first_route.rst``
+pb_group     route 3     detailed route       \-        \-        \-       0         73     2,855.5    ``first_route.rst``
+pb_reorder   route 3     detailed route       \-        \-        \-       0         2,560  3,355.7    ``first_route.rst``
+pb_group     final       GDS                  +21.7     0         +9.1     0         0      2,867.4    ``first_route.rst``
+pb_reorder   final       GDS                  -84.1     -1,074.8  -16.0    0         281    3,323.2    ``first_route.rst``
+===========  ==========  ===================  ========  ========  =======  ========  =====  =========  ===========================
 
 The synthesis slack comes from the synthesis timer, without wires. The
 second run of ``pb_top`` stopped in detailed placement. The figures of
 ``pb_top`` rest on the partitions' views of their placed databases.
+
+From the clock tree on, the slow corner gives the setup figures and the
+fast corner the hold figures, on extracted wires after detailed routing.
+The final figures of ``pb_reorder`` rest on its global routes, because the
+router's shorts stopped extraction.

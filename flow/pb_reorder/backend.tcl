@@ -1,0 +1,23 @@
+# pb_reorder back-end settings
+
+# Ports
+set port_buffer BUFx2_ASAP7_75t_R
+
+# Clock tree
+# The return buffer macros are clocked ahead of the registers, so that
+# the returns of pb_group meet their write pins' hold without buffers.
+set clock_buffers {BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set macro_clock_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set macro_clock_pins {wclk rclk}
+set macro_clock_lead 35
+# The top macros lie far from the early tree nets, which stay near the
+# clock pin low on the west edge, so the drivers may reach that far.
+set macro_tap_reach 150
+set macro_leaf_buffer BUFx12f_ASAP7_75t_L
+set macro_driver_buffer BUFx16f_ASAP7_75t_L
+set macro_leaves_per_driver 5
+
+# Hold repair
+set hold_buffer_prefix hold
+set hold_margin 5

@@ -1,0 +1,44 @@
+# Detailed route
+
+source flow/backend_setup.tcl
+read_db $build/8_global_route.odb
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+# Route in detail
+detailed_route -output_drc $build/reports/route.drc -bottom_routing_layer M2 -top_routing_layer $top_routing_layer \
+  -verbose 1
+write_db $build/9_route.odb
+
+# Repair hold on the extracted wires
+# The estimates of global routing leave some ends a few ps short. The
+# cells that the repair adds are routed in a second, incremental pass.
+# Extraction refuses a layout with shorts, and the repair is then left
+# out, so that the routed database still reaches the final views.
+if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
+  puts "route: hold repair left out, because extraction failed: $message"
+} else {
+  write_spef $build/route.spef
+  read_spef $build/route.spef
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $build/reports/route.drc -bottom_routing_layer M2 -top_routing_layer $top_routing_layer \
+    -verbose 1
+  write_db $build/9_route.odb
+}
+
+# Check antennas on the routed wires
+set antenna_violations [check_antennas -report_file $build/reports/route.antenna]
+puts "route: $antenna_violations antenna violations"
+set route_violations [llength [regexp -all -inline {violation type} [read [open $build/reports/route.drc]]]]
+puts "route: $route_violations routing violations"
+
+# Report timing on the extracted wires
+if {![catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules}]} {
+  write_spef $build/route.spef
+  read_spef $build/route.spef
+  report_stage route
+}
