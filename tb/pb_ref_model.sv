@@ -354,8 +354,7 @@ package pb_ref_model;
       if (!matched) begin
         version_t expected;
         expected = history[request.address][request.first_version - history_base[request.address]];
-        message = $sformatf({"lane %0d address %0d read at cycle %0d: err %0b tag %h data %h, ",
-                             "expected tag %h data %h (write at cycle %0d) or a later write"},
+        message = $sformatf("lane %0d address %0d read at cycle %0d: err %0b tag %h data %h, expected tag %h data %h (write at cycle %0d) or a later write",
                             lane, request.address, request.accept_cycle, error, tag, data[63:0],
                             expected.tag, expected.data[63:0], expected.cycle);
         return 0;
@@ -384,6 +383,14 @@ package pb_ref_model;
         return 0;
       end
       return 1;
+    endfunction
+
+    // Give the acceptance cycle of a head cell shown for the first time, else -1
+    function longint newly_shown(int lane);
+      if (shown_count[lane] == egress_count[lane] && egress_queue[lane].size() > 0) begin
+        return egress_queue[lane][0].accept_cycle;
+      end
+      return -1;
     endfunction
 
     // Note the head cell on egL_valid, whose address is due by the next cycle

@@ -11,8 +11,12 @@ module pb_tb;
   localparam int SCAN_CHAINS = pb_pkg::SCAN_CHAINS;
   localparam int SLOT_LIMIT = pb_pkg::LANE_SLOT_LIMIT;
   localparam int RETURN_SLOTS = pb_pkg::RETURN_SLOTS;
+  localparam int EGRESS_CELLS = 3;
+  localparam int WRITE_PACE_GAP = 3;
+  localparam int STREAM_READ_LATENCY = 16;
   localparam longint WATCHDOG_CYCLES = 40000;
   localparam int ERROR_LIMIT = 20;
+  localparam int PLAIN_LATENCY = 11;
 
   // Register map
   localparam logic [7:0] REG_CTRL = 8'h00;
@@ -230,6 +234,9 @@ module pb_tb;
   longint write_count [2];
   longint longest_write_gap [2];
   longint axi_reset_data_fires;
+  int worst_latency;
+  int last_latency [2];
+  bit plain_latency [2];
 
   // Error reporting
 
@@ -354,6 +361,11 @@ module pb_tb;
         end
         for (int lane = 0; lane < 2; lane++) begin
           if (eg_valid[lane] === 1'b1) begin
+            longint accepted;
+            accepted = model.newly_shown(lane);
+            if (accepted >= 0) begin
+              note_latency(lane, int'(cycle - 1 - accepted));
+            end
             model.shown(lane, cycle);
             if (first_valid_cycle[lane] < 0) begin
               first_valid_cycle[lane] = cycle;
@@ -382,6 +394,16 @@ module pb_tb;
       previous_phase = axi_phase;
     end
   end
+
+  // Keep the read latency of every cell, and hold it to the plain figure where no contention is allowed
+  function automatic void note_latency(int lane, int latency);
+    if (latency > worst_latency) worst_latency = latency;
+    last_latency[lane] = latency;
+    if (plain_latency[lane] && latency != PLAIN_LATENCY) begin
+      fail($sformatf("lane %0d cell shown %0d cycles after its read, expected %0d without contention", lane, latency,
+                     PLAIN_LATENCY));
+    end
+  endfunction
 
   // Print every transfer of the coming edge
   function automatic void trace_cycle();
@@ -633,6 +655,19 @@ module pb_tb;
     while (addresses.size() < count) begin
       address_t address;
       address = address_in_group(group);
+      if (!taken[address]) begin
+        taken[address] = 1;
+        addresses.push_back(address);
+      end
+    end
+  endfunction
+
+  function automatic void distinct_in_bank(int group, int bank, int count, ref address_t addresses [$]);
+    bit taken [CELLS];
+    addresses.delete();
+    while (addresses.size() < count) begin
+      address_t address;
+      address = address_in_group(group, bank);
       if (!taken[address]) begin
         taken[address] = 1;
         addresses.push_back(address);
@@ -1091,6 +1126,7 @@ module pb_tb;
     window_writes = 0;
     window_reads = 0;
     axi_reset_data_fires = 0;
+    worst_latency = 0;
     axi_write_open = 0;
     axi_read_open = 0;
     axi_abort = 0;
@@ -1114,6 +1150,7 @@ module pb_tb;
       eg_fire[lane] = 0;
       fr_fire[lane] = 0;
       eg_stalled[lane] = 0;
+      plain_latency[lane] = 0;
       write_random[lane] = 0;
       read_random[lane] = 0;
       last_read_cycle[lane] = -1;
@@ -1300,6 +1337,48 @@ module pb_tb;
     $display("latency: %0d to %0d cycles over 16 reads", best, worst);
     if (best != worst) fail($sformatf("read latency varies without contention (%0d to %0d)", best, worst));
     $display("FIGURE read_latency %0d", worst);
+    overlapping_reads();
+  endtask
+
+  // Reads of different groups in flight together on both lanes
+  task automatic overlapping_reads();
+    address_t stored [GROUPS][$];
+    int reads;
+    $display("latency: overlapping reads of different groups on both lanes, each at the plain latency");
+    for (int g = 0; g < GROUPS; g++) begin
+      address_t picked [$];
+      distinct_addresses(g, 40, picked);
+      stored[g] = picked;
+      foreach (picked[i]) queue_write(i % 2, picked[i]);
+    end
+    wait_quiet();
+    step(20);
+    plain_latency = '{1, 1};
+    reads = 0;
+
+    // Offer at most one read per group at each edge, so that no two reads meet
+    for (int i = 0; i < 160; i++) begin
+      int taken;
+      taken = -1;
+      for (int lane = 0; lane < 2; lane++) begin
+        int group;
+        group = rng.below(GROUPS);
+        if (group == taken) group = (group + 1) % GROUPS;
+        if (rng.chance(55) && stored[group].size() > 0) begin
+          queue_read(lane, stored[group].pop_front());
+          taken = group;
+          reads++;
+        end
+      end
+      step();
+    end
+    wait_quiet();
+    plain_latency = '{0, 0};
+    $display("latency: %0d overlapping reads, worst %0d cycles", reads, worst_latency);
+    for (int g = 0; g < GROUPS; g++) begin
+      while (stored[g].size() > 0) queue_read(g % 2, stored[g].pop_front());
+    end
+    wait_quiet();
   endtask
 
   // Read after write
@@ -1379,6 +1458,154 @@ module pb_tb;
       raw_case("plain", distance, summary);
     end
     same_edge_stalled();
+    for (int group = 0; group < GROUPS; group++) begin
+      repeated_address(group);
+      for (int bank = 0; bank < 2; bank++) begin
+        repeated_address_under_reads(group, bank);
+        write_beside_stream(group, bank);
+        passed_write_beside_stream(group, bank);
+      end
+    end
+  endtask
+
+  // Several writes to one address queued among writes to both banks of its group
+  task automatic repeated_address(int group);
+    $display("raw: four writes to one address among twelve others in group %0d, the last one remains", group);
+    for (int round = 0; round < 12; round++) begin
+      address_t target;
+      address_t others [$];
+      bit [15:0] chosen;
+      target = address_in_group(group);
+      distinct_addresses(group, 13, others);
+      foreach (others[i]) begin
+        if (others[i] == target) begin
+          others.delete(i);
+          break;
+        end
+      end
+
+      // Keep the four close, so that they wait in the FIFO together
+      chosen = 16'b10_1011 << (2 + rng.below(9));
+      for (int i = 0; i < 16; i++) begin
+        queue_write(i % 2, chosen[i] ? target : others[i - $countones(chosen & ((16'(1) << i) - 16'(1)))]);
+      end
+      wait_quiet();
+      queue_read(round % 2, target);
+      for (int i = 0; i < 12; i++) queue_read(i % 2, others[i]);
+      wait_quiet();
+    end
+  endtask
+
+  // Two writes to one bank beside a stream to the other bank, the second passed in the FIFO
+  // A read of their bank holds the first in its bank stage, so the stream's writes are fetched past the
+  // second. A read of the streamed bank then holds that stage as the second arrives in its own.
+  task automatic passed_write_beside_stream(int group, int bank);
+    $display("raw: a write passed in the FIFO by a stream to bank %0d of group %0d still reaches its bank", bank, group);
+    for (int round = 0; round < 6; round++) begin
+      address_t stream [$];
+      address_t lone [$];
+      address_t streamed_bank [$];
+      longint accepted;
+      longint read_cycle;
+      int latency;
+      distinct_in_bank(group, bank ^ 1, 3, lone);
+      distinct_in_bank(group, bank, 62, stream);
+      streamed_bank.push_back(stream.pop_back());
+      queue_write(1, lone[2]);
+      queue_write(1, streamed_bank[0]);
+      wait_quiet();
+      foreach (stream[i]) queue_write(0, stream[i], i == 0 ? 10 : 0);
+      queue_write(1, lone[0], 14);
+      queue_write(1, lone[1]);
+      queue_read(1, lone[2], 15 + round / 2);
+      queue_read(1, streamed_bank[0], round % 2);
+      wait_write_accepted(1, lone[1], accepted);
+      queue_read(1, lone[1], 1);
+      wait_read_accepted(1, lone[1], read_cycle);
+      while (model.outstanding(1) > 0) step();
+      latency = last_latency[1];
+      if (latency > STREAM_READ_LATENCY) begin
+        fail($sformatf("passed write to bank %0d of group %0d held %0d cycles behind younger writes to bank %0d",
+                       bank ^ 1, group, latency, bank));
+      end
+      wait_quiet();
+      foreach (stream[i]) queue_read(i % 2, stream[i]);
+      foreach (lone[i]) queue_read(0, lone[i]);
+      queue_read(0, streamed_bank[0]);
+      wait_quiet();
+    end
+  endtask
+
+  // Two writes to one address around a burst that fills the collision FIFO while reads hold their bank
+  // Two lead writes wait in the issue and bank stages behind the reads, so the older write sits in
+  // the FIFO's first slot and the younger one takes its last. Writes to the other bank come between.
+  task automatic repeated_address_under_reads(int group, int bank);
+    address_t targets [$];
+    address_t held [$];
+    address_t other [$];
+    $display("raw: two writes to one address across a full collision FIFO in bank %0d of group %0d", bank, group);
+    distinct_in_bank(group, bank, 20, held);
+    distinct_in_bank(group, bank ^ 1, 24, other);
+    for (int i = 0; i < 8; i++) begin
+      targets.push_back(held.pop_back());
+      queue_write(i % 2, targets[i]);
+    end
+    wait_quiet();
+    for (int round = 0; round < 6; round++) begin
+      address_t target;
+      int lead;
+      target = held[round];
+      lead = 12 + round / 3;
+      for (int i = 0; i < 30; i++) queue_read(i % 2, targets[i % targets.size()]);
+      queue_write(0, held[6 + 2 * round], lead);
+      queue_write(0, held[7 + 2 * round]);
+      queue_write(0, target);
+      for (int i = 0; i < 3; i++) queue_write(0, other[4 * round + i]);
+      queue_write(0, target);
+      queue_write(1, other[4 * round + 3], lead + 4 + round % 3);
+      wait_quiet();
+      queue_read(round % 2, target);
+      wait_quiet();
+    end
+    foreach (targets[i]) queue_read(i % 2, targets[i]);
+    wait_quiet();
+  endtask
+
+  // A write to one bank reaches it while the other lane streams writes to the other bank
+  // A read of the streamed bank holds its write stage as the lone write arrives, so that both
+  // stages are full when the read has gone.
+  task automatic write_beside_stream(int group, int bank);
+    $display("raw: one write to bank %0d of group %0d beside a stream to bank %0d and reads of that bank", bank ^ 1,
+             group, bank);
+    for (int offset = 0; offset < 8; offset++) begin
+      address_t stream [$];
+      address_t blockers [$];
+      address_t target [$];
+      longint accepted;
+      longint read_cycle;
+      int latency;
+      distinct_in_bank(group, bank ^ 1, 1, target);
+      distinct_in_bank(group, bank, 64, stream);
+      blockers.push_back(stream.pop_back());
+      queue_write(1, blockers[0]);
+      wait_quiet();
+      foreach (stream[i]) queue_write(0, stream[i]);
+      queue_write(1, target[0], 20);
+      queue_read(1, blockers[0], 16 + offset);
+      wait_write_accepted(1, target[0], accepted);
+      queue_read(1, target[0], 1);
+      wait_read_accepted(1, target[0], read_cycle);
+      while (model.outstanding(1) > 0) step();
+      latency = last_latency[1];
+      if (latency > STREAM_READ_LATENCY) begin
+        fail($sformatf("write to bank %0d of group %0d held %0d cycles behind younger writes to bank %0d", bank ^ 1,
+                       group, latency, bank));
+      end
+      wait_quiet();
+      foreach (stream[i]) queue_read(i % 2, stream[i]);
+      queue_read(0, target[0]);
+      wait_quiet();
+    end
   endtask
 
   // Same-edge read of a write that then waits for credit
@@ -1492,6 +1719,10 @@ module pb_tb;
     for (int target_group = 0; target_group < GROUPS; target_group++) begin
       meet_in_group(target_group);
       hold_one_bank(target_group);
+      for (int bank = 0; bank < 2; bank++) begin
+        reads_beside_writes(target_group, bank);
+        writes_beside_reads(target_group, bank);
+      end
     end
 
     $display("same_group: later write on the other lane while the older one waits for credit");
@@ -1530,6 +1761,58 @@ module pb_tb;
     end
     wait_quiet();
     foreach (hot[i]) queue_read(i % 2, hot[i]);
+    wait_quiet();
+  endtask
+
+  // Reads of one bank take it ahead of a write stream that leaves the collision FIFO short of four
+  task automatic reads_beside_writes(int group, int bank);
+    address_t targets [$];
+    address_t fresh [$];
+    $display("same_group: reads of bank %0d of group %0d at the plain latency beside writes at 3/4 rate", bank, group);
+    distinct_in_bank(group, bank, 110, fresh);
+    for (int i = 0; i < 12; i++) begin
+      targets.push_back(fresh.pop_back());
+      queue_write(i % 2, targets[i]);
+    end
+    wait_quiet();
+
+    // Write three cycles in four, so that a read taking the bank every eighth cycle leaves room
+    foreach (fresh[i]) queue_write(0, fresh[i], i % 3 == 2 ? 1 : 0);
+    plain_latency[1] = 1;
+    foreach (targets[i]) queue_read(1, targets[i], i == 0 ? 12 : 7);
+    while (model.outstanding(1) > 0 || read_queue[1].size() > 0) step();
+    plain_latency[1] = 0;
+    wait_quiet();
+    foreach (fresh[i]) queue_read(i % 2, fresh[i]);
+    foreach (targets[i]) queue_read(i % 2, targets[i]);
+    wait_quiet();
+  endtask
+
+  // Writes of one bank keep their pace while reads of both lanes hold it
+  // Once four writes wait, the oldest goes first, so writes at half rate never run out of credit.
+  task automatic writes_beside_reads(int group, int bank);
+    address_t targets [$];
+    address_t fresh [$];
+    $display("same_group: writes to bank %0d of group %0d every second cycle under reads of that bank", bank, group);
+    distinct_in_bank(group, bank, 56, fresh);
+    for (int i = 0; i < 16; i++) begin
+      targets.push_back(fresh.pop_back());
+      queue_write(i % 2, targets[i]);
+    end
+    wait_quiet();
+    for (int lane = 0; lane < 2; lane++) begin
+      write_count[lane] = 0;
+      longest_write_gap[lane] = 0;
+    end
+    for (int i = 0; i < 200; i++) queue_read(i % 2, targets[i % targets.size()]);
+    foreach (fresh[i]) queue_write(0, fresh[i], i == 0 ? 20 : 1);
+    wait_quiet();
+    $display("same_group: %0d writes, longest gap %0d cycles", write_count[0], longest_write_gap[0]);
+    if (longest_write_gap[0] > WRITE_PACE_GAP) begin
+      fail($sformatf("writes every second cycle held %0d cycles apart by reads of their bank", longest_write_gap[0]));
+    end
+    foreach (fresh[i]) queue_read(i % 2, fresh[i]);
+    foreach (targets[i]) queue_read(i % 2, targets[i]);
     wait_quiet();
   endtask
 
@@ -1664,6 +1947,99 @@ module pb_tb;
       ready_mode[stopped] = READY_ALWAYS;
       wait_quiet();
     end
+
+    for (int group = 0; group < GROUPS; group++) begin
+      for (int held = EGRESS_CELLS; held <= SLOT_LIMIT + EGRESS_CELLS; held += 4) begin
+        latency_beside_stopped_lane((held / 4 + group) % 2, group, held);
+      end
+    end
+    for (int group = 0; group < GROUPS; group++) begin
+      fill_return_buffer(group, group % 2);
+    end
+  endtask
+
+  // Read count cells of one group on a stopped lane, so that it holds all but the three in its egress buffer
+  task automatic stop_lane_on_group(int stopped, int group, int count, ref address_t held [$]);
+    distinct_addresses(group, count, held);
+    foreach (held[i]) queue_write(i % 2, held[i]);
+    wait_quiet();
+    ready_mode[stopped] = READY_LOW;
+    foreach (held[i]) queue_read(stopped, held[i]);
+    while (read_queue[stopped].size() > 0 || rd_valid[stopped] === 1'b1) step();
+    step(30);
+  endtask
+
+  function automatic int slots_held(int count);
+    if (count <= EGRESS_CELLS) return 0;
+    return (count - EGRESS_CELLS > SLOT_LIMIT) ? SLOT_LIMIT : count - EGRESS_CELLS;
+  endfunction
+
+  // Reads of one lane keep the plain latency while the other lane holds slots of the same group
+  task automatic latency_beside_stopped_lane(int stopped, int group, int held_count);
+    address_t held [$];
+    address_t running [$];
+    logic [31:0] value;
+    int running_lane;
+    running_lane = stopped ^ 1;
+    $display("egress: lane %0d holds %0d slots of group %0d, lane %0d reads at the plain latency", stopped,
+             slots_held(held_count), group, running_lane);
+    distinct_addresses(group, 16, running);
+    foreach (running[i]) queue_write(i % 2, running[i]);
+    stop_lane_on_group(stopped, group, held_count, held);
+    reg_read(REG_RETBUF_LEVEL, value);
+    if (value[8 * group +: 7] != 7'(slots_held(held_count))) begin
+      fail($sformatf("group %0d return buffer holds %0d slots, expected %0d for %0d reads on stopped lane %0d", group,
+                     value[8 * group +: 7], slots_held(held_count), held_count, stopped));
+    end
+
+    // Space the reads, so that a slot looked up too early shows as a short latency
+    plain_latency[running_lane] = 1;
+    foreach (running[i]) begin
+      queue_read(running_lane, running[i], i == 0 ? 0 : 1 + rng.below(3));
+    end
+    while (model.outstanding(running_lane) > 0 || read_queue[running_lane].size() > 0) step();
+    plain_latency[running_lane] = 0;
+    ready_mode[stopped] = READY_ALWAYS;
+    wait_quiet();
+  endtask
+
+  // Stop both lanes on one group until every slot of its return buffer is taken
+  task automatic fill_return_buffer(int group, int first);
+    address_t held [$];
+    logic [31:0] value;
+    $display("egress: both lanes stopped on group %0d, lane %0d up to its limit, lane %0d on the rest", group, first,
+             first ^ 1);
+    distinct_addresses(group, SLOT_LIMIT + RETURN_SLOTS - SLOT_LIMIT + 2 * EGRESS_CELLS, held);
+    foreach (held[i]) queue_write(i % 2, held[i]);
+    wait_quiet();
+    ready_mode[0] = READY_LOW;
+    ready_mode[1] = READY_LOW;
+
+    // Leave a cycle between reads, so that every slot is offered after a cycle without allocation
+    foreach (held[i]) begin
+      int lane;
+      lane = i < SLOT_LIMIT + EGRESS_CELLS ? first : first ^ 1;
+      queue_read(lane, held[i], 1);
+      if (i == SLOT_LIMIT + EGRESS_CELLS - 1 || i == held.size() - 1) begin
+        while (read_queue[lane].size() > 0 || rd_valid[lane] === 1'b1) step();
+        step(12);
+      end
+    end
+    step(20);
+    reg_read(REG_RETBUF_LEVEL, value);
+    if (value[8 * group +: 7] != 7'(RETURN_SLOTS)) begin
+      fail($sformatf("group %0d return buffer holds %0d slots with both lanes stopped, expected %0d", group,
+                     value[8 * group +: 7], RETURN_SLOTS));
+    end
+    reg_read(REG_TRACKER_LEVEL, value);
+    if (value[8 * first +: 7] != 7'(SLOT_LIMIT) || value[8 * (first ^ 1) +: 7] != 7'(RETURN_SLOTS - SLOT_LIMIT)) begin
+      fail($sformatf("tracker levels %0d and %0d, expected %0d on lane %0d and %0d on lane %0d", value[6:0],
+                     value[14:8], SLOT_LIMIT, first, RETURN_SLOTS - SLOT_LIMIT, first ^ 1));
+    end
+    ready_mode[first ^ 1] = READY_ALWAYS;
+    step(40);
+    ready_mode[first] = READY_ALWAYS;
+    wait_quiet();
   endtask
 
 
@@ -2441,6 +2817,39 @@ module pb_tb;
       $display("ecc: %0d of %0d streamed cells flagged", model.uncorrectable_seen[group] - baseline, targets.size());
       if (model.uncorrectable_seen[group] - baseline != 1) begin
         fail($sformatf("injection corrupted %0d writes, expected exactly one", model.uncorrectable_seen[group] - baseline));
+      end
+      expected_uncorrectable[group]++;
+    end
+
+    $display("ecc: lane 1 takes the injection while its writes wait in the FIFO behind reads of their bank");
+    for (int i = 0; i < 8; i++) begin
+      address_t targets [$];
+      address_t fresh [$];
+      int group;
+      int bank;
+      int baseline;
+      group = i % GROUPS;
+      bank = (i / GROUPS) % 2;
+      baseline = model.uncorrectable_seen[group];
+      distinct_in_bank(group, bank, 36, fresh);
+      for (int j = 0; j < 6; j++) begin
+        targets.push_back(fresh.pop_back());
+        queue_write(1, targets[j]);
+      end
+      wait_quiet();
+      for (int j = 0; j < 60; j++) queue_read(0, targets[j % targets.size()]);
+      foreach (fresh[j]) queue_write(1, fresh[j], j == 0 ? 10 : 0);
+      suspect_group = group;
+      suspect_kind = INJECT_DOUBLE;
+      step(16 + i);
+      arm_injection(group, 70 + i, 80 + i, 1);
+      wait_quiet();
+      suspect_group = -1;
+      expect_disarmed();
+      foreach (fresh[j]) queue_read(j % 2, fresh[j]);
+      wait_quiet();
+      if (model.uncorrectable_seen[group] - baseline != 1) begin
+        fail($sformatf("lane 1 injection corrupted %0d writes, expected exactly one", model.uncorrectable_seen[group] - baseline));
       end
       expected_uncorrectable[group]++;
     end
