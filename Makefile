@@ -147,8 +147,18 @@ bench-%: FORCE
 	@grep -E '^(PASS|FAIL|SIGNOFF)|survivor' $(BUILD)/checks/$*-bench.log | sed 's/^/bench: $* /'
 
 # Whole sign-off, one level at a time, partitions first
-signoff:
-	@echo "signoff: no whole sign-off target is defined yet"; exit 1
+# The top's levels check reads the partitions' whole runs, so they come
+# first, one at a time. Every level is run even when one fails.
+signoff: backend backend-top
+	@mkdir -p $(BUILD)/checks
+	@failed=0; \
+	for level in $(LEVELS); do \
+	  echo "signoff: $$level"; \
+	  signoff run signoff/$$level.toml > $(BUILD)/checks/$$level-signoff.log 2>&1 || failed=1; \
+	  grep -E '^(FAIL|SIGNOFF)' $(BUILD)/checks/$$level-signoff.log | sed "s/^/signoff: $$level /"; \
+	done; \
+	$(MAKE) -k checks || failed=1; \
+	exit $$failed
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))

@@ -42,6 +42,13 @@ set_input_delay {*}$outside -max 4000 $data_inputs
 set_input_delay {*}$outside -min 0 $data_inputs
 
 # Functional outputs
-set data_outputs [get_ports -filter "direction == output" {wr_credit rq_credit rt_* ecc_* fifo_level* busy}]
+set data_outputs [get_ports -filter "direction == output" {wr_credit rq_credit ecc_* fifo_level* busy}]
 set_output_delay {*}$outside -max 4000 $data_outputs
 set_output_delay {*}$outside -min 0 $data_outputs
+
+# Returns into the return buffer of pb_reorder
+# The return buffer's regfiles are written in shift as well, so the returns
+# keep the functional mode's minimum of 35 ps after the mean edge.
+set return_outputs [get_ports {rt_*}]
+set_output_delay {*}$outside -max 4000 $return_outputs
+set_output_delay {*}$outside -min -35 $return_outputs

@@ -52,7 +52,7 @@ set_load 5 [all_outputs]
 # at least the hold uncertainty after it. The returns arrive at least
 # 35 ps after the mean edge, because pb_group delays its rt_* outputs that
 # much. With the return buffer clocks 30 to 40 ps ahead of the mean, that
-# covers the macros' hold without buffers here.
+# covers the macros' hold without hold buffers here.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 

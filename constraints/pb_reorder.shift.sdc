@@ -37,9 +37,18 @@ set_output_delay {*}$outside -max 4500 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # Functional inputs
-set data_inputs [get_ports -filter "direction == input" {rst_n rd* late_write* hash* eg* g*_rq_credit g*_rt_*}]
+set data_inputs [get_ports -filter "direction == input" {rst_n rd* late_write* hash* eg* g*_rq_credit}]
 set_input_delay {*}$outside -max 4000 $data_inputs
 set_input_delay {*}$outside -min 0 $data_inputs
+
+# Returns from pb_group
+# The returns leave the output registers of pb_group, whose own
+# constraints hold them at least 35 ps after the mean edge in shift as in
+# the functional mode. The same tree clocks those registers in both
+# modes, so the regfile write pins see that minimum here too.
+set return_inputs [get_ports {g*_rt_*}]
+set_input_delay {*}$outside -max 4000 $return_inputs
+set_input_delay {*}$outside -min 35 $return_inputs
 
 # Functional outputs
 set data_outputs [get_ports -filter "direction == output" {rd* eg* fr* g*_rq_* retbuf_level* tracker_level* busy}]

@@ -72,8 +72,10 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 # rst_n and axi_rst_n clear the reset synchronizers at once, and the
 # forced ready and valid outputs follow through the synchronizers' clear
 # arcs. One clk period bounds that path, and hold is left unchecked
-# because the assertion has no clock.
+# because the assertion has no clock. The bound counts from the clock
+# edge rather than from the registers' mean arrival, which would take the
+# whole tree's latency off it.
 set reset_inputs [get_ports {rst_n axi_rst_n}]
-set_input_delay {*}$outside 0 $reset_inputs
+set_input_delay -clock clk 0 $reset_inputs
 set_max_delay 889 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs

@@ -44,8 +44,9 @@ set_output_delay {*}$outside -min 0 $data_outputs
 # Asynchronous resets
 # The resets clear the synchronizers at once and reach the forced
 # outputs through their clear arcs. Half the period bounds that path, and
-# hold is left unchecked because the assertion has no clock.
+# hold is left unchecked because the assertion has no clock. The bound
+# counts from the clock edge rather than from the registers' mean arrival.
 set reset_inputs [get_ports {rst_n axi_rst_n}]
-set_input_delay {*}$outside 0 $reset_inputs
+set_input_delay -clock clk 0 $reset_inputs
 set_max_delay 5000 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs

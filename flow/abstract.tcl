@@ -27,47 +27,23 @@ if {$view ne "lef"} {
 read_db $::env(DATABASE)
 
 set block [ord::get_db_block]
-set tech [ord::get_db_tech]
 set die [$block getDieArea]
 
 # Write the layout view
-# Partitions own M1 to M6, so each of these layers is closed over the whole
-# block. Blockages over the die mark the layers that the placed database
-# does not use yet, and the writer then closes them like the rest.
+# Partitions own M1 to M6, and the routed block uses each of them, so the
+# writer closes each over the whole block.
 if {$view eq "lef"} {
-  foreach layer_name {M1 M2 M3 M4 M5 M6} {
-    odb::dbObstruction_create $block [$tech findLayer $layer_name] \
-      [$die xMin] [$die yMin] [$die xMax] [$die yMax]
-  }
   write_abstract_lef -bloat_occupied_layers $build/$level.lef
   puts "abstract: $level.lef, [ord::dbu_to_microns [$die dx]] x [ord::dbu_to_microns [$die dy]] um"
   exit
 }
 
-# Find the wires
-set routed 0
-foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL"} {
-    set routed 1
-    break
-  }
-}
-
-# Find the clock tree
-# Before the tree, the clock port drives flops, clock gates and macros
-# alone. A buffer on its net means that the tree is built.
-set tree_built 0
-foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
-  if {[[$iterm getMTerm] getName] eq "A"} {
-    set tree_built 1
-  }
-}
-
 # Read constraints without the driving cell
 # The driving cell that the block's own runs assume at its ports would
 # enter every arc of the view and count twice at the top.
+file mkdir $build/abstract
 set sdc_in [open constraints/$level.func.sdc]
-set sdc_out [open $build/abstract/$level.func.sdc w]
+set sdc_out [open $build/abstract/$level.$view.sdc w]
 foreach line [split [read $sdc_in] \n] {
   if {![string match set_driving_cell* $line]} {
     puts $sdc_out $line
@@ -75,24 +51,57 @@ foreach line [split [read $sdc_in] \n] {
 }
 close $sdc_in
 close $sdc_out
-if {$tree_built} {
-  set ::clock_tree_built 1
-}
-read_sdc $build/abstract/$level.func.sdc
-if {$tree_built} {
-  set_propagated_clock [all_clocks]
-}
+set ::clock_tree_built 1
+read_sdc $build/abstract/$level.$view.sdc
+set_propagated_clock [all_clocks]
 
-# Annotate wires
+# Extract the routed wires
+# A short left by the router only warns here, so that a partition that is
+# not yet clean still gives the top its views.
 source $platform/setRC.tcl
-if {$routed} {
-  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-  set wires extracted
-} else {
-  estimate_parasitics -placement
-  set wires "estimated from placement"
-}
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 
 # Write the timing view
 write_timing_model -library_name ${level}_$view $build/${level}_$view.lib
-puts "abstract: ${level}_$view.lib, wires $wires, clocks [expr {$tree_built ? {propagated} : {ideal}}]"
+puts "abstract: ${level}_$view.lib from [file tail $::env(DATABASE)], extracted wires, propagated clocks"
+
+# Record the clock latencies behind the clk pin
+# The top tree balances each partition against these: the registers'
+# mean, each macro clock pin, and the registers that launch each output
+# bus. Each figure is midway between early and late, in ps.
+proc clock_arrival {pin} {
+  with_output_to_variable text [list report_arrival -digits 3 $pin]
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "abstract: no clock arrives at [get_full_name $pin]"
+  }
+  expr {($early + $late) / 2}
+}
+set latencies [open $build/${level}_$view.clock w]
+puts $latencies [format "registers %.1f" [mean_clock_arrival clk]]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+    if {[get_property $pin is_register_clock]} {
+      puts $latencies [format "macro %s %.1f" [get_full_name $pin] [clock_arrival $pin]]
+    }
+  }
+}
+set buses {}
+foreach port [get_ports -filter "direction == output"] {
+  dict lappend buses [regsub {\[\d+\]$} [get_full_name $port] {}] $port
+}
+dict for {bus ports} $buses {
+  set arrivals {}
+  foreach cell [get_fanin -to $ports -startpoints_only -only_cells -flat] {
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[get_property $pin is_register_clock] && ![get_property $cell is_macro]} {
+        lappend arrivals [clock_arrival $pin]
+      }
+    }
+  }
+  if {[llength $arrivals]} {
+    puts $latencies [format "launch %s %.1f" $bus [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+  }
+}
+close $latencies
+puts "abstract: ${level}_$view.clock, register mean [format %.1f [mean_clock_arrival clk]] ps"

@@ -49,3 +49,13 @@ doc/images/%_route.png: $(BUILD)/%/final.def flow/route_picture.tcl
 route-pictures: $(foreach level,$(PARTITIONS),doc/images/$(level)_route.png)
 
 .PHONY: backend route-pictures
+
+# Frozen pins
+# The top is floorplanned on the partitions' abstracts, so each
+# partition's pins are written once from a routed layout, and its
+# floorplan places them from that list.
+freeze-pins-%: $(BUILD)/%/final.def
+	@LEVEL=$* DATABASE=$(BUILD)/$*/final.odb \
+	  $(layout) -log $(BUILD)/$*/logs/freeze_pins.log flow/freeze_pins.tcl > /dev/null \
+	  || { tail -20 $(BUILD)/$*/logs/freeze_pins.log; exit 1; }
+	@grep '^freeze pins' $(BUILD)/$*/logs/freeze_pins.log

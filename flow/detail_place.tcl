@@ -18,6 +18,39 @@ repair_design
 # Repair setup
 repair_timing -setup
 
+# Share one tie cell among the constant pins of each macro
+# Repair gives every tied macro pin a tie cell of its own, about 1,400 in
+# pb_reorder, which crowd the rows beside the macro pins and the routes
+# over the macros. One tie cell of each kind serves a macro instead.
+set removed 0
+set macro_insts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_insts $inst
+  }
+}
+foreach inst $macro_insts {
+  set shared {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match TIE* [[[$driver getInst] getMaster] getName]]} continue
+    if {[llength [$net getITerms]] != 2} continue
+    set kind [[[$driver getInst] getMaster] getName]
+    if {![dict exists $shared $kind]} {
+      dict set shared $kind $net
+      continue
+    }
+    $iterm disconnect
+    $iterm connect [dict get $shared $kind]
+    odb::dbInst_destroy [$driver getInst]
+    odb::dbNet_destroy $net
+    incr removed
+  }
+}
+puts "place: $removed tie cells of macro pins merged"
+
 # Legalize
 detailed_placement
 optimize_mirroring

@@ -20,17 +20,17 @@ drt::check_drc -output_file $build/reports/finish.drc
 set drc_count [llength [regexp -all -inline {violation type} [read [open $build/reports/finish.drc]]]]
 puts "finish: $drc_count routing violations after fill"
 
-# Rename nets that share an instance's name
-# Verilog readers refuse a wire and a cell of one name, and the scan
-# enable tree of the placement names both alike.
-set renamed 0
+# Check that no net shares an instance's name
+# Verilog readers refuse a wire and a cell of one name.
+set shared {}
 foreach net [$block getNets] {
   if {[$block findInst [$net getName]] ne "NULL"} {
-    $net rename [$net getName]_net
-    incr renamed
+    lappend shared [$net getName]
   }
 }
-puts "finish: $renamed nets renamed apart from instances"
+if {[llength $shared]} {
+  error "finish: [llength $shared] nets share an instance's name, [lrange $shared 0 4]"
+}
 
 # Write the final views before extraction
 write_db $build/final.odb

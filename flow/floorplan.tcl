@@ -34,6 +34,32 @@ puts "floorplan: cell area [format %.1f $cell_area] um2 with scan flops"
 # Place macros and pins
 source flow/$level/floorplan.tcl
 
+# Check the pins against the M5 straps
+# The straps reach the pin edges, so a pin on M5 must stay two tracks
+# clear of every strap that the power grid will draw.
+set layer [[ord::get_db_tech] findLayer M5]
+set keep [expr {2 * [ord::dbu_to_microns [$layer getPitch]]}]
+set crowded {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box getTechLayer] ne $layer} continue
+      set x [ord::dbu_to_microns [$box xCenter]]
+      foreach centre [list $strap_offset [expr {$strap_offset + $strap_width + $strap_spacing}]] {
+        set phase [expr {fmod($x - $centre, $strap_pitch)}]
+        set distance [expr {min(abs($phase), $strap_pitch - abs($phase))}]
+        if {$distance < $strap_width / 2 + $keep} {
+          lappend crowded [$bterm getName]
+        }
+      }
+    }
+  }
+}
+if {[llength $crowded]} {
+  error "floorplan: [llength $crowded] pins on M5 lie on or beside a strap, [lrange $crowded 0 4]"
+}
+puts "floorplan: [llength [$block getBTerms]] pins placed, none on or beside an M5 strap"
+
 # Cut rows at the keep-outs and add taps
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $macro_halo -halo_width_y $macro_halo

@@ -13,18 +13,35 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails and straps
 # M5 straps cross the macros' M4 supply pins, and the M6 straps are the
-# block's supply pins for the top.
+# block's supply pins for the top. The pitches of each level come from its
+# current and drop map (Second routes of the partitions, Power grid).
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
+add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
+  -offset $strap_offset -starts_with POWER
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $upper_strap_pitch -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # Macro supplies
+# The solver draws each macro's current at the middle of its M4 supply
+# pins. A level whose macros draw much current for their width gives each
+# one a wide strap pair on its middle, so that the current has the
+# shortest way up, and that width takes the kit's single-bar vias.
 define_pdn_grid -name macros -macro -default -voltage_domains CORE -halo $macro_halo
+if {$macro_strap_width > 0} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set macro_width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
+      break
+    }
+  }
+  add_pdn_stripe -grid macros -layer M5 -width $macro_strap_width -spacing 0.072 -pitch $macro_width \
+    -offset [expr {$macro_width / 2 - ($macro_strap_width + 0.072) / 2}] -starts_with POWER
+  add_pdn_connect -grid macros -layers {M5 M6}
+}
 add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
@@ -48,6 +65,19 @@ foreach net_name {VDD VSS} {
     odb::dbBox_create $bpin {*}$strap
   }
   $bpin setPlacementStatus FIRM
+}
+
+# Check that the grid stays inside the die
+set die [$block getDieArea]
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+        set shape [expr {[$box isVia] ? "via" : "[[$box getTechLayer] getName] wire"}]
+        error "power grid: a $net_name $shape reaches past the die edge"
+      }
+    }
+  }
 }
 
 # Check every supply pin

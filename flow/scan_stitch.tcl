@@ -36,6 +36,7 @@ if {[$die dx] >= [$die dy]} {
 set band_width [ord::microns_to_dbu $scan_band_width]
 set flops [lsort -integer -index $long $flops]
 set chains {}
+set chain_bands {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set strip [lrange $flops [expr {$chain * $chain_length}] [expr {($chain + 1) * $chain_length - 1}]]
   set bands {}
@@ -50,6 +51,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     lappend distances [list [expr {abs($band - $pin_band)}] $band]
   }
   set order {}
+  set band_orders {}
   set forward 1
   foreach distance [lsort -integer -decreasing -index 0 $distances] {
     set band [lindex $distance 1]
@@ -57,12 +59,13 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     if {!$forward} {
       set members [lreverse $members]
     }
-    foreach flop $members {
-      lappend order [lindex $flop 0]
-    }
+    set band_order [lmap flop $members {lindex $flop 0}]
+    lappend band_orders $band_order
+    lappend order {*}$band_order
     set forward [expr {!$forward}]
   }
   lappend chains $order
+  lappend chain_bands $band_orders
 }
 
 # Free the scan outputs
@@ -91,7 +94,13 @@ proc remove_unread_drivers {net} {
 
 # Stitch the chains
 # A chain starts at scan_in[k], enters each flop at SI and leaves from QN,
-# so it inverts at every flop, and ends at scan_out[k].
+# so it inverts at every flop. Its last flop drives scan_out[k] through a
+# buffer of its own beside it, because that flop's QN also serves the
+# function and the wire to the pin may be long. Repair may not remove that
+# buffer, or the long wire would hang on the functional net again, and so
+# it can buffer nothing behind it either. A BUFx6f drives the 170 um from
+# the far end of a strip to the pin.
+set scan_out_master [$db findMaster BUFx6f_ASAP7_75t_R]
 set report [open $build/reports/scan_chains.rpt w]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
@@ -106,13 +115,27 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     $scan_input connect $net
     set net [[$inst findITerm QN] getNet]
   }
+
+  # Free the scan output
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set tied [$scan_out getNet]
   $scan_out disconnect
-  $scan_out connect $net
   if {$tied ne "NULL"} {
     remove_unread_drivers $tied
   }
+
+  # Buffer the chain end
+  set last [lindex $chains $chain end]
+  set buffer [odb::dbInst_create $block $scan_out_master scan_out_buffer_$chain]
+  set out_net [odb::dbNet_create $block "scan_out\[$chain\]"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $out_net
+  $scan_out connect $out_net
+  set box [$last getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+
   set order [lindex $chains $chain]
   puts $report "chain $chain: [llength $order] flops from [[lindex $order 0] getName] to [[lindex $order end] getName]"
 }
@@ -120,10 +143,13 @@ close $report
 
 # Buffer scan_en
 # Each leaf buffer drives the SE pins of neighbouring flops along a chain,
-# and one root buffer for each chain drives its leaves.
+# within one band, and one root buffer for each chain drives its leaves.
+# A leaf never spans two bands, because bands beside the macro columns
+# hold few flops and the next band with flops may lie beyond a column.
+# Repair leaves these nets alone, since scan_en is constant in every mode.
 set scan_enable [$block findNet scan_en]
 set leaf_master [$db findMaster BUFx2_ASAP7_75t_R]
-set root_master [$db findMaster BUFx4_ASAP7_75t_R]
+set root_master [$db findMaster BUFx12f_ASAP7_75t_R]
 proc place_at_centre {inst pins} {
   set x 0
   set y 0
@@ -138,26 +164,27 @@ proc place_at_centre {inst pins} {
 set leaf_count 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set root [odb::dbInst_create $block $root_master "scan_enable_root_$chain"]
-  set root_net [odb::dbNet_create $block "scan_enable_root_$chain"]
+  set root_net [odb::dbNet_create $block "scan_enable_root_${chain}_net"]
   [$root findITerm A] connect $scan_enable
   [$root findITerm Y] connect $root_net
-  set order [lindex $chains $chain]
   set leaf_inputs {}
-  for {set first 0} {$first < [llength $order]} {incr first $scan_enable_fanout} {
-    set leaf [odb::dbInst_create $block $leaf_master "scan_enable_leaf_${chain}_$leaf_count"]
-    set leaf_net [odb::dbNet_create $block "scan_enable_leaf_${chain}_$leaf_count"]
-    [$leaf findITerm A] connect $root_net
-    lappend leaf_inputs [$leaf findITerm A]
-    [$leaf findITerm Y] connect $leaf_net
-    set pins {}
-    foreach inst [lrange $order $first [expr {$first + $scan_enable_fanout - 1}]] {
-      set pin [$inst findITerm SE]
-      $pin disconnect
-      $pin connect $leaf_net
-      lappend pins $pin
+  foreach order [lindex $chain_bands $chain] {
+    for {set first 0} {$first < [llength $order]} {incr first $scan_enable_fanout} {
+      set leaf [odb::dbInst_create $block $leaf_master "scan_enable_leaf_${chain}_$leaf_count"]
+      set leaf_net [odb::dbNet_create $block "scan_enable_leaf_${chain}_${leaf_count}_net"]
+      [$leaf findITerm A] connect $root_net
+      lappend leaf_inputs [$leaf findITerm A]
+      [$leaf findITerm Y] connect $leaf_net
+      set pins {}
+      foreach inst [lrange $order $first [expr {$first + $scan_enable_fanout - 1}]] {
+        set pin [$inst findITerm SE]
+        $pin disconnect
+        $pin connect $leaf_net
+        lappend pins $pin
+      }
+      place_at_centre $leaf $pins
+      incr leaf_count
     }
-    place_at_centre $leaf $pins
-    incr leaf_count
   }
   place_at_centre $root $leaf_inputs
 }

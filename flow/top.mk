@@ -2,24 +2,24 @@
 
 # Abstracts
 # Each partition's layout view and its timing view at each corner are
-# written in sessions of their own, from the database named here. The
-# routed database takes the place of the placed one once it exists.
-ABSTRACT_SOURCE ?= 6_place
+# written in sessions of their own from its routed database, so that the
+# top is balanced against the partitions' built trees and extracted wires.
+# A timing session also records the partition's clock latencies.
 abstract_corners := slow typical fast
 
 run_abstract = echo "abstract: $(1) $(2)"; \
   mkdir -p $(BUILD)/$(1)/abstract $(BUILD)/$(1)/logs; \
-  LEVEL=$(1) VIEW=$(2) BUILD_DIR=$(BUILD)/$(1) DATABASE=$(BUILD)/$(1)/$(ABSTRACT_SOURCE).odb PLATFORM_DIR=$(PLATFORM_DIR) \
+  LEVEL=$(1) VIEW=$(2) BUILD_DIR=$(BUILD)/$(1) DATABASE=$(BUILD)/$(1)/final.odb PLATFORM_DIR=$(PLATFORM_DIR) \
   $(layout) -log $(BUILD)/$(1)/logs/abstract_$(2).log flow/abstract.tcl > /dev/null \
   || { tail -20 $(BUILD)/$(1)/logs/abstract_$(2).log; exit 1; }; \
   grep -E '^abstract: ' $(BUILD)/$(1)/logs/abstract_$(2).log; \
   if grep -E '$(flow_refused_messages)' $(BUILD)/$(1)/logs/abstract_$(2).log; then exit 1; fi
 
 define abstract_rules
-$(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/$(ABSTRACT_SOURCE).odb flow/abstract.tcl
+$(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/final.def flow/abstract.tcl
 	@$$(call run_abstract,$(1),lef)
 
-$(BUILD)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/$(ABSTRACT_SOURCE).odb flow/abstract.tcl constraints/$(1).func.sdc
+$(BUILD)/$(1)/$(1)_%.lib $(BUILD)/$(1)/$(1)_%.clock: $(BUILD)/$(1)/final.def flow/abstract.tcl constraints/$(1).func.sdc
 	@$$(call run_abstract,$(1),$$*)
 endef
 $(foreach level,$(PARTITIONS),$(eval $(call abstract_rules,$(level))))
@@ -71,3 +71,54 @@ doc/images/pb_top_place.png: $(BUILD)/pb_top/place.def flow/top_picture.tcl
 	@test -s $@ || { tail -5 $(BUILD)/pb_top/logs/picture.log; exit 1; }
 
 .PHONY: abstracts place-top
+
+# Top back-end stages
+# The top's clock tree, routes and final views have scripts of their own,
+# because the partitions' clocks are fed and aimed by hand and every stage
+# times the partitions by their views at both corners.
+top_backend_inputs = $(top_inputs) flow/backend_setup.tcl flow/top_backend_setup.tcl flow/pb_top/backend.tcl \
+  flow/macro_clock.tcl flow/top_clock.tcl constraints/pb_top.func.sdc \
+  $(foreach level,$(PARTITIONS),$(foreach corner,slow fast,$(BUILD)/$(level)/$(level)_$(corner).lib $(BUILD)/$(level)/$(level)_$(corner).clock))
+
+$(BUILD)/pb_top/cts.stamp: $(BUILD)/pb_top/6_place.odb FORCE
+	@scripts/content_stamp.sh $@ $< flow/top_cts.tcl $(top_backend_inputs)
+$(BUILD)/pb_top/7_cts.odb: $(BUILD)/pb_top/cts.stamp
+	@$(call run_layout,pb_top,top_cts)
+
+$(BUILD)/pb_top/global_route.stamp: $(BUILD)/pb_top/7_cts.odb FORCE
+	@scripts/content_stamp.sh $@ $< flow/top_global_route.tcl flow/top_spine.tcl $(top_backend_inputs)
+$(BUILD)/pb_top/8_global_route.odb: $(BUILD)/pb_top/global_route.stamp
+	@$(call run_layout,pb_top,top_global_route)
+
+$(BUILD)/pb_top/route.stamp: $(BUILD)/pb_top/8_global_route.odb FORCE
+	@scripts/content_stamp.sh $@ $< flow/top_route.tcl $(top_backend_inputs)
+$(BUILD)/pb_top/9_route.odb: $(BUILD)/pb_top/route.stamp
+	@$(call run_layout,pb_top,top_route)
+
+$(BUILD)/pb_top/finish.stamp: $(BUILD)/pb_top/9_route.odb FORCE
+	@scripts/content_stamp.sh $@ $< flow/top_finish.tcl $(top_backend_inputs)
+$(BUILD)/pb_top/final.def $(BUILD)/pb_top/final.v: $(BUILD)/pb_top/finish.stamp
+	@$(call run_layout,pb_top,top_finish)
+
+# Top GDS merge
+# KLayout streams the top's DEF with the cell layouts of the kit and puts
+# each partition's own GDS in the place of its abstract.
+$(BUILD)/pb_top/final.gds: $(BUILD)/pb_top/final.def flow/top_merge_gds.py \
+  $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/final.gds $(BUILD)/$(level)/$(level).lef)
+	@echo "gds: pb_top"
+	@BUILD_DIR=$(BUILD)/pb_top PLATFORM_DIR=$(PLATFORM_DIR) PARTITIONS="$(PARTITIONS)" \
+	  python3 flow/top_merge_gds.py > $(BUILD)/pb_top/logs/gds.log 2>&1 || { tail -20 $(BUILD)/pb_top/logs/gds.log; exit 1; }
+	@grep '^gds: ' $(BUILD)/pb_top/logs/gds.log
+
+backend-top: $(BUILD)/pb_top/final.gds
+
+# Routed top picture
+doc/images/pb_top_route.png: $(BUILD)/pb_top/final.def flow/top_route_picture.tcl
+	@echo "picture: pb_top routed"
+	@mkdir -p $(@D)
+	@DEF=$< IMAGE=$(abspath $@) BUILD_DIR=$(BUILD)/pb_top PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(picture) flow/top_route_picture.tcl > $(BUILD)/pb_top/logs/route_picture.log 2>&1 \
+	  || { tail -20 $(BUILD)/pb_top/logs/route_picture.log; exit 1; }
+	@test -s $@ || { tail -5 $(BUILD)/pb_top/logs/route_picture.log; exit 1; }
+
+.PHONY: backend-top

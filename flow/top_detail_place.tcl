@@ -30,6 +30,36 @@ proc unbuffered_ports {} {
   return $names
 }
 
+# Buffer the bare nets at the channel mouths
+# The return pins of pb_reorder load each return with 13 fF of macro
+# pins, too much for the port buffers of the groups over the channel
+# beside pb_reorder, and the dispatch nets back to the groups came near
+# the slew limit too. One repeater for each bare net stands at the
+# spine's east end, level with the group's pin, where the channel begins, so
+# that no repair chain enters the channel.
+set reorder_box [[$block findInst u_reorder] getBBox]
+set mouth_x [expr {[ord::dbu_to_microns [$reorder_box xMin]] - $partition_halo - 1.5}]
+set repeated 0
+set bare {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {![$net isDoNotTouch] || $driver eq "NULL" || ![[[$driver getInst] getMaster] isBlock]} continue
+  set load [lindex [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+  set group_pin [expr {[[[$driver getInst] getMaster] getName] eq "pb_group" ? $driver : $load}]
+  lappend bare [list $net [ord::dbu_to_microns [[$group_pin getBBox] yCenter]]]
+}
+foreach entry $bare {
+  lassign $entry net pin_y
+  set name [$net getName]
+  unset_dont_touch [get_nets $name]
+  set buffer [insert_buffer -net $name -buffer_cell $return_buffer -buffer_name return_repeater -net_name return_repeater \
+    -location [list $mouth_x [expr {$pin_y < 120 ? $pin_y + 3.0 : $pin_y - 3.0}]]]
+  set repeater [$block findInst [get_full_name $buffer]]
+  set_dont_touch [list [get_nets $name] [get_nets [[[$repeater findITerm Y] getNet] getName]]]
+  incr repeated
+}
+puts "place: $repeated nets between partitions repeated at the channel mouths"
+
 # Buffer the ports
 # The port buffering leaves out inputs held by case analysis (scan_en)
 # and may leave out a reset, so each input that it leaves gets a buffer
@@ -47,6 +77,14 @@ if {[llength $unbuffered]} {
   error "place: [llength $unbuffered] ports without a buffer of their own, such as [lrange $unbuffered 0 9]"
 }
 puts "place: every switching port drives or is driven by a buffer of its own"
+
+# Price repair for a top with room to spare
+# The scan outputs of pb_reorder miss their budget inside that block, and
+# repair that goes by the worst end would stop short of every other path.
+# The top's rows are less than a tenth full, so area is cheap here. Port
+# buffers are kept, because setup repair on the global routes took out
+# two of them.
+set_opt_config -close_reachable 1 -area_per_period 10 -keep_port_buffers 1
 
 # Repair slew, load and fanout
 estimate_parasitics -placement
@@ -106,57 +144,8 @@ if {[file exists $build/reports/place.congestion]} {
 puts "place: $overflow congested edges after global routing"
 
 # Map the spine
-# Each cut is a vertical line through the spine. Its demand is the number
-# of horizontal route guides that cross it on a layer, and its capacity
-# the layer's tracks over the spine's height.
-set groups {}
-foreach inst [$block getInsts] {
-  if {[regexp $group_pattern [$inst getName] -> group]} {
-    dict set groups $group [$inst getBBox]
-  }
-}
-set spine_bottom [[dict get $groups 2] yMax]
-set spine_top [[dict get $groups 0] yMin]
-set spine_west [[dict get $groups 2] xMin]
-set spine_east [[dict get $groups 3] xMax]
-set cut_step [ord::microns_to_dbu 20]
-set cuts {}
-for {set x [expr {$spine_west + $cut_step / 2}]} {$x < $spine_east} {incr x $cut_step} {
-  lappend cuts $x
-}
-set horizontal_layers {M2 M4 M6}
-set demand {}
-set guides [open $build/reports/place.guide]
-while {[gets $guides line] >= 0} {
-  if {[llength $line] != 5} continue
-  lassign $line x0 y0 x1 y1 layer_name
-  if {$layer_name ni $horizontal_layers || $y1 <= $spine_bottom || $y0 >= $spine_top} continue
-  foreach x $cuts {
-    if {$x0 < $x && $x < $x1} {
-      dict incr demand "$layer_name $x"
-    }
-  }
-}
-close $guides
-set tech [ord::get_db_tech]
-set spine_height [ord::dbu_to_microns [expr {$spine_top - $spine_bottom}]]
-set map [open $build/reports/place.spine w]
-puts $map [format "%-10s %s" "x um" [join [lmap layer_name $horizontal_layers {format %-16s $layer_name}] ""]]
-set fullest 0.0
-foreach x $cuts {
-  set row [format "%-10.1f" [ord::dbu_to_microns $x]]
-  foreach layer_name $horizontal_layers {
-    set tracks [expr {int($spine_height / [ord::dbu_to_microns [[$tech findLayer $layer_name] getPitch]])}]
-    set used [expr {[dict exists $demand "$layer_name $x"] ? [dict get $demand "$layer_name $x"] : 0}]
-    set share [expr {100.0 * $used / $tracks}]
-    if {$layer_name ne "M2"} {
-      set fullest [expr {max($fullest, $share)}]
-    }
-    append row [format "%-16s" "$used/$tracks [format %.0f%% $share]"]
-  }
-  puts $map $row
-}
-close $map
+source flow/top_spine.tcl
+set fullest [map_spine $build/reports/place.guide $build/reports/place.spine]
 puts "place: spine cuts use at most [format %.0f%% $fullest] of the M4 and M6 tracks, see reports/place.spine"
 
 # Record figures

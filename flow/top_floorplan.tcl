@@ -86,7 +86,7 @@ proc place_partition {inst x y orientation} {
 }
 
 # Place pb_reorder on the east edge
-set reorder_x [snap_down [expr {$width - $margin - $reorder_width}]]
+set reorder_x [snap_down [expr {$width - $east_margin - $reorder_width}]]
 place_partition $reorder $reorder_x $margin R0
 
 # Place the groups west of it
@@ -94,13 +94,23 @@ place_partition $reorder $reorder_x $margin R0
 # spine. Groups 0 and 2 stand to the west, 1 and 3 to the east.
 set east_x [snap_up [expr {$reorder_x - $channel - $group_width}]]
 set west_x [snap_up [expr {$east_x - $channel - $group_width}]]
-set upper_y [expr {$height - $margin - $group_height}]
+
+# Set each group's spine edge three quarters of an M6 pitch from the
+# nearest M6 track in the spine. The router reached the groups' M5 pins
+# over an M6 track that straddled the edge, and shorted each such wire to
+# the group's closed M6.
+set m6_pitch [ord::dbu_to_microns [[$tech findLayer M6] getPitch]]
+set m6_offset [ord::dbu_to_microns [lindex [[$block findTrackGrid [$tech findLayer M6]] getGridY] 0]]
+set upper_edge [expr {$height - $margin - $group_height}]
+set upper_y [format %.3f [expr {floor(($upper_edge - $m6_offset + $m6_pitch / 4) / $m6_pitch) * $m6_pitch + $m6_offset - $m6_pitch / 4}]]
+set lower_edge [expr {$margin + $group_height}]
+set lower_y [format %.3f [expr {ceil(($lower_edge - $m6_offset - $m6_pitch / 4) / $m6_pitch) * $m6_pitch + $m6_offset + $m6_pitch / 4 - $group_height}]]
 dict for {group inst} $groups {
   set x [expr {$group % 2 ? $east_x : $west_x}]
   if {$group < 2} {
     place_partition $inst $x $upper_y MX
   } else {
-    place_partition $inst $x $margin R0
+    place_partition $inst $x $lower_y R0
   }
 }
 set west_column $west_x
@@ -164,22 +174,49 @@ proc ports_of {inst patterns} {
 set write_pins [ports_matching wr*]
 set_io_pin_constraint -pin_names $write_pins -region "left:*"
 
-# Place egress beside the egress pins of pb_reorder, lane 0 to the north
-set reorder_middle [expr {$margin + $reorder_height / 2}]
-set lane0_pins [ports_matching eg0_*]
-set lane1_pins [ports_matching eg1_*]
-set_io_pin_constraint -pin_names $lane0_pins -region [format "right:%.3f-%.3f" $reorder_middle [expr {$height - $margin}]]
-set_io_pin_constraint -pin_names $lane0_pins -group -order
-set_io_pin_constraint -pin_names $lane1_pins -region [format "right:%.3f-%.3f" $margin $reorder_middle]
-set_io_pin_constraint -pin_names $lane1_pins -group -order
+# Face pb_reorder's own pins
+# Each egress, read request and freed address port takes the place of
+# the pin of pb_reorder that has its name, on the die edge across the
+# margin, so that its wire and port buffer stay on one track. Ports
+# placed in order over the whole edge fanned out from the pins' spans and
+# overflowed the vertical tracks of the east margin.
+proc face_partition_pins {inst patterns side} {
+  global block
+  set die [$block getDieArea]
+  set placed {}
+  foreach iterm [$inst getITerms] {
+    set name [[$iterm getMTerm] getName]
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} continue
+    foreach pattern $patterns {
+      if {![string match $pattern $name]} continue
+      set box [$iterm getBBox]
+      set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+      if {$side eq "right"} {
+        set location [list [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$box yCenter]]]
+      } else {
+        set location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$die yMax]]]
+      }
+      place_pin -pin_name $name -layer [$layer getName] -location $location -force_to_die_boundary
+      lappend placed $name
+    }
+  }
+  return $placed
+}
+set east_pins [face_partition_pins $reorder {eg0_* eg1_*} right]
+set north_pins [face_partition_pins $reorder {rd* fr*} top]
 
-# Place read requests and freed addresses above pb_reorder
-set north_pins [ports_matching rd* fr*]
-set_io_pin_constraint -pin_names $north_pins -region [format "top:%.3f-%.3f" $reorder_x [expr {$reorder_x + $reorder_width}]]
+# Place the scan ports of pb_reorder below the channel beside it
+# Its scan pins sit low on its west edge, which faces that channel.
+set reorder_scan_pins [ports_of $reorder {scan_in* scan_out*}]
+set reorder_box [$reorder getBBox]
+set channel_west [ord::dbu_to_microns [[[dict get $groups 3] getBBox] xMax]]
+set_io_pin_constraint -pin_names $reorder_scan_pins \
+  -region [format "bottom:%.3f-%.3f" [expr {$channel_west + 0.5}] [expr {[ord::dbu_to_microns [$reorder_box xMin]] - 0.5}]]
 
-# Place each partition's scan ports below its column
-set placed [concat $write_pins $lane0_pins $lane1_pins $north_pins]
-foreach inst [concat [dict values $groups] $reorder] {
+# Place each group's scan ports below its column
+set placed [concat $write_pins $east_pins $north_pins $reorder_scan_pins]
+foreach inst [dict values $groups] {
   set box [$inst getBBox]
   set pins [ports_of $inst {scan_in* scan_out*}]
   set_io_pin_constraint -pin_names $pins \

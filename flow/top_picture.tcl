@@ -9,8 +9,9 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
+set partition_root [expr {[info exists ::env(PARTITION_ROOT)] ? $::env(PARTITION_ROOT) : [file dirname $build]}]
 foreach partition $partitions {
-  read_lef [file dirname $build]/$partition/$partition.lef
+  read_lef $partition_root/$partition/$partition.lef
 }
 read_def $::env(DEF)
 

@@ -67,7 +67,95 @@ add_pdn_stripe -grid partitions -layer M7 -width $partition_strap_width \
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid partitions -layers {M7 M8}
 
+# Keep the M5 straps clear of the groups' pin edges
+# Ungoverned, the straps of one supply ran to 0.1 um from the upper
+# groups' pins, and each pin under a strap could leave only over the
+# group's closed layers. Blockages over the halo along each spine edge
+# hold the straps back while the grid is built. A wider band left the
+# rows next to it without straps, and their rails dropped 7%.
+set bands {}
+foreach inst [$block getInsts] {
+  if {![regexp $group_pattern [$inst getName]]} continue
+  set box [$inst getBBox]
+  set band [ord::microns_to_dbu $partition_halo]
+  if {[$inst getOrient] eq "MX"} {
+    set y0 [expr {[$box yMin] - $band}]
+    set y1 [$box yMin]
+  } else {
+    set y0 [$box yMax]
+    set y1 [expr {[$box yMax] + $band}]
+  }
+  lappend bands [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M5] [$box xMin] $y0 [$box xMax] $y1]
+}
+
 pdngen
+
+foreach band $bands {
+  odb::dbObstruction_destroy $band
+}
+
+# Move ports off the M5 straps
+# The straps over the top's rows reach the south and north edges, and a
+# port on M5 on or beside one could not be reached without a short. Such
+# a port moves along its edge to the nearest free track two pitches clear
+# of every strap.
+set layer [[ord::get_db_tech] findLayer M5]
+set pitch [$layer getPitch]
+set origin [lindex [[$block findTrackGrid $layer] getGridX] 0]
+set die_box [$block getDieArea]
+set straps {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $layer} continue
+      if {[$box yMin] <= [$die_box yMin] + 1000 || [$box yMax] >= [$die_box yMax] - 1000} {
+        lappend straps [list [expr {[$box xMin] - 2 * $pitch}] [expr {[$box xMax] + 2 * $pitch}]]
+      }
+    }
+  }
+}
+proc on_strap {x} {
+  global straps
+  foreach span $straps {
+    if {$x >= [lindex $span 0] && $x <= [lindex $span 1]} {
+      return 1
+    }
+  }
+  return 0
+}
+set taken {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box getTechLayer] eq $layer} {
+        dict set taken [$box xCenter] 1
+      }
+    }
+  }
+}
+set moved 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    set box [lindex [$bpin getBoxes] 0]
+    if {[$box getTechLayer] ne $layer || ![on_strap [$box xCenter]]} continue
+    set home [expr {$origin + round(double([$box xCenter] - $origin) / $pitch) * $pitch}]
+    for {set step 1} {$step < 400} {incr step} {
+      set x [expr {$home + ($step % 2 ? 1 : -1) * (($step + 1) / 2) * $pitch}]
+      if {![on_strap $x] && ![dict exists $taken $x] && $x > [$die_box xMin] && $x < [$die_box xMax]} break
+    }
+    set half [expr {([$box xMax] - [$box xMin]) / 2}]
+    set edges [list [$box yMin] [$box yMax]]
+    dict unset taken [$box xCenter]
+    dict set taken $x 1
+    odb::dbBPin_destroy $bpin
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $layer [expr {$x - $half}] [lindex $edges 0] [expr {$x + $half}] [lindex $edges 1]
+    $bpin setPlacementStatus PLACED
+    incr moved
+  }
+}
+puts "power grid: $moved ports moved off the M5 straps"
 
 # Record the bump feed points
 # Sign-off feeds each rail at points on the M9 straps under its bumps,

@@ -34,11 +34,28 @@ pb_group     route 3     detailed route       \-        \-        \-       0    
 pb_reorder   route 3     detailed route       \-        \-        \-       0         2,560  3,355.7    ``first_route.rst``
 pb_group     final       GDS                  +21.7     0         +9.1     0         0      2,867.4    ``first_route.rst``
 pb_reorder   final       GDS                  -84.1     -1,074.8  -16.0    0         281    3,323.2    ``first_route.rst``
+pb_reorder   second 1    GDS                  +30.2     0         +5.7     0         0      3,654.2    ``second_route.rst``
+pb_group     second 1    GDS                  +11.4     0         +5.3     0         0      2,850.8    ``second_route.rst``
+pb_reorder   second 2    GDS                  +5.4      0         +7.1     0         0      3,699.4    ``second_route.rst``
+pb_group     second 2    GDS                  +1.6      0         0.0      0         0      2,884.4    ``second_route.rst``
+pb_reorder   second 3    GDS                  +39.2     0         +12.3    0         0      3,659.9    ``second_route.rst``
+pb_group     second 3    GDS                  +7.7      0         +10.1    0         0      2,909.7    ``second_route.rst``
+pb_reorder   second 4    GDS                  -37.4     -375.2    +10.4    0         0      3,696.2    ``second_route.rst``
+pb_reorder   second 5    GDS                  +41.4     0         +10.4    0         0      3,665.3    ``second_route.rst``
+pb_top       eighth      detailed placement   -37.9     -38.6     +41.7    0         \-     3,692.2    ``top_route.rst``
+pb_top       ninth       global route         -425.2    -14,478   +8.8     59        \-     5,195.6    ``top_route.rst``
+pb_top       tenth       detailed route       -82.4     -151.7    +5.8     0         18274  3,594.7    ``top_route.rst``
+pb_top       eleventh    detailed route       -73.4     -136.2    +6.2     0         141    3,664.7    ``top_route.rst``
+pb_top       twelfth     GDS                  -72.5     -138.9    +6.1     0         0      3,467.0    ``top_route.rst``
+pb_top       thirteenth  GDS                  -60.6     -99.8     +7.7     0         0      3,424.8    ``top_route.rst``
 ===========  ==========  ===================  ========  ========  =======  ========  =====  =========  ===========================
 
 The synthesis slack comes from the synthesis timer, without wires. The
 second run of ``pb_top`` stopped in detailed placement. The figures of
-``pb_top`` rest on the partitions' views of their placed databases.
+``pb_top`` rest on the partitions' views of their placed databases up to
+the seventh run, and on views of their routed databases from the eighth
+on. The tenth run stopped at extraction on the router's shorts, and its
+timing is that of its global routes.
 
 From the clock tree on, the slow corner gives the setup figures and the
 fast corner the hold figures, on extracted wires after detailed routing.

@@ -1,4 +1,4 @@
-include = ["signoff/pb_top.limits.toml", "constraints/pb_top.ports.toml"]
+include = ["signoff/pb_top.limits.toml", "constraints/pb_top.ports.toml", "build/pb_top/power_sources.toml"]
 design = "design.json"
 
 [[mode]]
@@ -43,3 +43,25 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after placement; the RTL ties scan_out to 0"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp", "s_axi_rresp"]
+reason = "every access completes with OKAY, as the register map states, so both responses are tied to 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wdata[19]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]"]
+reason = "registers are word aligned, and no register holds write data bits 19 and 22 to 30"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "an outside pin, asserted asynchronously and released through the clk-domain synchronizers of the core, the forced outputs and the register block"
+
+[[crossing]]
+scheme = "reset"
+from = ["axi_rst_n"]
+modes = ["func"]
+reason = "an outside pin, asserted asynchronously and released through the axi_clk synchronizer"

@@ -33,90 +33,72 @@ proc bank_order {names} {
 set bank0 [bank_order [dict get $banks 0]]
 set bank1 [bank_order [dict get $banks 1]]
 
-# Measure the keep-outs
-# Neighbouring macros stand two halos apart, so that their keep-outs meet
-# without overlap and the gap between them stays free for their pins.
+# Frame the core
+# The outline is frozen, because the top is floorplanned on this
+# partition's abstract. The core leaves one row free at the south and north
+# edges, so that the rails there and the vias on them stay inside the die.
 set row_height 0.27
-set site_width 0.054
 set rows [expr {round($core_height / $row_height)}]
 set height [expr {$rows * $row_height}]
-set keepout_area 0.0
-set offset 0.0
-foreach inst $bank0 {
-  set master [$inst getMaster]
-  set macro_width [ord::dbu_to_microns [$master getWidth]]
-  set macro_height [ord::dbu_to_microns [$master getHeight]]
-  set left [expr {$offset == 0.0 ? 0.0 : $macro_halo}]
-  set keepout_area [expr {$keepout_area + 2 * ($left + $macro_width + $macro_halo) * ($macro_height + $macro_halo)}]
-  set offset [expr {$offset + $macro_width + 2 * $macro_halo}]
-}
-
-# Size the core for the target utilization
-set width [expr {($cell_area / $target_utilization + $keepout_area) / $height}]
-set width [expr {ceil($width / $site_width) * $site_width}]
-puts "floorplan: core [format %.3f $width] x [format %.3f $height] um"
-initialize_floorplan -site asap7sc7p5t -die_area "0 0 $width $height" -core_area "0 0 $width $height"
+initialize_floorplan -site asap7sc7p5t -die_area "0 0 $die_width $height" \
+  -core_area "0 $row_height $die_width [expr {$height - $row_height}]"
 source $platform/openRoad/make_tracks.tcl
+puts "floorplan: die [format %.3f $die_width] x [format %.3f $height] um"
+
+# Space each bank on the strap grid
+# The rows beside the tag macro end at its keep-out, and a rail that ends
+# far from its first strap drops most of the block's voltage at the clock
+# buffers placed there. So the gap between a bank's macros is chosen within
+# its range to put that keep-out edge just short of a strap pair.
+set bank_width 0.0
+foreach inst $bank0 {
+  set bank_width [expr {$bank_width + [ord::dbu_to_microns [[$inst getMaster] getWidth]]}]
+}
+set pair_width [expr {2 * $strap_width + $strap_spacing}]
+proc bank_gap {edge direction} {
+  global strap_offset strap_width strap_pitch pair_width bank_gap_range
+  lassign $bank_gap_range shortest longest
+  set margin 0.15
+  set best {}
+  for {set k 0} {$k * $strap_pitch < 200} {incr k} {
+    set pair_start [expr {$strap_offset - $strap_width / 2 + $k * $strap_pitch}]
+    if {$direction > 0} {
+      set gap [expr {($pair_start - $margin - $edge) / 2}]
+    } else {
+      set gap [expr {($edge - $pair_start - $pair_width - $margin) / 2}]
+    }
+    set gap [expr {floor($gap / 0.054) * 0.054}]
+    if {$gap >= $shortest && $gap <= $longest && ($best eq "" || $gap > $best)} {
+      set best $gap
+    }
+  }
+  if {$best eq ""} {
+    error "floorplan: no gap within $bank_gap_range puts a bank's keep-out before a strap pair"
+  }
+  return $best
+}
+set gap0 [bank_gap [expr {$bank_width + $macro_halo}] 1]
+set gap1 [bank_gap [expr {$die_width - $bank_width - $macro_halo}] -1]
+puts "floorplan: macro gaps of [format %.3f $gap0] um in bank 0 and [format %.3f $gap1] um in bank 1"
 
 # Place bank 0 at the west end, pins facing east
 set x 0.0
 foreach inst $bank0 {
-  place_macro -macro_name [$inst getName] -location "$x 0" -orientation MY
+  place_macro -macro_name [$inst getName] -location "$x $row_height" -orientation MY
   $inst setPlacementStatus FIRM
-  set x [expr {$x + [ord::dbu_to_microns [[$inst getMaster] getWidth]] + 2 * $macro_halo}]
+  set x [expr {$x + [ord::dbu_to_microns [[$inst getMaster] getWidth]] + $gap0}]
 }
 
 # Place bank 1 at the east end, pins facing west
-set x $width
+set x $die_width
 foreach inst $bank1 {
   set x [expr {$x - [ord::dbu_to_microns [[$inst getMaster] getWidth]]}]
-  place_macro -macro_name [$inst getName] -location "$x 0" -orientation R0
+  place_macro -macro_name [$inst getName] -location "$x $row_height" -orientation R0
   $inst setPlacementStatus FIRM
-  set x [expr {$x - 2 * $macro_halo}]
+  set x [expr {$x - $gap1}]
 }
 
-# Collect pins
-proc bus_bits {name width} {
-  set bits {}
-  for {set i 0} {$i < $width} {incr i} {
-    lappend bits "$name\[$i\]"
-  }
-  return $bits
-}
-proc interleave {first second} {
-  set bits {}
-  foreach a $first b $second {
-    lappend bits $a $b
-  }
-  return $bits
-}
-set write_pins [concat \
-  [bus_bits wr_valid 2] [bus_bits wr_inject 2] wr0_bank wr1_bank \
-  [interleave [bus_bits wr0_row 8] [bus_bits wr1_row 8]] \
-  [interleave [bus_bits wr0_tag 22] [bus_bits wr1_tag 22]] \
-  [interleave [bus_bits wr0_data 256] [bus_bits wr1_data 256]]]
-set return_pins [concat \
-  rq_valid rq_bank [bus_bits rq_row 8] [bus_bits rq_addr 11] [bus_bits rq_slot 6] rq_credit \
-  rt_valid [bus_bits rt_slot 6] [bus_bits rt_addr 11] rt_corrected rt_uncorrectable \
-  [bus_bits rt_tag 22] [bus_bits rt_data 256]]
-set control_pins {}
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  if {$name ni $write_pins && $name ni $return_pins} {
-    lappend control_pins $name
-  }
-}
-
-# Place pins on the spine edge
-# Write pins sit at the west end beside the spine registers, and the read
-# requests and returns at the east end, nearest pb_reorder.
-proc edge_span {span} {
-  global width
-  format "top:%.3f-%.3f" [expr {[lindex $span 0] * $width}] [expr {[lindex $span 1] * $width}]
-}
-set_io_pin_constraint -pin_names $write_pins -region [edge_span $write_pin_span]
-set_io_pin_constraint -pin_names $write_pins -group -order
-set_io_pin_constraint -pin_names $control_pins -region [edge_span $control_pin_span]
-set_io_pin_constraint -pin_names $return_pins -region [edge_span $return_pin_span]
-set_io_pin_constraint -pin_names $return_pins -group -order
-place_pins -hor_layers M4 -ver_layers $pin_layer
+# Place the pins where the top expects them
+# The top is floorplanned on this partition's abstract, so the pins come
+# from the list frozen from the first routed layout.
+source flow/pb_group/pins.tcl

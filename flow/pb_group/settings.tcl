@@ -5,18 +5,19 @@ set macros {fakeram_256x128 fakeram7_256x32}
 set blackboxes {}
 
 # Floorplan
+set die_width 132.246
 set core_height 90.0
 set target_utilization 0.56
 set macro_halo 1.5
 set macro_pins_face middle
 set tap_distance 25
 set bank_pattern {bank\D*(\d)}
+set bank_gap_range {2.5 3.7}
 
 # Pins on the spine edge, as shares of its length from the west end
 set write_pin_span {0.0 0.60}
 set control_pin_span {0.60 0.68}
 set return_pin_span {0.68 1.0}
-set pin_layer M5
 
 # Pin rules of the check, first match wins
 set pin_rules [list \
@@ -30,7 +31,14 @@ set pin_rules [list \
 set top_routing_layer M6
 
 # Power grid
+# The pins on the spine edge are frozen between the M5 straps that reach
+# it, so those keep the pitch and offset on which the pins were placed.
 set strap_pitch 5.4
+set strap_offset 0.3
+set strap_width 0.12
+set strap_spacing 0.072
+set upper_strap_pitch 5.4
+set macro_strap_width 0
 
 # Placement
 set place_density 0.65

@@ -18,6 +18,9 @@ set macro_leaf_buffer BUFx12f_ASAP7_75t_L
 set macro_driver_buffer BUFx16f_ASAP7_75t_L
 set macro_leaves_per_driver 5
 
-# Hold repair
+# Repair margins
+# Detailed routing and the final extraction moved the worst slack by up to
+# 25 ps of setup and 5 ps of hold from the estimates that repair worked on.
+set setup_margin 20
 set hold_buffer_prefix hold
-set hold_margin 5
+set hold_margin 10

@@ -5,14 +5,27 @@ set macros {fakeregfile_64x64}
 set blackboxes {}
 
 # Floorplan
+# The outline is frozen, because the top is floorplanned on this
+# partition's abstract.
+set die_width 52.704
 set core_height 235.0
 set target_utilization 0.56
 set macro_halo 1.5
-set macro_pins_face east
+set macro_pins_face west
 set tap_distance 25
 set return_buffer_columns 3
 set group_pattern {g_group\D*(\d)}
 set word_pattern {g_word\D*(\d)}
+
+# Rows west of the first column
+# They take the port buffers of the returns, about 80 um2 over the 164 um of
+# the return pins, and the first column's clock leaves.
+set return_strip_width 3.0
+
+# Rows between the columns
+# Each channel holds one strap pair of the grid and the clock leaves of the
+# column east of it, a BUFx12f and two end caps.
+set channel_width 1.2
 
 # Groups from north to south, in the order in which their returns reach
 # the west edge at the top: u_group1 above the spine, u_group0 and
@@ -37,7 +50,13 @@ set pin_rules [list \
 set top_routing_layer M6
 
 # Power grid
-set strap_pitch 5.4
+# Derived from the drop map in Second routes of the partitions, Power grid.
+set strap_pitch 2.7
+set strap_offset 0.3
+set strap_width 0.12
+set strap_spacing 0.072
+set upper_strap_pitch 2.7
+set macro_strap_width 0.216
 
 # Placement
 set place_density 0.65

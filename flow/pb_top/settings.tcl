@@ -14,6 +14,12 @@ set group_pattern {^u_group(\d)$}
 # pins of pb_reorder stay on the top's tracks, and it holds the buffers of
 # the ports on the north and east edges.
 set margin 2.16
+
+# The east margin holds the buffers of the 562 egress ports in line with
+# the egress pins of pb_reorder, which take every M4 track over 27 um per
+# lane. At the common margin the buffers spread over three times that
+# height, and their wires overflowed the margin's vertical tracks.
+set east_margin 6.48
 set channel 8.0
 set partition_grid 0.432
 set partition_halo 1.08
@@ -46,6 +52,8 @@ set mesh_pitch [expr {$bump_pitch / 2}]
 # Placement
 set place_density 0.60
 set port_buffer BUFx4_ASAP7_75t_R
+set bare_net_span 150.0
+set return_buffer BUFx4f_ASAP7_75t_L
 
 # Scan
 # The top's own chains take the last five scan ports, after the chains of

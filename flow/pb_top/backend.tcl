@@ -1,0 +1,37 @@
+# pb_top back-end settings
+
+# Ports
+set port_buffer BUFx4_ASAP7_75t_R
+
+# Register tree
+set clock_buffers {BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+
+# Partition clock feeds
+# A trunk of repeaters runs from the clock port through the spine, the
+# only rows between the port and the clk pin of pb_reorder, and feeds it.
+# Each group's clk pin taps the trunk through delay buffers and a leaf
+# buffer of its own.
+set feed_buffer BUFx16f_ASAP7_75t_L
+set feed_spacing 90.0
+set leaf_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+
+# Delay buffers are SLVT, whose delay grows least from the fast to the
+# slow corner, so that the leads aimed at the fast corner stay nearest
+# their aim at the slow one.
+set delay_buffer BUFx4f_ASAP7_75t_SL
+
+# Return buffer lead
+# The return buffer macros of pb_reorder are aimed this far ahead of the
+# return registers of each group, at the fast corner where hold binds.
+# The aim on the global routes sits 3 ps below the middle of the planned
+# 30 to 40 ps, because on the extracted wires the leads came out 1 ps
+# shorter to 7 ps longer.
+set return_lead 32.0
+
+# Hold repair
+# A margin of 5 ps, as in the partitions, padded some port paths into the
+# partitions whose setup stops the padding, 2,900 buffers for 121 ends
+# that missed hold by at most 5 ps.
+set hold_buffer_prefix hold
+set hold_margin 1

@@ -1,0 +1,50 @@
+# Top fill and final views
+
+source flow/top_backend_setup.tcl
+read_db $build/9_route.odb
+read_constraints
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+source flow/macro_clock.tcl
+source flow/top_clock.tcl
+
+# Fill the rows
+# Decap cells stay out, because added after routing they can break the
+# spacing to the wires.
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement -verbose
+
+# Check the routing after fill
+drt::check_drc -output_file $build/reports/finish.drc
+set drc_count [llength [regexp -all -inline {violation type} [read [open $build/reports/finish.drc]]]]
+puts "finish: $drc_count routing violations after fill"
+
+# Rename nets that share an instance's name
+# Verilog readers refuse a wire and a cell of one name, and the scan
+# enable tree names both alike.
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+    incr renamed
+  }
+}
+puts "finish: $renamed nets renamed apart from instances"
+
+# Write the final views before extraction
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*} $build/final.v
+
+# Report timing on extracted wires
+# A short that the router left is extracted as it stands.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
+write_spef $build/final.spef
+read_spef $build/final.spef
+set ::clock_tree_built 1
+read_constraints
+read_spef $build/final.spef
+report_partition_clocks final
+report_stage final

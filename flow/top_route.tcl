@@ -1,0 +1,48 @@
+# Top detailed route
+
+source flow/top_backend_setup.tcl
+read_db $build/8_global_route.odb
+read_constraints
+set_propagated_clock [all_clocks]
+source flow/macro_clock.tcl
+source flow/top_clock.tcl
+
+# Route in detail
+detailed_route -output_drc $build/reports/route.drc -bottom_routing_layer M2 -top_routing_layer $top_routing_layer \
+  -verbose 1
+write_db $build/9_route.odb
+
+# Time the ports against the extracted tree
+# The loads that the constraints set are timed rightly only once the
+# parasitics are read again after them. A short that the router left is
+# extracted as it stands, so that hold is still repaired.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
+write_spef $build/route.spef
+read_spef $build/route.spef
+set ::clock_tree_built 1
+read_constraints
+read_spef $build/route.spef
+report_partition_clocks route_before_repair
+
+# Repair hold on the extracted wires
+# The cells that the repair adds are routed in a second, incremental pass.
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $build/reports/route.drc -bottom_routing_layer M2 -top_routing_layer $top_routing_layer \
+  -verbose 1
+write_db $build/9_route.odb
+
+# Check antennas on the routed wires
+set antenna_violations [check_antennas -report_file $build/reports/route.antenna]
+puts "route: $antenna_violations antenna violations"
+set route_violations [llength [regexp -all -inline {violation type} [read [open $build/reports/route.drc]]]]
+puts "route: $route_violations routing violations"
+
+# Report timing on the extracted wires
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
+write_spef $build/route.spef
+read_spef $build/route.spef
+report_partition_clocks route
+report_stage route
