@@ -44,6 +44,14 @@ $(BUILD)/pb_top/power_grid.stamp: $(BUILD)/pb_top/2_scan.odb FORCE
 $(BUILD)/pb_top/3_power.odb: $(BUILD)/pb_top/power_grid.stamp
 	@$(call run_layout,pb_top,top_power_grid)
 
+# Bump positions for the sign-off configuration
+# The grid stage writes them beside its database, and every sign-off run of
+# the top reads them, the bench-only runs too.
+$(BUILD)/pb_top/power_sources.toml: $(BUILD)/pb_top/3_power.odb
+	@test -s $@
+
+bench-pb_top: $(BUILD)/pb_top/power_sources.toml
+
 $(BUILD)/pb_top/global_place.stamp: $(BUILD)/pb_top/3_power.odb FORCE
 	@scripts/content_stamp.sh $@ $< flow/top_global_place.tcl constraints/pb_top.func.sdc $(top_inputs)
 $(BUILD)/pb_top/4_global.odb: $(BUILD)/pb_top/global_place.stamp
