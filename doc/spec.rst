@@ -633,6 +633,12 @@ the top's 13,000 cells, which is the price of the 2:1 outline and the spine.
 The die is recomputed from the first synthesis and checked by global routing
 at the top.
 
+As built from the first synthesis, ``pb_group`` is 132.2 x 89.9 um and
+``pb_reorder`` 52.7 x 234.9 um, the spine is 55.1 um wide against the 53.0 um
+needed, and the die is 478.4 x 239.2 um, which keeps the 2:1 outline. The
+flow builds halos of 1.5 um rather than the 2 um assumed above, and the
+partitions reach 56.0% and 55.9% utilization at the floorplan.
+
 Macros and pins
 ^^^^^^^^^^^^^^^
 

@@ -130,3 +130,8 @@ doc/images/pb_top_route.png: $(BUILD)/pb_top/final.def flow/top_route_picture.tc
 	@test -s $@ || { tail -5 $(BUILD)/pb_top/logs/route_picture.log; exit 1; }
 
 .PHONY: backend-top
+
+# Small picture of the routed top for the README
+doc/images/pb_top_small.png: doc/images/pb_top_route.png
+	@echo "picture: $@"
+	@convert $< -resize 800x400 $@

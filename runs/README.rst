@@ -48,6 +48,8 @@ pb_top       tenth       detailed route       -82.4     -151.7    +5.8     0    
 pb_top       eleventh    detailed route       -73.4     -136.2    +6.2     0         141    3,664.7    ``top_route.rst``
 pb_top       twelfth     GDS                  -72.5     -138.9    +6.1     0         0      3,467.0    ``top_route.rst``
 pb_top       thirteenth  GDS                  -60.6     -99.8     +7.7     0         0      3,424.8    ``top_route.rst``
+pb_top       fourteenth  GDS                  -62.1     -99.7     +7.9     0         0      3,446.6    ``top_route.rst``
+pb_top       fifteenth   GDS                  -89.2     -197.6    +6.8     0         0      3,610.6    ``top_route.rst``
 ===========  ==========  ===================  ========  ========  =======  ========  =====  =========  ===========================
 
 The synthesis slack comes from the synthesis timer, without wires. The

@@ -102,6 +102,7 @@ Abstracts closed exactly over the block       0         144         -80.2 ps
 Group edges off the M6 tracks                 0         141         -73.4 ps
 M5 straps clear of the groups' pins           0         0           -72.5 ps
 Trunk along the south margin, final copy      0         0           -60.6 ps
+Straps over every row, port buffers kept      0         0           -62.1 ps
 ============================================  ========  ==========  =========
 
 The slack is the flow's, on the views, at the slow corner, on the global
@@ -138,3 +139,10 @@ The resets' input delay counted from the registers' mean arrival, so their
 one-period bound from the pins lost the whole tree's latency, and
 ``rst_n`` to the egress reset synchronizer missed by 55 ps. Their delay
 now counts from the clock edge, and that path meets with 224 ps.
+
+The fifteenth run rebuilt the top from a clean top build with the scripts as
+committed at ``ba2ceb4`` and the partitions' routed abstracts of that time.
+It reached GDS with no router violation, but its setup slack at the slow
+corner fell to -89.2 ps (TNS -197.6 ps) against -62.1 ps in the fourteenth
+run, so the fourteenth run's scripts were not all committed. The whole
+sign-off run of the top was made on an earlier layout of this series.
