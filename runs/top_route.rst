@@ -144,5 +144,8 @@ The fifteenth run rebuilt the top from a clean top build with the scripts as
 committed at ``ba2ceb4`` and the partitions' routed abstracts of that time.
 It reached GDS with no router violation, but its setup slack at the slow
 corner fell to -89.2 ps (TNS -197.6 ps) against -62.1 ps in the fourteenth
-run, so the fourteenth run's scripts were not all committed. The whole
+run. The fourteenth run used a snapshot of the partitions from before
+pb_reorder's floorplan was reworked, and the fifteenth the reworked ones, so
+the partitions' views differ between the two; the cause of the loss was not
+found in this session. The whole
 sign-off run of the top was made on an earlier layout of this series.
