@@ -140,7 +140,7 @@ All twelve testbench runs named here pass on the RTL under the sign-off
 command, at every level. The ordering model checks case 1 as well, and it
 can switch the old rule back on to show the failing case. Of the layout
 checks, the top's global route has no overflow in the spine (DR-7, at most
-62% of the M4 and M6 tracks at a cut), and hold buffers take 5.2%, 0.4% and
+62% of the M4 and M6 tracks at a cut), and hold buffers take 5.2%, 3.0% and
 7.8% of the area of the three levels (DR-8). Flat hold on the return paths
 (DR-8) has not been run yet, and the top's first IR run missed its share of
 the drop (DR-9), so both stay open.

@@ -349,7 +349,9 @@ Each group's scheduler issues one read and one write per cycle, always to
 different banks. Reads go first, unless the collision FIFO holds four or more
 entries, in which case the oldest write goes first and a read of that bank
 waits. Writes to one bank issue oldest first, and a write to the other bank may
-pass them. A read whose bank and row match a queued or issuing write waits
+pass them. Of two writes waiting for different banks, the older goes first
+unless a read holds its bank, so a stream of writes to one bank never holds a
+write to the other bank for long. A read whose bank and row match a queued or issuing write waits
 until that write has been written, so it returns the new data. Reads leave A in
 their order of arrival.
 

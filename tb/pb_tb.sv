@@ -1537,8 +1537,8 @@ module pb_tb;
   endtask
 
   // Two writes to one address around a burst that fills the collision FIFO while reads hold their bank
-  // Two lead writes wait in the issue and bank stages behind the reads, so the older write sits in
-  // the FIFO's first slot and the younger one takes its last. Writes to the other bank come between.
+  // Two lead writes wait in the issue and bank stages behind the reads, so the burst queues in the
+  // FIFO until it is nearly full. Writes to the other bank come between the two to one address.
   task automatic repeated_address_under_reads(int group, int bank);
     address_t targets [$];
     address_t held [$];
@@ -1573,7 +1573,7 @@ module pb_tb;
 
   // A write to one bank reaches it while the other lane streams writes to the other bank
   // A read of the streamed bank holds its write stage as the lone write arrives, so that both
-  // stages are full when the read has gone.
+  // stages are full when the read has gone. The FIFO stays below four entries, so reads go first.
   task automatic write_beside_stream(int group, int bank);
     $display("raw: one write to bank %0d of group %0d beside a stream to bank %0d and reads of that bank", bank ^ 1,
              group, bank);
