@@ -7,8 +7,8 @@ static voltage drop. Both were taken again from synthesis to GDS with a new
 floorplan of ``pb_reorder``, a power grid designed from the drop map of
 each level, a buffer at every port and the flow faults below mended. The
 outlines and all 2,931 signal pins are those of the first routes, on which
-the top is floorplanned. Both partitions now route with no violation and
-pass routing, DRC, LVS, timing, electrical, voltage drop and clock checks.
+the top is floorplanned. Both partitions now route with no violation, and
+both whole sign-off runs pass.
 
 Return buffer floorplan
 -----------------------
@@ -16,11 +16,14 @@ Return buffer floorplan
 The first floorplan turned the regfile pins east into the 3 um channels
 between the columns. The strip east of the last column then took that
 column's 211 pins, its 71 returns coming down from M6 and the read wires of
-the two other columns coming down to the logic, and the router stopped
-there::
+the two other columns coming down to the logic. The router stopped there
+with 305 violations between x = 28 and 45 um, and the return inputs, left
+bare so as not to cross the columns twice, failed the port buffer check::
 
-   FAIL  routing     305 router violations, 114 shorts, between x = 28 and 45 um
-   FAIL  electrical  1,100 return inputs meet the macros with no buffer
+   Metal Spacing/M6: _04874_ and g0_rt_data[251] at 32.340 150.672 um
+   fail shorts: 67 shorts: _04700_ to g0_rq_addr[5] to net4372, g0_rq_addr[6] to net5964, ...
+   fail port_buffers: 1100 ports meet logic with no buffer or pad between: g0_rt_addr[0], ...
+   fail setup/func/SS: -0.11471 ns (at least 0), g0_rt_slot[3] to ...g_word[2].u_rf.u_regfile/waddr_in[3]
 
 The regfiles now face west, where the 1,150 return wires arrive, so that
 each return meets its write pins first and only the read side crosses the
@@ -45,9 +48,10 @@ Rows east of the columns   18.6 um        10.2 um
 
 The router now finishes ``pb_reorder`` in 40 s with no violation, against
 12 minutes and 281 violations before. Every port, the 1,100 return inputs
-included, has a buffer, and the return inputs that fan out to five
-regfiles and the slot logic met setup with 44 ps to spare where
-``g0_rt_slot[3]`` had missed by 115 ps.
+included, has a buffer. The slot inputs, which fan out to five regfiles and
+the slot logic, no longer limit setup, where ``g0_rt_slot[3]`` had missed by
+115 ps. The worst setup path now runs from ``eg1_ready`` into the egress
+lane, with 48 ps to spare.
 
 The pins of both partitions are read back from a list written from the
 first routed layouts, so that the top's routing on those abstracts stays
@@ -84,13 +88,13 @@ stand at most about 2 um from a strap. ``pb_reorder`` has M5 straps every
 the spine edge of ``pb_group`` lie between the M5 straps of 5.4 um that
 reach that edge, so there the pitch stays, and the gap between the macros of
 each bank (2.65 um in bank 0, 3.62 um in bank 1) is chosen to end the rows
-beside the tag macro 0.25 um short of a strap pair.
+beside the tag macro 0.16 to 0.25 um short of a strap pair.
 
 =============================  ==================  ==================
 Drop (limit 0.6%)              First route         Second route
 =============================  ==================  ==================
-``pb_reorder`` VDD             1.54% at a regfile  0.42%
-``pb_reorder`` VSS             1.82% at a leaf     0.33%
+``pb_reorder`` VDD             1.54% at a regfile  0.35%
+``pb_reorder`` VSS             1.82% at a leaf     0.35%
 ``pb_group`` VDD               0.66% at a leaf     0.41%
 ``pb_group`` VSS               0.53%               0.42%
 =============================  ==================  ==================
@@ -141,21 +145,27 @@ in the second routes, so every TNS is 0.
 Figure                         pb_group      pb_group      pb_reorder    pb_reorder
                                first         second        first         second
 =============================  ============  ============  ============  ============
-Setup WNS, SS                  +26.3 ps      +28.0 ps      -114.7 ps     REORDER_SS
-Setup WNS, FF                  +111.2 ps     +107.8 ps     +49.0 ps      REORDER_FF
-Hold WNS, FF                   +9.0 ps       +10.0 ps      -27.8 ps      REORDER_HOLD
-Hold WNS, shift FF             +9.0 ps       +10.0 ps      -62.8 ps      REORDER_SHIFT
+Setup WNS, SS                  +26.3 ps      +28.0 ps      -114.7 ps     +48.3 ps
+Setup WNS, FF                  +111.2 ps     +107.8 ps     +49.0 ps      +125.6 ps
+Hold WNS, FF                   +9.0 ps       +10.0 ps      -27.8 ps      +10.1 ps
+Hold WNS, shift FF             +9.0 ps       +10.0 ps      -62.8 ps      +10.1 ps
 Router violations              0             0             305           0
 LVS shorts                     0             0             67            0
-Cell area                      2,840 um2     2,854 um2     3,269 um2     REORDER_AREA
+Cell area                      2,840 um2     2,854 um2     3,269 um2     3,479 um2
 Hold buffers                   5.2%          6.2%          0.4%          3.0%
-Sign-off                       FAIL          PASS          FAIL          REORDER_VERDICT
+Sign-off                       FAIL          PASS          FAIL          PASS
 =============================  ============  ============  ============  ============
 
 Not checked
 -----------
 
 The partitions' abstracts and timing views were not written again, and the
-return paths were not timed flat with the top. The regfiles and SRAMs have
-typical views only, so the timing of paths that touch them and their
-voltage drop are estimates.
+return paths were not timed flat with the top. The supply pins on M6 moved
+with the grid (2.7 um pitch in ``pb_reorder``, one row higher in both), while
+the signal pins and outlines stayed. The regfiles and SRAMs have typical
+views only, so the timing of paths that touch them and their voltage drop
+are estimates. The regfiles' clocks lead the register mean by 13 to 29 ps
+at the fast corner, short of the planned 30 to 40 ps, and the returns meet
+hold through their port buffers. The floorplan check counts end caps as
+cells, and they make 3.5 of the 63.3% placed in ``pb_reorder``, against
+that check's ceiling of 64%.
