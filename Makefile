@@ -49,7 +49,7 @@ run_layout = echo "layout: $(1) $(2)"; \
 layout_inputs = flow/setup.tcl flow/$(1)/settings.tcl
 
 $(BUILD)/%/floorplan.stamp: $(BUILD)/%/synth.v FORCE
-	@scripts/content_stamp.sh $@ $< flow/floorplan.tcl flow/$*/floorplan.tcl constraints/$*.func.sdc $(call layout_inputs,$*)
+	@scripts/content_stamp.sh $@ $< flow/floorplan.tcl flow/$*/floorplan.tcl $(wildcard flow/$*/pins.tcl) constraints/$*.func.sdc $(call layout_inputs,$*)
 $(BUILD)/%/1_floorplan.odb: $(BUILD)/%/floorplan.stamp
 	@$(call run_layout,$*,floorplan)
 

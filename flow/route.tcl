@@ -11,9 +11,11 @@ detailed_route -output_drc $build/reports/route.drc -bottom_routing_layer M2 -to
   -verbose 1
 write_db $build/9_route.odb
 
-# Repair hold on the extracted wires
-# The estimates of global routing leave some ends a few ps short. The
-# cells that the repair adds are routed in a second, incremental pass.
+# Repair setup and hold on the extracted wires
+# The estimates of global routing leave some ends short, most of all on
+# long wires through the crowded strip beside pb_reorder's west column,
+# where one input path lost 80 ps to detailed routing. The cells that the
+# repair adds are routed in a second, incremental pass.
 # Extraction refuses a layout with shorts, and the repair is then left
 # out, so that the routed database still reaches the final views.
 if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
@@ -22,6 +24,7 @@ if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} mes
   write_spef $build/route.spef
   read_spef $build/route.spef
   global_route -start_incremental
+  repair_timing -setup
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
   global_route -end_incremental

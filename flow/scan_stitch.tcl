@@ -101,6 +101,7 @@ proc remove_unread_drivers {net} {
 # it can buffer nothing behind it either. A BUFx6f drives the 170 um from
 # the far end of a strip to the pin.
 set scan_out_master [$db findMaster BUFx6f_ASAP7_75t_R]
+set core [$block getCoreArea]
 set report [open $build/reports/scan_chains.rpt w]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
@@ -134,7 +135,39 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set box [$last getBBox]
   $buffer setLocation [$box xMin] [$box yMin]
   $buffer setPlacementStatus PLACED
-  $buffer setDoNotTouch 1
+  set kept [list $buffer]
+
+  # Repeat a far chain end up to its pin
+  # A partition's timing view lumps the wire behind an output port onto
+  # its driver, so chains that ended 120 to 180 um from their pins showed
+  # 0.4 to 0.54 ns of slew at the top. A chain end 60 um or more away gets
+  # repeaters spread up to the pin, the last one beside it.
+  set pin_box [$scan_out getBBox]
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  set x1 [expr {max([$pin_box xMin], [$core xMin])}]
+  set y1 [expr {max([$pin_box yMin], [$core yMin])}]
+  set x1 [expr {min($x1, [$core xMax] - [$scan_out_master getWidth])}]
+  set y1 [expr {min($y1, [$core yMax] - [$scan_out_master getHeight])}]
+  set distance [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set repeaters [expr {$distance / [ord::microns_to_dbu 60]}]
+  for {set step 1} {$step <= $repeaters} {incr step} {
+    set repeater [odb::dbInst_create $block $scan_out_master scan_out_repeater_${chain}_$step]
+    set wire [odb::dbNet_create $block scan_out_wire_${chain}_$step]
+    [$buffer findITerm Y] disconnect
+    [$buffer findITerm Y] connect $wire
+    [$repeater findITerm A] connect $wire
+    [$repeater findITerm Y] connect $out_net
+    set x [expr {$x0 + ($x1 - $x0) * $step / $repeaters}]
+    set y [expr {$y0 + ($y1 - $y0) * $step / $repeaters}]
+    $repeater setLocation $x $y
+    $repeater setPlacementStatus PLACED
+    lappend kept $repeater
+    set buffer $repeater
+  }
+  foreach inst $kept {
+    $inst setDoNotTouch 1
+  }
 
   set order [lindex $chains $chain]
   puts $report "chain $chain: [llength $order] flops from [[lindex $order 0] getName] to [[lindex $order end] getName]"
