@@ -80,7 +80,9 @@ foreach place $places {
   set input [[$repeater findITerm Y] getNet]
   lappend feed_nets $input
 }
-create_ndr -name partition_clock -width *2 -spacing *2
+# Double the spacing only. Twice the minimum width is an even multiple of
+# it on M4 to M7, which the kit forbids wherever such a wire is short.
+create_ndr -name partition_clock -spacing *2
 foreach net $feed_nets {
   assign_ndr -ndr partition_clock -net [$net getName]
 }

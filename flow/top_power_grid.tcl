@@ -54,7 +54,11 @@ add_pdn_connect -grid top -layers {M2 M5}
 # Vias above M5
 # The router's default via arrays break the cut spacing on V6 and V8, so
 # these stacks take the cut pitches that passed the kit's rules.
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078
+# Each M5 to M8 stack leaves an M6 pad as tall as its rows of cuts, and
+# across the whole 1.6 um strap that pad broke the kit's 0.64 um maximum
+# width of M6. Six rows at this pitch make it 0.544 um, a width of the
+# layer's table.
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.098 -max_rows 6
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Partition supply pins

@@ -30,8 +30,9 @@ set delay_buffer BUFx4f_ASAP7_75t_SL
 set return_lead 32.0
 
 # Hold repair
-# A margin of 5 ps, as in the partitions, padded some port paths into the
-# partitions whose setup stops the padding, 2,900 buffers for 121 ends
-# that missed hold by at most 5 ps.
+# A margin of 5 ps padded some port paths into the partitions whose setup
+# stops the padding, 2,900 buffers for 121 ends that missed hold by at
+# most 5 ps. The partitions keep 10 ps inside, where flat timing reads
+# hold a few ps worse than each partition alone.
 set hold_buffer_prefix hold
 set hold_margin 1
