@@ -7,10 +7,10 @@ set library_dir $platform/lib/NLDM
 # The macros have a typical view only, which serves both corners. A
 # partition's own view is read for its corner where the top stands with
 # partitions as blocks.
-proc read_libraries {macros {partition_views {}}} {
+proc read_libraries {macros {partition_views {}} {corners {slow SS fast FF}}} {
   global library_dir
-  define_corners slow fast
-  foreach {corner process} {slow SS fast FF} {
+  define_corners {*}[dict keys $corners]
+  foreach {corner process} $corners {
     foreach vt {RVT LVT SLVT} {
       read_liberty -corner $corner $library_dir/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
       read_liberty -corner $corner $library_dir/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz

@@ -136,13 +136,15 @@ clock-insertion-pb_top: clock-insertion-pb_group clock-insertion-pb_reorder FORC
 # Each level's final netlist and parasitics come from its sign-off run.
 FLAT_LEVEL_DIR ?= $(BUILD)/signoff/LEVEL
 
-flat-timing: FORCE
-	@echo "flat: pb_top with its partitions from $(FLAT_LEVEL_DIR)"
+flat-timing: flat-timing-slow flat-timing-fast
+
+flat-timing-%: FORCE
+	@echo "flat: pb_top with its partitions from $(FLAT_LEVEL_DIR), $* corner"
 	@mkdir -p $(CHECKS)/flat
-	@LEVEL_DIR=$(FLAT_LEVEL_DIR) REPORT_DIR=$(CHECKS)/flat PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(layout) -log $(CHECKS)/flat/flat.log scripts/flat_timing.tcl > /dev/null \
-	  || { grep -E '^(flat|Error)' $(CHECKS)/flat/flat.log; exit 1; }
-	@grep '^flat' $(CHECKS)/flat/flat.log
+	@FLAT_CORNER=$* LEVEL_DIR=$(FLAT_LEVEL_DIR) REPORT_DIR=$(CHECKS)/flat PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(layout) -log $(CHECKS)/flat/flat_$*.log scripts/flat_timing.tcl > /dev/null \
+	  || { grep -E '^(flat|Error)' $(CHECKS)/flat/flat_$*.log; exit 1; }
+	@grep '^flat' $(CHECKS)/flat/flat_$*.log
 
 # Bad inputs
 # Each check is run once on an input that it must reject.
@@ -158,7 +160,7 @@ bad_utilization = LEVEL=pb_group DEF=tests/cases/bad_block.def LEFS="$(bad_lefs)
 bad_cell_mix = LEVEL=pb_group DEF=tests/cases/bad_block.def LEFS="$(bad_lefs)" REPORT=$(CHECKS)/bad/cell_mix.rpt \
   HOLD_REPAIRED=1 HOLD_LIMIT_PCT=$(hold_buffer_limit_pct) SLVT_LIMIT_PCT=$(slvt_limit_pct) $(layout) scripts/cell_mix.tcl
 bad_clock = $(call run_clock,pb_group,$(BUILD)/pb_group/6_place.odb,$(CHECKS)/bad/clock)
-bad_flat = LEVEL_DIR=$(CHECKS)/bad/flat/LEVEL REPORT_DIR=$(CHECKS)/bad/flat PLATFORM_DIR=$(PLATFORM_DIR) \
+bad_flat = FLAT_CORNER=slow LEVEL_DIR=$(CHECKS)/bad/flat/LEVEL REPORT_DIR=$(CHECKS)/bad/flat PLATFORM_DIR=$(PLATFORM_DIR) \
   $(layout) scripts/flat_timing.tcl
 
 checks-bad-inputs: $(cell_models) FORCE

@@ -6,10 +6,12 @@ source scripts/check_setup.tcl
 file mkdir $report_dir
 
 # Name the inputs
-# Each level brings its final netlist and its extracted parasitics at
-# each corner. The partitions' parasitics are read under the path of
-# every instance.
-set corners {slow SS fast FF}
+# Each level brings its final netlist and its extracted parasitics. The
+# partitions' parasitics are read under the path of every instance. Each
+# corner is timed in a session of its own, because with both loaded the
+# divided AXI clock takes the slow corner's latency at the fast one too.
+set corner $::env(FLAT_CORNER)
+set corners [list $corner [dict get {slow SS fast FF} $corner]]
 set instances {u_group0 pb_group u_group1 pb_group u_group2 pb_group u_group3 pb_group u_reorder pb_reorder}
 proc level_file {level name} {
   global level_dir
@@ -25,7 +27,7 @@ foreach level {pb_group pb_reorder pb_top} {
 require_files flat $inputs
 
 # Link the slice
-read_libraries {fakeram_256x128 fakeram7_256x32 fakeregfile_64x64}
+read_libraries {fakeram_256x128 fakeram7_256x32 fakeregfile_64x64} {} $corners
 foreach level {pb_group pb_reorder pb_top} {
   read_verilog [level_file $level layout/final.v]
 }
@@ -59,9 +61,9 @@ set macro_cells [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32 */fakeregfil
 set_timing_derate -early -cell_delay 0.90 $macro_cells
 set_timing_derate -late -cell_delay 1.10 $macro_cells
 
-# Time every corner
+# Time the corner
 set failures {}
-set report [open $report_dir/summary.rpt w]
+set report [open $report_dir/summary_$corner.rpt w]
 puts $report "Flat timing of pb_top with its partitions, in ps"
 puts $report ""
 puts $report [format "%-34s %-5s %10s %12s" Paths Corner "Worst slack" "Total negative"]
@@ -101,4 +103,4 @@ foreach failure $failures {
 if {[llength $failures]} {
   error "flat: [llength $failures] timing misses"
 }
-puts "flat: pass at the slow and fast corners"
+puts "flat: pass at the $corner corner"
