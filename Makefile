@@ -134,9 +134,9 @@ ci: ci-flow early bench
 model:
 	$(MAKE) -C model
 
-# Testbench and mutants under the sign-off command
+# Testbench, coverage and mutants under the sign-off command
 # Each level gets a folder of its own, because a run empties its folder.
-BENCH_CHECKS ?= lock,design,bench,mutants
+BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 bench: $(foreach level,$(LEVELS),bench-$(level))
 
 bench-%: FORCE

@@ -65,3 +65,8 @@ scheme = "reset"
 from = ["axi_rst_n"]
 modes = ["func"]
 reason = "an outside pin, asserted asynchronously and released through the axi_clk synchronizer"
+
+[[coverage.exclude]]
+module = "pb_register_block"
+text = ["corrected_count[g] == {{(COUNTER_W - 1){1'b1}}, 1'b0}", "uncorrectable_count[g] == {{(COUNTER_W - 1){1'b1}}, 1'b0}"]
+reason = "an ECC counter reaches its last value only after 2^32 - 1 errors in one group, billions of reads that no bench run of the length the bench check allows can make"

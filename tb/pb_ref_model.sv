@@ -229,6 +229,8 @@ package pb_ref_model;
     int shown_count[LANES];
 
     int stored;
+    int stored_raised;
+    int stored_lowered;
     int writes_accepted;
     int reads_accepted;
     int cells_delivered;
@@ -260,6 +262,8 @@ package pb_ref_model;
         shown_count[lane] = 0;
       end
       stored = 0;
+      stored_raised = 0;
+      stored_lowered = 0;
       for (int g = 0; g < GROUPS; g++) begin
         uncorrectable_seen[g] = 0;
       end
@@ -299,9 +303,7 @@ package pb_ref_model;
       history[address].push_back(version);
       known[address] = 1;
       writes_accepted++;
-      if (stored < CELLS) begin
-        stored++;
-      end
+      stored_raised++;
     endfunction
 
     // Record an accepted read after the writes of its edge
@@ -375,14 +377,25 @@ package pb_ref_model;
         void'(freed_deadline[lane].pop_front());
       end
       freed_count[lane]++;
-      if (stored > 0) begin
-        stored--;
-      end
+      stored_lowered++;
       if (expected != address) begin
         message = $sformatf("lane %0d freed address %0d, expected %0d", lane, address, expected);
         return 0;
       end
       return 1;
+    endfunction
+
+    // Net the writes and freed addresses of one cycle into the stored count, held within 0 and CELLS
+    function void count_cycle();
+      stored += stored_raised - stored_lowered;
+      if (stored < 0) begin
+        stored = 0;
+      end
+      if (stored > CELLS) begin
+        stored = CELLS;
+      end
+      stored_raised = 0;
+      stored_lowered = 0;
     endfunction
 
     // Give the acceptance cycle of a head cell shown for the first time, else -1

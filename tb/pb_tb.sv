@@ -218,6 +218,18 @@ module pb_tb;
   longint write_after_mark;
   longint read_after_mark;
 
+  // Transfers of a replayed case
+  typedef struct {
+    int cycle;
+    bit read;
+    int lane;
+    logic [ADDR_W-1:0] address;
+  } transfer_t;
+
+  bit replay_recording;
+  transfer_t replay_seen [$];
+  int replay_latency [2][$];
+
   bit axi_write_open;
   bit axi_read_open;
   bit axi_abort;
@@ -387,6 +399,13 @@ module pb_tb;
         if (!model.freed_in_time(cycle)) begin
           fail(model.message);
         end
+        model.count_cycle();
+        if (replay_recording) begin
+          for (int lane = 0; lane < 2; lane++) begin
+            if (wr_fire[lane]) replay_seen.push_back('{int'(cycle), 1'b0, lane, wr_addr[lane]});
+            if (rd_fire[lane]) replay_seen.push_back('{int'(cycle), 1'b1, lane, rd_addr[lane]});
+          end
+        end
         if (measuring) begin
           window_cycles++;
         end
@@ -399,6 +418,7 @@ module pb_tb;
   function automatic void note_latency(int lane, int latency);
     if (latency > worst_latency) worst_latency = latency;
     last_latency[lane] = latency;
+    if (replay_recording) replay_latency[lane].push_back(latency);
     if (plain_latency[lane] && latency != PLAIN_LATENCY) begin
       fail($sformatf("lane %0d cell shown %0d cycles after its read, expected %0d without contention", lane, latency,
                      PLAIN_LATENCY));
@@ -638,6 +658,69 @@ module pb_tb;
     item.address = address;
     full_pool.remove(address);
     read_queue[lane].push_back(item);
+  endfunction
+
+  // Drive a scripted case and check that every transfer was accepted in its cycle
+  // Cycle 1 is the first edge after the call. Items of one port and lane must come in cycle order.
+  task automatic replay_case(string name, transfer_t script [$]);
+    longint start;
+    drive_script(script, start);
+
+    // Compare the accepted transfers with the script
+    if (replay_seen.size() != script.size()) begin
+      fail($sformatf("%s: %0d transfers accepted, %0d scripted", name, replay_seen.size(), script.size()));
+    end
+    foreach (script[i]) begin
+      bit found;
+      found = 0;
+      foreach (replay_seen[j]) begin
+        if (replay_seen[j].read == script[i].read && replay_seen[j].lane == script[i].lane
+            && replay_seen[j].address == script[i].address && replay_seen[j].cycle == int'(start) + script[i].cycle) begin
+          found = 1;
+        end
+      end
+      if (!found) begin
+        fail($sformatf("%s: %s of %0d on lane %0d not accepted in cycle %0d of the case", name,
+                       script[i].read ? "read" : "write", script[i].address, script[i].lane, script[i].cycle));
+      end
+    end
+  endtask
+
+  // Queue a script, record its transfers and cell latencies, and wait until it has drained
+  // A transfer refused by its ready goes later, and the items behind it keep their spacing.
+  task automatic drive_script(transfer_t script [$], output longint start);
+    int previous [2][2];
+    previous = '{'{0, 0}, '{0, 0}};
+    start = cycle;
+    replay_seen.delete();
+    replay_latency[0].delete();
+    replay_latency[1].delete();
+    replay_recording = 1;
+    foreach (script[i]) begin
+      int delay;
+      delay = script[i].cycle - previous[script[i].read][script[i].lane] - 1;
+      if (script[i].read) queue_read(script[i].lane, script[i].address, delay);
+      else queue_write(script[i].lane, script[i].address, delay);
+      previous[script[i].read][script[i].lane] = script[i].cycle;
+    end
+    wait_quiet();
+    replay_recording = 0;
+  endtask
+
+  function automatic string number_list(int values [$]);
+    string text;
+    text = "";
+    foreach (values[i]) text = {text, $sformatf(i == 0 ? "%0d" : " %0d", values[i])};
+    return text;
+  endfunction
+
+  function automatic transfer_t scripted(int cycle_number, bit read, int lane, address_t address);
+    transfer_t item;
+    item.cycle = cycle_number;
+    item.read = read;
+    item.lane = lane;
+    item.address = address;
+    return item;
   endfunction
 
   function automatic address_t address_in_group(int group, int bank = -1);
@@ -1140,6 +1223,7 @@ module pb_tb;
     last_wr_fire_cycle = -1;
     closure_mark = 0;
     closure_mark_seen = 0;
+    replay_recording = 0;
     write_after_mark = -1;
     read_after_mark = -1;
     b_stalled = 0;
@@ -1458,6 +1542,9 @@ module pb_tb;
       raw_case("plain", distance, summary);
     end
     same_edge_stalled();
+    $display("raw: case A of the protocol models, a write held behind a group 0 write out of credit");
+    for (int skew = -1; skew <= 1; skew++) held_write_case(11, skew);
+    for (int read_cycle = 12; read_cycle <= 19; read_cycle++) held_write_case(read_cycle, 0);
     for (int group = 0; group < GROUPS; group++) begin
       repeated_address(group);
       for (int bank = 0; bank < 2; bank++) begin
@@ -1608,6 +1695,44 @@ module pb_tb;
     end
   endtask
 
+  // Case A of the protocol models, every cycle three later than in its table
+  // Lane 1 writes address 1 (W) behind a group 0 write (X) that waits for three credit checks, and rd1 reads
+  // address 1 in W's cycle or later. Reads of other rows of group 0 bank 0 take the bank from its writes in
+  // the cycles of the case, moved by skew.
+  task automatic held_write_case(int read_cycle, int skew);
+    localparam int SHIFT = 3;
+    address_t target;
+    address_t group0 [$];
+    address_t written [$];
+    address_t other_rows [$];
+    transfer_t script [$];
+    target = 1;
+    if (group_now(target) != 1) fail("case A needs the mapping of reset");
+    distinct_in_bank(0, 0, 16, group0);
+    for (int i = 0; i < 3; i++) other_rows.push_back(group0.pop_back());
+    written = group0;
+    foreach (other_rows[i]) queue_write(i % 2, other_rows[i]);
+    wait_quiet();
+
+    // Build the script cycle by cycle
+    for (int c = 1 - SHIFT; c <= 19; c++) begin
+      if (c inside {2, 3, 4, 7, 9, 10}) script.push_back(scripted(c + SHIFT, 0, 0, group0.pop_front()));
+      if (c inside {1, 2, 3, 4, 7, 8, 10}) script.push_back(scripted(c + SHIFT, 0, 1, group0.pop_front()));
+      if (c == 5 || c == 11) script.push_back(scripted(c + SHIFT, 0, 1, target));
+      if (c == 6) script.push_back(scripted(c + SHIFT, 0, 0, target));
+      if (c == read_cycle) script.push_back(scripted(c + SHIFT, 1, 1, target));
+      if (c == skew - 1 || c == skew + 4 || c == skew + 5) script.push_back(scripted(c + SHIFT, 1, 0, other_rows.pop_front()));
+    end
+    replay_case($sformatf("case A, read in cycle %0d, bank reads moved by %0d", read_cycle, skew), script);
+    $display("raw: case A, read in cycle %0d shown after %s cycles, bank reads moved by %0d after %s", read_cycle,
+             number_list(replay_latency[1]), skew, number_list(replay_latency[0]));
+
+    // Read back the group 0 cells and address 1
+    foreach (written[i]) queue_read(i % 2, written[i]);
+    queue_read(0, target);
+    wait_quiet();
+  endtask
+
   // Same-edge read of a write that then waits for credit
   task automatic same_edge_stalled();
     $display("raw: same-edge reads of writes held for credit");
@@ -1722,7 +1847,14 @@ module pb_tb;
       for (int bank = 0; bank < 2; bank++) begin
         reads_beside_writes(target_group, bank);
         writes_beside_reads(target_group, bank);
+        for (int round = 0; round < 2; round++) paired_writes_under_reads(target_group, bank);
       end
+      for (int trial = 0; trial < 4; trial++) mirrored_banks(target_group, trial);
+    end
+
+    $display("same_group: case B of the protocol models, two writes of one address ready together");
+    for (int blocked_group = 0; blocked_group < GROUPS; blocked_group++) begin
+      pair_grant_case(blocked_group);
     end
 
     $display("same_group: later write on the other lane while the older one waits for credit");
@@ -1746,6 +1878,31 @@ module pb_tb;
     end
   endtask
 
+  // Case B of the protocol models, with group 0 and address 1 turned by blocked_group
+  // Lane 1 writes the target behind a write to the blocked group that waits one credit check, and lane 0
+  // writes it a cycle later. Both reads of the target must return lane 0's data.
+  task automatic pair_grant_case(int blocked_group);
+    address_t target;
+    address_t blocked [$];
+    transfer_t script [$];
+    target = address_t'((blocked_group + 1) % GROUPS);
+    if (group_now(target) != (blocked_group + 1) % GROUPS) fail("case B needs the mapping of reset");
+    distinct_in_bank(blocked_group, 0, 8, blocked);
+    for (int c = 1; c <= 4; c++) begin
+      script.push_back(scripted(c, 0, 0, blocked[2 * c - 2]));
+      script.push_back(scripted(c, 0, 1, blocked[2 * c - 1]));
+    end
+    script.push_back(scripted(5, 0, 1, target));
+    script.push_back(scripted(6, 0, 0, target));
+    script.push_back(scripted(6, 1, 0, target));
+    script.push_back(scripted(20, 1, 0, target));
+    replay_case($sformatf("case B on group %0d", blocked_group), script);
+    $display("same_group: case B on group %0d, both reads of address %0d shown after %s cycles", blocked_group,
+             target, number_list(replay_latency[0]));
+    foreach (blocked[i]) queue_read(i % 2, blocked[i]);
+    wait_quiet();
+  endtask
+
   // Writes and reads of both lanes on six addresses of one group
   task automatic meet_in_group(int group);
     address_t hot [6];
@@ -1761,6 +1918,94 @@ module pb_tb;
     end
     wait_quiet();
     foreach (hot[i]) queue_read(i % 2, hot[i]);
+    wait_quiet();
+  endtask
+
+  // Same-address pairs on both lanes while reads hold the bank, so that the collision FIFO fills up
+  // Reads keep the bank while the FIFO holds fewer than four writes, and gaps between the pairs let credits
+  // gather, so that a pair can land in the lowest and the highest slot. Lane 1's cell must remain.
+  task automatic paired_writes_under_reads(int group, int bank);
+    address_t held [$];
+    address_t fresh [$];
+    $display("same_group: same-address pairs on both lanes into bank %0d of group %0d behind reads of that bank",
+             bank, group);
+    distinct_in_bank(group, bank, 48, fresh);
+    for (int i = 0; i < 8; i++) begin
+      held.push_back(fresh.pop_back());
+      queue_write(i % 2, held[i]);
+    end
+    wait_quiet();
+    for (int i = 0; i < 30; i++) queue_read(i % 2, held[i % held.size()]);
+    foreach (fresh[i]) begin
+      int gap;
+      gap = rng.chance(70) ? 1 + rng.below(2) : 0;
+      queue_write(0, fresh[i], gap);
+      queue_write(1, fresh[i], gap);
+    end
+    wait_quiet();
+    foreach (fresh[i]) queue_read(i % 2, fresh[i]);
+    wait_quiet();
+  endtask
+
+  // Run one dense stream into a group and again with the banks swapped, and compare the timing
+  // The scheduler's rules treat both banks alike, so the swapped stream must be accepted and delivered in
+  // exactly the same cycles. A write ordered against the wrong age shows as a read that waits a cycle more.
+  task automatic mirrored_banks(int group, int trial);
+    localparam int CYCLES = 48;
+    transfer_t script [$];
+    transfer_t swapped [$];
+    transfer_t seen [2][$];
+    int latency [2][$];
+    int written;
+    longint start [2];
+    written = 0;
+    if (group_now(address_t'(group)) != group) fail("swapped banks need the mapping of reset");
+
+    // Write rows of both banks on both lanes, and read recent ones on lane 0
+    for (int c = 1; c <= CYCLES; c++) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        if (rng.chance(90)) begin
+          address_t address;
+          address = address_t'((rng.below(6) << 3) | (rng.below(2) << 2) | group);
+          script.push_back(scripted(c, 0, lane, address));
+          written++;
+        end
+      end
+      if (written > 2 && rng.chance(45)) begin
+        script.push_back(scripted(c, 1, 0, script[script.size() - 1 - rng.below(3)].address));
+      end
+    end
+    foreach (script[i]) begin
+      swapped.push_back(script[i]);
+      swapped[i].address = script[i].address ^ address_t'(4);
+    end
+
+    for (int run = 0; run < 2; run++) begin
+      drive_script(run == 0 ? script : swapped, start[run]);
+      foreach (replay_seen[i]) begin
+        seen[run].push_back(replay_seen[i]);
+        seen[run][i].cycle -= int'(start[run]);
+      end
+      latency[run] = replay_latency[0];
+    end
+    $display("same_group: group %0d stream %0d, %0d transfers, lane 0 latencies %s", group, trial, seen[0].size(),
+             number_list(latency[0]));
+    if (seen[0].size() != seen[1].size() || latency[0] != latency[1]) begin
+      fail($sformatf("group %0d stream %0d with banks swapped: lane 0 latencies %s, expected %s", group, trial,
+                     number_list(latency[1]), number_list(latency[0])));
+    end
+    else begin
+      foreach (seen[0][i]) begin
+        if (seen[0][i].cycle != seen[1][i].cycle || seen[0][i].address != (seen[1][i].address ^ address_t'(4))) begin
+          fail($sformatf("group %0d stream %0d with banks swapped: transfer %0d in cycle %0d, expected %0d", group,
+                         trial, i, seen[1][i].cycle, seen[0][i].cycle));
+          break;
+        end
+      end
+    end
+
+    // Read back every address of the stream once
+    for (int address = group; address < 6 << 3; address += GROUPS) queue_read(address % 2, address_t'(address));
     wait_quiet();
   endtask
 
@@ -2542,6 +2787,68 @@ module pb_tb;
       end
     end
     check_ecc_counters();
+
+    $display("registers: INJECT low bytes rewritten in each cycle around the taking write");
+    for (int offset = 0; offset < 12; offset++) begin
+      inject_rewrite_case(offset % GROUPS, offset);
+    end
+    check_ecc_counters();
+
+    $display("registers: STORED stops at 2048 when writes outnumber the addresses");
+    stored_saturation();
+  endtask
+
+  // Rewrite INJECT with byte 3 unstrobed while a stream into its group takes the injection
+  // The rewrite carries the armed fields unchanged, so arm must still clear on the taking write.
+  task automatic inject_rewrite_case(int group, int offset);
+    address_t targets [$];
+    logic [31:0] word;
+    int baseline;
+    word = inject_word(group, 100 + offset, 120 + offset, 1, 1);
+    reg_write(REG_INJECT, word);
+    distinct_addresses(group, 8, targets);
+    baseline = model.uncorrectable_seen[group];
+    suspect_group = group;
+    suspect_kind = INJECT_DOUBLE;
+    fork
+      reg_write(REG_INJECT, word, 4'h7);
+      begin
+        step(offset);
+        foreach (targets[i]) queue_write(i % 2, targets[i]);
+      end
+    join
+    wait_quiet();
+    suspect_group = -1;
+    expect_disarmed();
+    foreach (targets[i]) queue_read(i % 2, targets[i]);
+    wait_quiet();
+    if (model.uncorrectable_seen[group] - baseline != 1) begin
+      fail($sformatf("INJECT rewritten %0d cycles before the stream: %0d writes corrupted, expected exactly one", offset,
+                     model.uncorrectable_seen[group] - baseline));
+    end
+    expected_uncorrectable[group]++;
+  endtask
+
+  // Write every address once and some twice, so that STORED holds at 2048 and the frees bring it to 0
+  task automatic stored_saturation();
+    localparam int EXTRA = 8;
+    logic [31:0] value;
+    for (int address = 0; address < CELLS; address++) begin
+      queue_write(address % 2, address_t'(address));
+    end
+    wait_quiet(4 * CELLS);
+    reg_expect(REG_STORED, 32'(CELLS));
+    for (int i = 0; i < EXTRA; i++) begin
+      queue_write(i % 2, address_t'(rng.below(CELLS)));
+    end
+    wait_quiet();
+    reg_read(REG_STORED, value);
+    $display("registers: STORED reads %0d after %0d writes with no address freed", value, CELLS + EXTRA);
+    if (value != 32'(CELLS)) fail($sformatf("STORED reads %0d after %0d writes, expected to stop at %0d", value,
+                                           CELLS + EXTRA, CELLS));
+    reg_expect(REG_STATUS, 32'h0, 32'h1);
+    drain_stored();
+    reg_expect(REG_STORED, 32'h0);
   endtask
 
   // Sticky status bits set at varied clk cycles and cleared by strobes
