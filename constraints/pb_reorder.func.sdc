@@ -30,8 +30,8 @@ set_load 5 [all_outputs]
 # wire:
 #
 #   path                                 sender   top wire   receiver
-#   top pins -> rd*, eg*_ready             445        50         369
-#                                          400        50         414
+#   top pins -> rd*                        445        50         369
+#   top pins -> eg*_ready                  400       100         364
 #   rd*_ready, fr* -> top pins             369        50         445
 #   eg* -> top pins                        414        50         400
 #   top register -> rst_n, hash*, scan     200       250         414
@@ -46,7 +46,10 @@ set_load 5 [all_outputs]
 # of pb_group. rd_hold reaches rd*_ready through gates only, so its
 # register stands in the top beside this pin and arrives within 150 ps.
 # That leaves 219 ps for the gates here before the 50 ps of top wire and
-# the 445 ps budget of the rd*_ready pins.
+# the 445 ps budget of the rd*_ready pins. The egress readies carry 50 ps
+# more, because the return buffers of pb_reorder lead the groups' return
+# registers, so its own registers sat 40 to 60 ps ahead of the top's at
+# the slow corner in the top's routes.
 #
 # Hold: inputs assume no arrival before the mean edge, and outputs arrive
 # at least the hold uncertainty after it. The returns arrive at least
@@ -67,7 +70,7 @@ set_output_delay {*}$outside -min 0 [get_ports {rd0_ready rd1_ready}]
 set egress_outputs [get_ports {eg0_valid eg0_data* eg0_tag* eg0_err eg1_valid eg1_data* eg1_tag* eg1_err}]
 set_output_delay {*}$outside -max 450 $egress_outputs
 set_output_delay {*}$outside -min 0 $egress_outputs
-set_input_delay {*}$outside -max 450 [get_ports {eg0_ready eg1_ready}]
+set_input_delay {*}$outside -max 500 [get_ports {eg0_ready eg1_ready}]
 set_input_delay {*}$outside -min 0 [get_ports {eg0_ready eg1_ready}]
 set freed_outputs [get_ports {fr0_valid fr0_addr* fr1_valid fr1_addr*}]
 set_output_delay {*}$outside -max 495 $freed_outputs
