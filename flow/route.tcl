@@ -14,8 +14,11 @@ write_db $build/9_route.odb
 # Repair setup and hold on the extracted wires
 # The estimates of global routing leave some ends short, most of all on
 # long wires through the crowded strip beside pb_reorder's west column,
-# where one input path lost 80 ps to detailed routing. The cells that the
-# repair adds are routed in a second, incremental pass.
+# where one input path lost 80 ps to detailed routing. Slew is repaired
+# with scan_en free, because the case analysis that holds it low in the
+# functional constraints hides the slews of its tree, and sign-off found
+# 0.33 ns there against 0.32 ns. The cells that the repairs add are routed
+# in a second, incremental pass.
 # Extraction refuses a layout with shorts, and the repair is then left
 # out, so that the routed database still reaches the final views.
 if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
@@ -25,6 +28,9 @@ if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} mes
   read_spef $build/route.spef
   global_route -start_incremental
   repair_timing -setup
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin 10
+  set_case_analysis 0 [get_ports scan_en]
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
   global_route -end_incremental
