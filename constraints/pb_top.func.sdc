@@ -62,8 +62,12 @@ set_output_delay {*}$outside -max 445 [get_ports axi_phase]
 set_output_delay {*}$outside -min 0 [get_ports axi_phase]
 
 # Scan ports
-# The chains carry no functional data, so their ports get half a cycle.
-set_input_delay {*}$outside -max 445 [get_ports scan_in*]
+# The chains carry no functional data. Inside the partitions' timing views
+# the scan inputs still reach their first flops, whatever scan_en holds,
+# and those flops sit up to 56 ps ahead of the top's at the slow corner,
+# so the chip must settle scan_in within 300 ps of the edge. Outputs get
+# half a cycle.
+set_input_delay {*}$outside -max 300 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 445 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

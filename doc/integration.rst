@@ -97,7 +97,9 @@ group order), chains 16 to 20 through ``pb_reorder`` and chains 21 to 25
 through the top's own logic. Each chain holds at most about 1,000 flops and
 inverts the data, because the kit's scan flop has only an inverted output. The
 reset synchronizers are not on any chain. Hold ``scan_en`` low during
-functional operation. The shift budget is 4 ns on every scan port.
+functional operation. The shift budget is 4 ns on every scan port. In the
+functional mode ``scan_in`` must settle within 300 ps of the ``clk`` edge at
+the registers (a static level serves), and ``scan_out`` within 445 ps.
 
 Power
 -----
