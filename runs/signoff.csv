@@ -17,15 +17,31 @@ pb_group,wire_length_um,191750
 pb_reorder,bench_read_latency,11
 pb_reorder,bench_read_rate,1.747
 pb_reorder,bench_write_rate,1.997
-pb_reorder,cell_area_um2,3478.57
+pb_reorder,cell_area_um2,3523.45
 pb_reorder,core_area_um2,12351.7
 pb_reorder,die_area_um2,12380.2
 pb_reorder,excepted_endpoints,0
 pb_reorder,exceptions,2
-pb_reorder,hold_slack_ns,0.010127
+pb_reorder,hold_slack_ns,0.011679
 pb_reorder,period_ns,0.889
-pb_reorder,power_mw,160.615
-pb_reorder,setup_slack_ns,0.048342
-pb_reorder,synth_cells,18895
+pb_reorder,power_mw,160.807
+pb_reorder,setup_slack_ns,0.034699
+pb_reorder,synth_cells,18910
 pb_reorder,timed_endpoints,21816
-pb_reorder,wire_length_um,307119
+pb_reorder,wire_length_um,313183
+pb_top,bench_read_latency,11
+pb_top,bench_read_rate,1.747
+pb_top,bench_write_rate,1.997
+pb_top,cell_area_um2,3278.11
+pb_top,core_area_um2,114452
+pb_top,die_area_um2,114452
+pb_top,excepted_endpoints,32
+pb_top,exceptions,6
+pb_top,hold_slack_ns,0.009352
+pb_top,max_delays_ns,5.889
+pb_top,period_ns,0.889
+pb_top,power_mw,357.557
+pb_top,setup_slack_ns,0.001788
+pb_top,synth_cells,13839
+pb_top,timed_endpoints,26658
+pb_top,wire_length_um,573721
