@@ -6,58 +6,71 @@ hold are in ps with ideal clocks up to placement, overflow counts congested
 edges after global routing, and area is the standard-cell area in um2.
 A dash marks a figure that the stage does not give.
 
-===========  ==========  ===================  ========  ========  =======  ========  =====  =========  ===========================
-Level        Run         Stage reached        WNS       TNS       Hold     Overflow  DRC    Area       Record
-===========  ==========  ===================  ========  ========  =======  ========  =====  =========  ===========================
-pb_group     first       synthesis            -86.3     \-        \-       \-        \-     2,199.9    ``first_synthesis.rst``
-pb_reorder   first       synthesis            -169.3    \-        \-       \-        \-     2,665.1    ``first_synthesis.rst``
-pb_top       first       synthesis            -27.3     \-        \-       \-        \-     2,059.1    ``first_synthesis.rst``
-pb_group     first       detailed placement   +33.2     0         -6.2     0         \-     2,605.6    ``first_placement.rst``
-pb_reorder   first       detailed placement   -122.8    -407.6    +1.4     0         \-     3,216.1    ``first_placement.rst``
-pb_group     second      detailed placement   +48.5     0         -2.9     0         \-     2,603.1    ``first_placement.rst``
-pb_reorder   second      detailed placement   +40.4     0         +1.4     0         \-     3,235.3    ``first_placement.rst``
-pb_group     third       detailed placement   +42.2     0         -2.9     0         \-     2,605.0    ``first_placement.rst``
-pb_reorder   third       detailed placement   +47.0     0         +1.4     0         \-     3,245.4    ``first_placement.rst``
-pb_group     bad inputs  stopped as expected  \-        \-        \-       \-        \-     \-         ``flow_checks.rst``
-pb_top       first       detailed placement   +47.5     0         +52.4    22        \-     3,713.3    ``top_placement.rst``
-pb_top       second      global placement     \-        \-        \-       \-        \-     \-         ``top_placement.rst``
-pb_top       third       detailed placement   +38.6     0         +53.1    0         \-     3,784.3    ``top_placement.rst``
-pb_top       fourth      detailed placement   +42.5     0         +50.3    1         \-     3,701.4    ``top_placement.rst``
-pb_top       fifth       detailed placement   +35.0     0         +38.9    35        \-     3,711.9    ``top_placement.rst``
-pb_top       sixth       detailed placement   +38.1     0         +51.2    0         \-     3,805.3    ``top_placement.rst``
-pb_top       seventh     detailed placement   +37.7     0         +41.8    0         \-     3,813.7    ``top_placement.rst``
-pb_group     clock 1     clock tree           +13.6     0         +5.2     \-        \-     2,830.1    ``first_route.rst``
-pb_reorder   clock 2     clock tree           +13.2     0         +5.6     \-        \-     3,547.4    ``first_route.rst``
-pb_reorder   route 1     global route         -70.5     -694.1    +4.9     1,600     \-     3,504.2    ``first_route.rst``
-pb_reorder   route 2     global route         -163.5    -14,205   -6.3     28        \-     3,455.4    ``first_route.rst``
-pb_group     route 3     detailed route       \-        \-        \-       0         73     2,855.5    ``first_route.rst``
-pb_reorder   route 3     detailed route       \-        \-        \-       0         2,560  3,355.7    ``first_route.rst``
-pb_group     final       GDS                  +21.7     0         +9.1     0         0      2,867.4    ``first_route.rst``
-pb_reorder   final       GDS                  -84.1     -1,074.8  -16.0    0         281    3,323.2    ``first_route.rst``
-pb_reorder   second 1    GDS                  +30.2     0         +5.7     0         0      3,654.2    ``second_route.rst``
-pb_group     second 1    GDS                  +11.4     0         +5.3     0         0      2,850.8    ``second_route.rst``
-pb_reorder   second 2    GDS                  +5.4      0         +7.1     0         0      3,699.4    ``second_route.rst``
-pb_group     second 2    GDS                  +1.6      0         0.0      0         0      2,884.4    ``second_route.rst``
-pb_reorder   second 3    GDS                  +39.2     0         +12.3    0         0      3,659.9    ``second_route.rst``
-pb_group     second 3    GDS                  +7.7      0         +10.1    0         0      2,909.7    ``second_route.rst``
-pb_reorder   second 4    GDS                  -37.4     -375.2    +10.4    0         0      3,696.2    ``second_route.rst``
-pb_reorder   second 5    GDS                  +41.4     0         +10.4    0         0      3,665.3    ``second_route.rst``
-pb_top       eighth      detailed placement   -37.9     -38.6     +41.7    0         \-     3,692.2    ``top_route.rst``
-pb_top       ninth       global route         -425.2    -14,478   +8.8     59        \-     5,195.6    ``top_route.rst``
-pb_top       tenth       detailed route       -82.4     -151.7    +5.8     0         18274  3,594.7    ``top_route.rst``
-pb_top       eleventh    detailed route       -73.4     -136.2    +6.2     0         141    3,664.7    ``top_route.rst``
-pb_top       twelfth     GDS                  -72.5     -138.9    +6.1     0         0      3,467.0    ``top_route.rst``
-pb_top       thirteenth  GDS                  -60.6     -99.8     +7.7     0         0      3,424.8    ``top_route.rst``
-pb_top       fourteenth  GDS                  -62.1     -99.7     +7.9     0         0      3,446.6    ``top_route.rst``
-pb_top       fifteenth   GDS                  -89.2     -197.6    +6.8     0         0      3,610.6    ``top_route.rst``
-===========  ==========  ===================  ========  ========  =======  ========  =====  =========  ===========================
+==========  ===========  ===================  ======  ========  =====  ========  =====  =======  =======================
+Level       Run          Stage reached        WNS     TNS       Hold   Overflow  DRC    Area     Record
+==========  ===========  ===================  ======  ========  =====  ========  =====  =======  =======================
+pb_group    first        synthesis            -86.3   \-        \-     \-        \-     2,199.9  ``first_synthesis.rst``
+pb_reorder  first        synthesis            -169.3  \-        \-     \-        \-     2,665.1  ``first_synthesis.rst``
+pb_top      first        synthesis            -27.3   \-        \-     \-        \-     2,059.1  ``first_synthesis.rst``
+pb_group    first        detailed placement   +33.2   0         -6.2   0         \-     2,605.6  ``first_placement.rst``
+pb_reorder  first        detailed placement   -122.8  -407.6    +1.4   0         \-     3,216.1  ``first_placement.rst``
+pb_group    second       detailed placement   +48.5   0         -2.9   0         \-     2,603.1  ``first_placement.rst``
+pb_reorder  second       detailed placement   +40.4   0         +1.4   0         \-     3,235.3  ``first_placement.rst``
+pb_group    third        detailed placement   +42.2   0         -2.9   0         \-     2,605.0  ``first_placement.rst``
+pb_reorder  third        detailed placement   +47.0   0         +1.4   0         \-     3,245.4  ``first_placement.rst``
+pb_group    bad inputs   stopped as expected  \-      \-        \-     \-        \-     \-       ``flow_checks.rst``
+pb_top      first        detailed placement   +47.5   0         +52.4  22        \-     3,713.3  ``top_placement.rst``
+pb_top      second       global placement     \-      \-        \-     \-        \-     \-       ``top_placement.rst``
+pb_top      third        detailed placement   +38.6   0         +53.1  0         \-     3,784.3  ``top_placement.rst``
+pb_top      fourth       detailed placement   +42.5   0         +50.3  1         \-     3,701.4  ``top_placement.rst``
+pb_top      fifth        detailed placement   +35.0   0         +38.9  35        \-     3,711.9  ``top_placement.rst``
+pb_top      sixth        detailed placement   +38.1   0         +51.2  0         \-     3,805.3  ``top_placement.rst``
+pb_top      seventh      detailed placement   +37.7   0         +41.8  0         \-     3,813.7  ``top_placement.rst``
+pb_group    clock 1      clock tree           +13.6   0         +5.2   \-        \-     2,830.1  ``first_route.rst``
+pb_reorder  clock 2      clock tree           +13.2   0         +5.6   \-        \-     3,547.4  ``first_route.rst``
+pb_reorder  route 1      global route         -70.5   -694.1    +4.9   1,600     \-     3,504.2  ``first_route.rst``
+pb_reorder  route 2      global route         -163.5  -14,205   -6.3   28        \-     3,455.4  ``first_route.rst``
+pb_group    route 3      detailed route       \-      \-        \-     0         73     2,855.5  ``first_route.rst``
+pb_reorder  route 3      detailed route       \-      \-        \-     0         2,560  3,355.7  ``first_route.rst``
+pb_group    final        GDS                  +21.7   0         +9.1   0         0      2,867.4  ``first_route.rst``
+pb_reorder  final        GDS                  -84.1   -1,074.8  -16.0  0         281    3,323.2  ``first_route.rst``
+pb_reorder  second 1     GDS                  +30.2   0         +5.7   0         0      3,654.2  ``second_route.rst``
+pb_group    second 1     GDS                  +11.4   0         +5.3   0         0      2,850.8  ``second_route.rst``
+pb_reorder  second 2     GDS                  +5.4    0         +7.1   0         0      3,699.4  ``second_route.rst``
+pb_group    second 2     GDS                  +1.6    0         0.0    0         0      2,884.4  ``second_route.rst``
+pb_reorder  second 3     GDS                  +39.2   0         +12.3  0         0      3,659.9  ``second_route.rst``
+pb_group    second 3     GDS                  +7.7    0         +10.1  0         0      2,909.7  ``second_route.rst``
+pb_reorder  second 4     GDS                  -37.4   -375.2    +10.4  0         0      3,696.2  ``second_route.rst``
+pb_reorder  second 5     GDS                  +41.4   0         +10.4  0         0      3,665.3  ``second_route.rst``
+pb_top      eighth       detailed placement   -37.9   -38.6     +41.7  0         \-     3,692.2  ``top_route.rst``
+pb_top      ninth        global route         -425.2  -14,478   +8.8   59        \-     5,195.6  ``top_route.rst``
+pb_top      tenth        detailed route       -82.4   -151.7    +5.8   0         18274  3,594.7  ``top_route.rst``
+pb_top      eleventh     detailed route       -73.4   -136.2    +6.2   0         141    3,664.7  ``top_route.rst``
+pb_top      twelfth      GDS                  -72.5   -138.9    +6.1   0         0      3,467.0  ``top_route.rst``
+pb_top      thirteenth   GDS                  -60.6   -99.8     +7.7   0         0      3,424.8  ``top_route.rst``
+pb_top      fourteenth   GDS                  -62.1   -99.7     +7.9   0         0      3,446.6  ``top_route.rst``
+pb_top      fifteenth    GDS                  -89.2   -197.6    +6.8   0         0      3,610.6  ``top_route.rst``
+pb_top      sixteenth    GDS                  -62.1   -99.7     +7.9   0         0      3,446.6  ``first_signoff.rst``
+pb_reorder  third        GDS                  -46.4   -56.2     +10.5  0         0      3,751.2  ``first_signoff.rst``
+pb_reorder  fourth       GDS                  +9.7    0         +10.5  0         0      3,750.8  ``first_signoff.rst``
+pb_group    fourth       GDS                  +7.7    0         +10.1  0         0      2,909.7  ``first_signoff.rst``
+pb_top      seventeenth  GDS                  -33.2   -38.1     +7.1   0         0      3,466.8  ``first_signoff.rst``
+pb_reorder  fifth        GDS                  +32.1   0         +11.8  0         0      3,710.2  ``first_signoff.rst``
+pb_top      eighteenth   GDS                  -15.2   -32.5     +10.2  0         0      3,452.5  ``first_signoff.rst``
+pb_reorder  sixth        GDS                  +32.2   0         +11.8  0         0      3,710.2  ``first_signoff.rst``
+pb_top      nineteenth   GDS                  -7.2    -29.9     +7.3   0         0      3,480.9  ``first_signoff.rst``
+==========  ===========  ===================  ======  ========  =====  ========  =====  =======  =======================
 
 The synthesis slack comes from the synthesis timer, without wires. The
 second run of ``pb_top`` stopped in detailed placement. The figures of
 ``pb_top`` rest on the partitions' views of their placed databases up to
 the seventh run, and on views of their routed databases from the eighth
 on. The tenth run stopped at extraction on the router's shorts, and its
-timing is that of its global routes.
+timing is that of its global routes. From the sixteenth run of ``pb_top``
+the partitions' views are rebuilt from their final databases before each
+top run. The figures in this table are the router's own report; the
+sign-off command's slack of each whole run stands in ``first_signoff.rst``
+and in ``signoff.csv``.
 
 From the clock tree on, the slow corner gives the setup figures and the
 fast corner the hold figures, on extracted wires after detailed routing.
