@@ -99,3 +99,7 @@ min = 1.6
 [[goal]]
 figure = "bench_read_latency"
 max = 14
+
+[[goal]]
+figure = "die_area_um2"
+max = 114500
