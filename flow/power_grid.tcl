@@ -42,9 +42,33 @@ if {$macro_strap_width > 0} {
     -offset [expr {$macro_width / 2 - ($macro_strap_width + 0.072) / 2}] -starts_with POWER
   add_pdn_connect -grid macros -layers {M5 M6}
 }
-add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M4 M5} -max_rows 1
 
 pdngen
+
+# Shorten the M4 pads on the macro pins
+# The grid fills each crossing of a macro strap and an M4 supply pin, so
+# the pad is as tall as the pin, 0.096 um, an even multiple of the
+# layer's width that the kit forbids. A parent that draws no macro pins
+# sees the pad alone. One cut in a 0.072 um pad is legal alone, and the
+# pad is lowered by 0.012 um to keep its edges on the M4 grid.
+set pad_vias 0
+foreach via [$block getVias] {
+  if {![$via hasParams]} continue
+  set params [$via getViaParams]
+  if {[[$params getBottomLayer] getName] ne "M4"} continue
+  foreach box [$via getBoxes] {
+    if {[[$box getTechLayer] getName] eq "M4"} { set pad_height [$box getDY] }
+  }
+  if {[$params getNumCutRows] != 1 || $pad_height != [ord::microns_to_dbu 0.096]} {
+    error "power grid: macro via [$via getName] is not one cut on a 0.096 um pin"
+  }
+  $params setYBottomEnclosure [ord::microns_to_dbu 0.024]
+  $params setYBottomOffset [ord::microns_to_dbu -0.012]
+  $via setViaParams $params
+  incr pad_vias
+}
+puts "power grid: $pad_vias macro via definitions with 0.072 um M4 pads"
 
 # Keep supply pins on M6 only
 # The grid also makes pins where the rails above the macros meet the block
