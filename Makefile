@@ -122,6 +122,7 @@ early-%: $(BUILD)/%/place.def
 
 include flow/top.mk
 include scripts/checks.mk
+include flow/handoff.mk
 
 # Continuous integration
 # The flow places the main partition, checks it against the floorplan and

@@ -1,8 +1,8 @@
 Integration
 ===========
 
-Qinghai-PB is delivered as a hardened top level, ``pb_top``, of about
-470 x 235 um in ASAP7, with four instances of the bank group ``pb_group`` and
+Qinghai-PB is delivered as a hardened top level, ``pb_top``, of
+478.44 x 239.22 um in ASAP7, with four instances of the bank group ``pb_group`` and
 one read-reorder block ``pb_reorder`` inside it. The chip places 64 slices,
 each serving two 200 GbE lanes at 889 ps. This note lists what you receive and
 what the slice expects from its surroundings. The ports and registers are
@@ -11,29 +11,105 @@ specified in the interface document.
 Hand-off views
 --------------
 
-Each view is built by ``make`` from the repository for every level.
+You build the views of every level with ``make handoff``. It writes them into
+``build/handoff/LEVEL/`` from the final database of each level's last layout
+run, and never starts the layout flow. Before any view is written, each final
+database is held against the content stamps of its stages. When a database is
+missing, or any script, constraint, RTL file or partition view that one of its
+stages read has changed since, the hand-off stops with the stage and the file
+that differ, and that level's manifest is removed. Rebuild the layout with
+``make signoff`` first in that case. The views are build products and are
+never committed.
 
-=====================  ===============  =================  ==============================
-View                   ``pb_top``       Partitions         Use
-=====================  ===============  =================  ==============================
-GDS                    yes              yes                Merged layout
-LEF abstract           yes              yes                Placement and routing above
-Liberty (slow, fast,   yes              yes                Timing of the slice as a macro
-typical)
-Verilog netlist        yes              yes                Simulation, equivalence, LVS
-SPEF                   yes              yes                Flat timing
-SDC, ``func`` and      yes              yes                Timing modes
-``shift``
-=====================  ===============  =================  ==============================
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
 
-The macros inside are the kit's fakeram_256x128, fakeram7_256x32 and
-fakeregfile_64x64, whose Liberty is typical only. Every timing view therefore
-rests in part on estimates.
+   * - File
+     - Contents
+     - Use in the chip
+   * - ``LEVEL.gds``
+     - Merged final layout. The top's holds the partitions' own layouts.
+     - Chip GDS merge, DRC and LVS
+   * - ``LEVEL.lef``
+     - Abstract with the pins, and every layer used closed as an obstruction
+     - Chip floorplan and routing
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - Timing model of the routed block on its extracted wires and built clock trees
+     - Chip timing with the level as a macro
+   * - ``LEVEL.v``
+     - Netlist without physical-only cells
+     - Simulation, equivalence, flat timing
+   * - ``LEVEL.physical.v``
+     - Netlist with every cell and its ``VDD`` and ``VSS`` connections
+     - LVS, power and rail analysis
+   * - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
+     - Parasitics of the final routes
+     - Flat timing, one file per instance and corner
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - The level's own constraints for each mode, resolved on the final layout
+     - Budgets and modes in hierarchical timing
+   * - ``LEVEL_CORNER.clock`` (partitions)
+     - Clock latency behind the ``clk`` pin at the registers, at every macro clock pin and at the launch of each output bus
+     - Balancing the clock that feeds the partition
+   * - ``abstract/LEVEL.CORNER.sdc``
+     - Constraints that the timing model was written from
+     - Reference
+   * - ``manifest.toml``
+     - Each file with its SHA-256, and the database, stage, sign-off run and commit that it came from
+     - Tracing a view to its layout
+
+Fill, tap and decap cells count as physical only. The flow places no decap
+cells. Tie cells drive nets and stay in the logical netlist.
+
+Each timing model is written in a session that reads only its own corner,
+because with several corners loaded the fast model takes the slow
+clock-to-output and hides hold misses. It is written from the functional
+constraints without their driving cell, which would otherwise enter every arc
+and count twice in the chip. The top's models read the partitions' models of
+the same corner. The partitions' models come from the same script as the ones
+that the top is built on, and match them by content.
+
+The constraints of each mode are read on the final layout at the slow corner
+and written out by the router. Every port budget therefore names the register
+clock pin that stands at the mean clock arrival, and the files need no script
+of the project. The sign-off configurations read the source constraints of
+each mode, from which these are written.
+
+The kit has one set of extraction rules, so the three SPEF files of a level
+carry the same wire values. Each is extracted in a session of its own with the
+cells of its corner loaded.
+
+The SRAM and regfile cells in the GDS are empty, because the kit has no layout
+for fakeram_256x128, fakeram7_256x32 and fakeregfile_64x64. Replace them with
+the memories' own layouts before chip DRC and LVS.
+
+Estimates
+~~~~~~~~~
+
+The Liberty of the three macros is typical only (clock-to-output 218 ps,
+setup and hold 50 ps). Every timing model of ``pb_group`` and ``pb_reorder``
+uses those arcs at all three corners, with a 10% derate on the macro cells in
+place of the missing corners, and the top's models take them in through the
+partitions. The following figures rest on these models and are estimates:
+
+- the slow and fast timing models, wherever a path starts or ends at a macro
+  pin (the groups' read data and the return buffers' write and read pins);
+- macro power, 281.1 mW of the slice's 357.6 mW;
+- the static drop at every level, which takes that power;
+- the clock arrival at the macro clock pins, which carries the macros' pin
+  capacitance from the typical view.
+
+Cells as placed
+~~~~~~~~~~~~~~~
+
+.. include:: placed_cells.rst
+   :start-line: 3
 
 Outline and pins
 ----------------
 
-The outline is a 2:1 rectangle, about 470 um wide and 235 um tall. The slice
+The outline is a 2:1 rectangle, 478.44 um wide and 239.22 um tall. The slice
 routes signals up to M7 and uses M8 and M9 for its power mesh, so chip-level
 signals must pass around it.
 
@@ -123,16 +199,68 @@ Power
 -----
 
 The slice has one supply, ``VDD`` and ``VSS``, brought to a regular bump array
-on M9. The static IR-drop limit of 2% per rail is met inside the slice when the
-bumps hold the nominal supply, so the chip's own drop up to the bumps must be
-budgeted outside it. The macros draw about 80 mW at full rate (estimate).
-Standard-cell power has not been measured.
+on M9. The specification's static drop of 2% per rail is shared between the
+levels, because their drops add: 0.6% inside each partition and 1.4% across
+the top, with the partitions' power drawn through it.
+
+Power comes from the whole sign-off runs of the run record First whole
+sign-off of every level, at the typical corner on the activity of the
+testbench's workload run. Macro power, and with it every drop, is an estimate (see Estimates).
+
+=====================  ==========  ==============  ===========  =====================  ==========
+Level                  Total       Standard cells  Macros       Static drop            Limit
+=====================  ==========  ==============  ===========  =====================  ==========
+``pb_group``, each     45.0 mW     10.9 mW         34.1 mW      0.42%                  0.6%
+``pb_reorder``         160.8 mW    16.1 mW         144.7 mW     0.33%                  0.6%
+``pb_top``, own cells  16.8 mW     16.8 mW                      1.58% VDD, 1.49% VSS   1.4%
+Slice                  357.6 mW    76.5 mW         281.1 mW
+=====================  ==========  ==============  ===========  =====================  ==========
+
+The top's drop peaks over ``u_group1`` on ``VDD`` and over ``u_reorder`` on
+``VSS``, where the partitions' power enters their M6 supply pins from the
+top's M7 joins. The chip's own drop up to the bumps must be budgeted outside
+the slice.
+
+Insertion delay and skew
+------------------------
+
+This section takes the table of insertion delay at every partition instance
+and macro group, at both corners, with the skew between each pair that
+communicates. The table is generated by the project's flat clock measurement.
+It is not included yet, because that measurement is not yet trusted (see What
+is open). Until then the arrivals in Clocks above, from the router's final
+report, are the figures to use.
 
 What is open
 ------------
 
-This is a first version, written before any layout exists. None of the hand-off
-views has been built, and no timing, power, IR-drop or sign-off figure has been
-measured. The insertion delays above are targets. The outline and pin counts
-come from the plan and will be rechecked after the first synthesis and the
-top's global routing.
+Every level has been laid out to GDS and has had one whole sign-off run.
+``pb_group`` and ``pb_reorder`` pass. ``pb_top`` is not signed off, and the
+views of every level are built from those runs' databases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - Item
+     - Figure
+     - Cause
+   * - Static drop at the top
+     - 1.58% on VDD and 1.49% on VSS, against 1.4%
+     - The top's grid over the partitions is not yet reworked for their measured power
+   * - Slew on the top's ``scan_en`` tree
+     - 0.342 ns against 0.32 ns at one clock gate's ``SE`` pin
+     - The functional case analysis hides the tree from repair
+   * - M4.W.3 at the top
+     - 126 markers
+     - The sign-off command does not draw the regfiles' pins inside ``pb_reorder``'s GDS, which passes its own run
+   * - Flat clock measurement
+     - 16 pairwise skews over 100 ps, up to 177.6 ps
+     - Its partition latencies read 45 to 114 ps below the sign-off command's, cause not found
+   * - Return lead at the fast corner
+     - 50.1 ps at ``u_group0`` and 53.0 ps at ``u_group2``
+     - Over the planned 30 to 40 ps
+
+Flat timing across the three levels passes at both corners (setup +5.9 ps at
+the slow corner, hold +7.5 ps at the fast one). Macro timing and power remain
+estimates until the memories' own views are available.

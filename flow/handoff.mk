@@ -1,0 +1,125 @@
+# Hand-off views
+
+HANDOFF := $(BUILD)/handoff
+handoff_corners := slow typical fast
+handoff_modes := func shift
+
+# Check the final database
+# Every view comes from a final database whose stage stamps still match
+# their inputs. make never rebuilds a layout here: a missing or stale
+# database stops the hand-off before any view is written, and the level's
+# manifest is removed, so that its older views are not taken as current.
+$(HANDOFF)/%/database.stamp: FORCE
+	@scripts/check_database.sh $(BUILD) $* || { rm -f $(@D)/manifest.toml; exit 1; }
+	@scripts/content_stamp.sh $@ $(BUILD)/$*/final.odb $(BUILD)/$*/final.gds \
+	  flow/handoff_views.tcl flow/abstract.tcl constraints/$*.func.sdc constraints/$*.shift.sdc
+
+run_handoff = echo "handoff: $(1) $(2)"; \
+  mkdir -p $(HANDOFF)/$(1) $(HANDOFF)/logs; \
+  LEVEL=$(1) OUT_DIR=$(HANDOFF)/$(1) DATABASE=$(BUILD)/$(1)/final.odb PLATFORM_DIR=$(PLATFORM_DIR) $(3) \
+  $(layout) -log $(HANDOFF)/logs/$(1)_$(2).log flow/handoff_views.tcl > /dev/null \
+  || { tail -20 $(HANDOFF)/logs/$(1)_$(2).log; exit 1; }; \
+  grep -E '^handoff: ' $(HANDOFF)/logs/$(1)_$(2).log; \
+  if grep -E '$(flow_refused_messages)' $(HANDOFF)/logs/$(1)_$(2).log; then exit 1; fi
+
+# Partition abstracts
+# The partitions' layout and timing views come from the same script as
+# the ones that the top is built on, each corner in a session of its own.
+run_partition_abstract = echo "handoff: $(1) $(2)"; \
+  mkdir -p $(HANDOFF)/$(1) $(HANDOFF)/logs; \
+  LEVEL=$(1) VIEW=$(2) BUILD_DIR=$(HANDOFF)/$(1) DATABASE=$(BUILD)/$(1)/final.odb PLATFORM_DIR=$(PLATFORM_DIR) \
+  $(layout) -log $(HANDOFF)/logs/$(1)_$(2).log flow/abstract.tcl > /dev/null \
+  || { tail -20 $(HANDOFF)/logs/$(1)_$(2).log; exit 1; }; \
+  grep -E '^abstract: ' $(HANDOFF)/logs/$(1)_$(2).log | sed 's/^abstract:/handoff:/'; \
+  if grep -E '$(flow_refused_messages)' $(HANDOFF)/logs/$(1)_$(2).log; then exit 1; fi
+
+define partition_handoff_rules
+$(HANDOFF)/$(1)/$(1).lef: $(HANDOFF)/$(1)/database.stamp
+	@$$(call run_partition_abstract,$(1),lef)
+
+$(HANDOFF)/$(1)/$(1)_%.lib: $(HANDOFF)/$(1)/database.stamp
+	@$$(call run_partition_abstract,$(1),$$*)
+endef
+$(foreach level,$(PARTITIONS),$(eval $(call partition_handoff_rules,$(level))))
+
+# Top abstract
+# The top's timing view of a corner reads its parasitics and the
+# partitions' views of that corner.
+$(HANDOFF)/pb_top/pb_top.lef: $(HANDOFF)/pb_top/database.stamp
+	@$(call run_handoff,pb_top,lef,VIEW=lef)
+
+$(HANDOFF)/pb_top/pb_top_%.lib: $(HANDOFF)/pb_top/database.stamp $(HANDOFF)/pb_top/pb_top_%.spef \
+  $(foreach level,$(PARTITIONS),$(HANDOFF)/$(level)/$(level)_%.lib)
+	@$(call run_handoff,pb_top,lib_$*,VIEW=$*)
+
+# Netlists, parasitics and constraints of every level
+# Each corner is extracted in a session of its own. The constraints of a
+# mode are read on the final layout and written out resolved.
+define level_handoff_rules
+$(HANDOFF)/$(1)/$(1).gds: $(HANDOFF)/$(1)/database.stamp
+	@echo "handoff: $(1).gds from $(BUILD)/$(1)/final.gds"
+	@cp $(BUILD)/$(1)/final.gds $$@
+
+$(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).physical.v &: $(HANDOFF)/$(1)/database.stamp
+	@$$(call run_handoff,$(1),netlist,VIEW=netlist)
+
+$(HANDOFF)/$(1)/$(1)_%.spef: $(HANDOFF)/$(1)/database.stamp $(if $(filter pb_top,$(1)),$(foreach level,$(PARTITIONS),$(HANDOFF)/$(level)/$(level)_%.lib))
+	@$$(call run_handoff,$(1),spef_$$*,VIEW=spef CORNER=$$*)
+
+$(HANDOFF)/$(1)/$(1).%.sdc: $(HANDOFF)/$(1)/database.stamp $(HANDOFF)/$(1)/$(1)_slow.spef
+	@$$(call run_handoff,$(1),sdc_$$*,VIEW=sdc MODE=$$*)
+
+handoff_views_$(1) := $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).lef \
+  $(foreach corner,$(handoff_corners),$(HANDOFF)/$(1)/$(1)_$(corner).lib $(HANDOFF)/$(1)/$(1)_$(corner).spef) \
+  $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).physical.v \
+  $(foreach mode,$(handoff_modes),$(HANDOFF)/$(1)/$(1).$(mode).sdc)
+
+$(HANDOFF)/$(1)/manifest.toml: $$(handoff_views_$(1)) scripts/handoff_manifest.tcl
+	@tclsh scripts/handoff_manifest.tcl $(BUILD) $(1) $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_handoff_rules,$(level))))
+
+handoff: $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/manifest.toml)
+	@echo "handoff: views of $(LEVELS) in $(HANDOFF)"
+
+# Cells as placed
+# Each final database is counted in a session of its own, and the table is
+# committed with these rules and their scripts.
+$(HANDOFF)/cells/%.txt: $(HANDOFF)/%/database.stamp scripts/placed_cells.tcl
+	@mkdir -p $(@D) $(HANDOFF)/logs
+	@LEVEL=$* DATABASE=$(BUILD)/$*/final.odb COUNTS=$@ \
+	  $(layout) -log $(HANDOFF)/logs/$*_cells.log scripts/placed_cells.tcl > /dev/null \
+	  || { tail -20 $(HANDOFF)/logs/$*_cells.log; exit 1; }
+	@grep '^cells: ' $(HANDOFF)/logs/$*_cells.log
+
+doc/placed_cells.rst: $(foreach level,$(LEVELS),$(HANDOFF)/cells/$(level).txt) scripts/placed_cells_table.tcl
+	@tclsh scripts/placed_cells_table.tcl $(HANDOFF)/cells $@
+
+placed-cells: doc/placed_cells.rst
+
+# Hand-off on bad databases
+# A copy of pb_group's stamps without its final database, and one whose
+# finish stage records another script than the one there now, must both
+# stop the hand-off.
+bad_handoff = $(CHECKS)/bad/handoff
+
+checks-bad-handoff: FORCE
+	@rm -rf $(bad_handoff)
+	@mkdir -p $(bad_handoff)/missing/pb_group $(bad_handoff)/stale/pb_group
+	@cp -p $(BUILD)/pb_group/*.stamp $(bad_handoff)/missing/pb_group/
+	@for file in synth.v 1_floorplan.odb 2_scan.odb 3_power.odb 4_global.odb 5_stitch.odb 6_place.odb \
+	  7_cts.odb 8_global_route.odb 9_route.odb final.def final.v final.gds; do \
+	  ln -s $(abspath $(BUILD))/pb_group/$$file $(bad_handoff)/missing/pb_group/$$file; done
+	@cp -pP $(bad_handoff)/missing/pb_group/* $(bad_handoff)/stale/pb_group/
+	@ln -s $(abspath $(BUILD))/pb_group/final.odb $(bad_handoff)/stale/pb_group/final.odb
+	@sed -i 's/^[0-9a-f]*\(  flow\/finish.tcl\)$$/0000000000000000000000000000000000000000000000000000000000000000\1/' \
+	  $(bad_handoff)/stale/pb_group/finish.stamp
+	@touch -r $(BUILD)/pb_group/finish.stamp $(bad_handoff)/stale/pb_group/finish.stamp
+	@echo "bad input: hand-off without a final database"
+	@$(call expect_failure,$(bad_handoff)/missing.log,final.odb is missing,scripts/check_database.sh $(bad_handoff)/missing pb_group)
+	@echo "bad input: hand-off from a database older than its finish script"
+	@$(call expect_failure,$(bad_handoff)/stale.log,read another flow/finish.tcl,scripts/check_database.sh $(bad_handoff)/stale pb_group)
+
+checks-bad-inputs: checks-bad-handoff
+
+.PHONY: handoff placed-cells checks-bad-handoff
