@@ -31,7 +31,7 @@ expect_failure = if ( $(3) ) > $(1) 2>&1; then echo "bad input: accepted, see $(
   grep -E '$(2)' $(1) | head -3 | sed 's/^/bad input: /'; \
   grep -qE '$(2)' $(1) || { echo "bad input: failed for another reason, see $(1)"; tail -5 $(1); exit 1; }
 
-.PHONY: checks scan reset-unknowns utilization cell-mix clock-insertion flat-timing checks-bad-inputs
+.PHONY: checks scan reset-unknowns utilization cell-mix clock-insertion clock-table flat-timing checks-bad-inputs
 
 checks: scan reset-unknowns utilization cell-mix clock-insertion flat-timing
 
@@ -108,29 +108,41 @@ cell-mix-%: FORCE
 	  HOLD_REPAIRED=$(if $(call tree_database,$*),1,0) $(call run_cell_mix,$*)
 
 # Clock insertion and skew
-# Each partition is measured from its own clk port, and the top adds its
-# tree's arrival at every partition instance.
-clock-insertion: clock-insertion-pb_top
+# The slice is measured flat at each corner from the same netlists and
+# parasitics as flat timing, and the report judges both corners at once.
+CLOCK_DIR := $(CHECKS)/clock
 
-run_clock = LEVEL=$(1) DATABASE=$(2) OUT_DIR=$(3) PLATFORM_DIR=$(PLATFORM_DIR) \
-  SKEW_LIMIT_PS=$(skew_limit_ps) RETURN_LEAD_PS="$(return_lead_ps)" \
+measure_clock = FLAT_CORNER=$(1) LEVEL_DIR=$(2) OUT_DIR=$(3) PLATFORM_DIR=$(PLATFORM_DIR) \
+  $(layout) -log $(3)/clock_$(1).log scripts/clock_insertion.tcl
+report_clock = CLOCK_DIR=$(1) REPORT=$(2) SKEW_LIMIT_PS=$(skew_limit_ps) RETURN_LEAD_PS="$(return_lead_ps)" \
   INSERTION_LIMIT_PS=$(insertion_limit_ps) AXI_INSERTION_LIMIT_PS=$(axi_insertion_limit_ps) \
-  $(layout) -log $(3)/$(1).log scripts/clock_insertion.tcl
+  tclsh scripts/clock_report.tcl
+clock_netlists = $(foreach level,$(LEVELS),$(subst LEVEL,$(level),$(FLAT_LEVEL_DIR))/layout/final.v)
+clock_inputs = the final netlists and the extracted SS and FF parasitics of every level in \
+  $(FLAT_LEVEL_DIR) (MD5 of final.v: $$(for file in $(clock_netlists); do \
+  echo "$$(basename $$(dirname $$(dirname $$file))) $$(md5sum < $$file | cut -c1-12)"; done | paste -sd, | sed 's/,/, /g'))
 
-clock-insertion-pb_group clock-insertion-pb_reorder: clock-insertion-%: FORCE
-	@echo "clock: $* on $(call tree_database,$*)"
-	@test -n "$(call tree_database,$*)" || { echo "clock: $* has no database with a clock tree"; exit 1; }
-	@mkdir -p $(CHECKS)/clock
-	@$(call run_clock,$*,$(call tree_database,$*),$(CHECKS)/clock) > /dev/null \
-	  || { grep -E '^(clock|Error)' $(CHECKS)/clock/$*.log; exit 1; }
-	@grep -E '^clock' $(CHECKS)/clock/$*.log; cat $(CHECKS)/clock/$*.rpt
+clock-measure-%: FORCE
+	@echo "clock: flat slice from $(FLAT_LEVEL_DIR), $* corner"
+	@mkdir -p $(CLOCK_DIR)
+	@rm -f $(CLOCK_DIR)/$*.tsv
+	@$(call measure_clock,$*,$(FLAT_LEVEL_DIR),$(CLOCK_DIR)) > /dev/null \
+	  || { grep -E '^(clock|Error)' $(CLOCK_DIR)/clock_$*.log; exit 1; }
+	@grep '^clock' $(CLOCK_DIR)/clock_$*.log
 
-clock-insertion-pb_top: clock-insertion-pb_group clock-insertion-pb_reorder FORCE
-	@echo "clock: pb_top on $(or $(call tree_database,pb_top),no database with a clock tree)"
-	@$(call run_clock,pb_top,$(call tree_database,pb_top),$(CHECKS)/clock) > /dev/null \
-	  || { grep -E '^(clock|Error)' $(CHECKS)/clock/pb_top.log; echo "clock: report in $(CHECKS)/clock/pb_top.rpt"; exit 1; }
-	@grep -E '^clock' $(CHECKS)/clock/pb_top.log
-	@echo "clock: report in $(CHECKS)/clock/pb_top.rpt"
+clock-insertion: clock-measure-slow clock-measure-fast
+	@INPUTS_NOTE="$(clock_inputs)" TABLE=$(CLOCK_DIR)/clock_insertion.rst \
+	  $(call report_clock,$(CLOCK_DIR),$(CLOCK_DIR)/pb_top.rpt) \
+	  || { echo "clock: report in $(CLOCK_DIR)/pb_top.rpt"; exit 1; }
+	@echo "clock: report in $(CLOCK_DIR)/pb_top.rpt"
+
+# Write the insertion table of the documents
+# The table records a failing figure with its verdict, so only a broken
+# or missing input stops it.
+clock-table: clock-measure-slow clock-measure-fast
+	@INPUTS_NOTE="$(clock_inputs)" TABLE=doc/clock_insertion.rst FAIL_ON_MISS=0 \
+	  $(call report_clock,$(CLOCK_DIR),$(CLOCK_DIR)/pb_top.rpt)
+	@echo "clock: wrote doc/clock_insertion.rst"
 
 # Flat timing across the hierarchy
 # Each level's final netlist and parasitics come from its sign-off run.
@@ -159,7 +171,10 @@ bad_utilization = LEVEL=pb_group DEF=tests/cases/bad_block.def LEFS="$(bad_lefs)
   TARGET_PCT=$(utilization_target_pct) TOLERANCE_PCT=$(utilization_tolerance_pct) $(layout) scripts/utilization.tcl
 bad_cell_mix = LEVEL=pb_group DEF=tests/cases/bad_block.def LEFS="$(bad_lefs)" REPORT=$(CHECKS)/bad/cell_mix.rpt \
   HOLD_REPAIRED=1 HOLD_LIMIT_PCT=$(hold_buffer_limit_pct) SLVT_LIMIT_PCT=$(slvt_limit_pct) $(layout) scripts/cell_mix.tcl
-bad_clock = $(call run_clock,pb_group,$(BUILD)/pb_group/6_place.odb,$(CHECKS)/bad/clock)
+bad_clock_limits = $(call report_clock,tests/cases/clock_over_limit,$(CHECKS)/bad/clock/limits.rpt)
+bad_clock_corner = $(call report_clock,$(CHECKS)/bad/clock/one_corner,$(CHECKS)/bad/clock/one_corner.rpt)
+bad_clock_parasitics = $(call measure_clock,slow,$(CHECKS)/bad/flat/LEVEL,$(CHECKS)/bad/clock)
+bad_clock_unknown_corner = $(call measure_clock,typical,$(FLAT_LEVEL_DIR),$(CHECKS)/bad/clock)
 bad_flat = FLAT_CORNER=slow LEVEL_DIR=$(CHECKS)/bad/flat/LEVEL REPORT_DIR=$(CHECKS)/bad/flat PLATFORM_DIR=$(PLATFORM_DIR) \
   $(layout) scripts/flat_timing.tcl
 
@@ -172,10 +187,17 @@ checks-bad-inputs: $(cell_models) FORCE
 	@echo "bad input: block with a nearly empty core, SLVT cells and hold buffers"
 	@$(call expect_failure,$(CHECKS)/bad/utilization.log,misses its target,$(bad_utilization))
 	@$(call expect_failure,$(CHECKS)/bad/cell_mix.log,exceeds,$(bad_cell_mix))
-	@echo "bad input: placed partition without a clock tree"
-	@$(call expect_failure,$(CHECKS)/bad/clock.log,has no clock tree,$(bad_clock))
+	@echo "bad input: clock figures over their limits"
+	@$(call expect_failure,$(CHECKS)/bad/clock_limits.log,exceeds the limit,$(bad_clock_limits))
+	@echo "bad input: clock measurement of one corner only"
+	@mkdir -p $(CHECKS)/bad/clock/one_corner
+	@cp tests/cases/clock_over_limit/slow.tsv $(CHECKS)/bad/clock/one_corner/
+	@$(call expect_failure,$(CHECKS)/bad/clock_corner.log,missing .*fast.tsv,$(bad_clock_corner))
+	@echo "bad input: clock measurement at a corner that is not signed off"
+	@$(call expect_failure,$(CHECKS)/bad/clock_unknown_corner.log,unknown corner,$(bad_clock_unknown_corner))
 	@echo "bad input: netlists without parasitics"
 	@for level in $(LEVELS); do mkdir -p $(CHECKS)/bad/flat/$$level/layout; \
 	  ln -sf $(abspath $(BUILD))/$$level/place.v $(CHECKS)/bad/flat/$$level/layout/final.v; done
 	@$(call expect_failure,$(CHECKS)/bad/flat.log,inputs are missing,$(bad_flat))
+	@$(call expect_failure,$(CHECKS)/bad/clock_parasitics.log,inputs are missing,$(bad_clock_parasitics))
 	@echo "bad input: every check failed as it must"
