@@ -95,17 +95,20 @@ proc aim_delay {load_pin prefix measure target location update} {
 }
 
 # Aim the partition clocks
-# Each group's clk pin is aimed at the fast corner, where hold binds, so
-# that its return registers launch the return lead after that group's
-# return buffers in pb_reorder capture. Each group's leaf buffer is then
-# sized to trim what is left. The top's own registers are then aimed at
-# the mean of the partitions' registers over both corners, by the delay
-# buffers ahead of the register tree's root: the top's registers end as
-# far ahead of that mean at one corner as behind it at the other, because
-# the top's tree slows more from the fast to the slow corner than the
-# trunk of pb_reorder.
+# Each group's clk pin is aimed so that its registers balance pb_reorder's
+# over both corners, and the top's registers are aimed at pb_reorder's
+# too, by the delay buffers ahead of the register tree's root. The groups
+# sit behind a longer feed than pb_reorder, whose tree is deeper, and that
+# feed slows more from the fast to the slow corner, so each balance is as
+# far off at one corner as at the other. The return buffers' lead over the
+# groups' return registers is then pb_reorder's own lead of those macros
+# over its registers.
+#
+# The top's registers follow pb_reorder rather than the mean of all
+# partitions, because the read request and egress ready ports feed
+# pb_reorder on budgets counted from the top's registers.
 proc aim_partition_clocks {update} {
-  global return_lead leaf_buffers
+  global leaf_buffers
   set block [ord::get_db_block]
   set db [ord::get_db]
   set feeds [get_cells -quiet {reorder_clock_feed* *clock_delay* *_clock_leaf}]
@@ -116,37 +119,28 @@ proc aim_partition_clocks {update} {
     set group_view($corner) [read_latencies pb_group $corner]
     set reorder_view($corner) [read_latencies pb_reorder $corner]
   }
-  set reorder_arrival [clock_arrival [get_pins u_reorder/clk]]
-  set launch [dict get $group_view(fast) launch rt_data]
+  set reorder_registers [expr {[clock_arrival [get_pins u_reorder/clk] slow] + [dict get $reorder_view(slow) registers] \
+    + [clock_arrival [get_pins u_reorder/clk] fast] + [dict get $reorder_view(fast) registers]}]
+  set group_latency [expr {[dict get $group_view(slow) registers] + [dict get $group_view(fast) registers]}]
 
   foreach g {0 1 2 3} {
-    set target [expr {$reorder_arrival + [buffer_latency $reorder_view(fast) $g] + $return_lead - $launch}]
     set leaf [$block findInst u_group${g}_clock_leaf]
     set box [$leaf getBBox]
     set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
-    aim_delay u_group${g}_clock_leaf/A u_group${g}_clock_delay [list clock_arrival [get_pins u_group$g/clk]] \
-      $target $location $update
+    set measure [list expr "\[clock_arrival \[get_pins u_group$g/clk\] slow\] + \[clock_arrival \[get_pins u_group$g/clk\] fast\] + $group_latency"]
+    aim_delay u_group${g}_clock_leaf/A u_group${g}_clock_delay $measure $reorder_registers $location $update
     set best {}
     foreach master $leaf_buffers {
       $leaf swapMaster [$db findMaster $master]
       uplevel #0 $update
-      set miss [expr {abs([clock_arrival [get_pins u_group$g/clk]] - $target)}]
+      set miss [expr {abs([uplevel #0 $measure] - $reorder_registers)}]
       if {$best eq "" || $miss < [lindex $best 1]} {
         set best [list $master $miss]
       }
     }
     $leaf swapMaster [$db findMaster [lindex $best 0]]
     uplevel #0 $update
-    puts "clock: u_group$g/clk at [format %.1f [clock_arrival [get_pins u_group$g/clk]]] ps for a target of [format %.1f $target] ps on the fast corner, [lindex $best 0] leaf"
-  }
-
-  # Find the partitions' register mean at each corner
-  foreach corner {slow fast} {
-    set sum [expr {[clock_arrival [get_pins u_reorder/clk] $corner] + [dict get $reorder_view($corner) registers]}]
-    foreach g {0 1 2 3} {
-      set sum [expr {$sum + [clock_arrival [get_pins u_group$g/clk] $corner] + [dict get $group_view($corner) registers]}]
-    }
-    set partition_mean($corner) [expr {$sum / 5}]
+    puts "clock: u_group$g registers [format %+.1f [expr {([uplevel #0 $measure] - $reorder_registers) / 2}]] ps from pb_reorder's over both corners, [lindex $best 0] leaf"
   }
 
   # Walk from the port through the delay buffers to the tree's root
@@ -163,13 +157,110 @@ proc aim_partition_clocks {update} {
   }
   set port_box [[$block findBTerm clk] getBBox]
   set location [list [expr {[ord::dbu_to_microns [$port_box xCenter]] - 3.0}] 2.0]
-  set measure [list expr "\[mean_clock_arrival clk fast\] + \[mean_clock_arrival clk slow\] - $partition_mean(slow)"]
-  aim_delay [[$next getInst] getName]/A clock_delay $measure $partition_mean(fast) $location $update
-  foreach corner {slow fast} {
-    puts "clock: $corner top registers at [format %.1f [mean_clock_arrival clk $corner]] ps, partition registers at [format %.1f $partition_mean($corner)] ps"
-  }
+  set measure {expr {[mean_clock_arrival clk fast] + [mean_clock_arrival clk slow]}}
+  aim_delay [[$next getInst] getName]/A clock_delay $measure $reorder_registers $location $update
+  puts "clock: top registers [format %+.1f [expr {([uplevel #0 $measure] - $reorder_registers) / 2}]] ps from pb_reorder's over both corners"
 
   # Keep the feeds as aimed
   # Repair would otherwise resize or move them.
+  set_dont_touch [get_cells {reorder_clock_feed* *clock_delay* *_clock_leaf}]
+}
+
+# Change the delay buffers ahead of a pin by a count
+# A positive count adds buffers at the location, a negative one takes
+# out those of the prefix that drive the pin in turn.
+proc change_delay {load_pin prefix count location} {
+  global delay_buffer
+  set block [ord::get_db_block]
+  lassign [split $load_pin /] inst_name pin_name
+  for {set i 0} {$i < abs($count)} {incr i} {
+    if {$count > 0} {
+      insert_buffer -load_pins [get_pins $load_pin] -buffer_cell $delay_buffer -location $location \
+        -buffer_name $prefix -net_name $prefix
+      continue
+    }
+    set driver [[[[$block findInst $inst_name] findITerm $pin_name] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match $prefix* [[$driver getInst] getName]]} {
+      return [expr {$count > 0 ? $i : -$i}]
+    }
+    remove_buffer [$driver getInst]
+  }
+  return $count
+}
+
+# Delay of one delay buffer on the trunk at a corner
+proc delay_step {corner} {
+  set steps {}
+  foreach inst [get_cells -quiet *clock_delay*] {
+    set name [get_full_name $inst]
+    lappend steps [expr {[clock_arrival [get_pins $name/Y] $corner] - [clock_arrival [get_pins $name/A] $corner]}]
+  }
+  if {![llength $steps]} {
+    error "clock: no delay buffer on the clock trunk to measure"
+  }
+  expr {[tcl::mathop::+ {*}$steps] / [llength $steps]}
+}
+
+# Aim the partition clocks again on the extracted wires
+# The estimates at global route put the trunk's end 30 to 40 ps late, so
+# the partitions came out early once routed. Each group's delay and the
+# top's are corrected by a whole count of delay buffers at once, from the
+# measured delay of one at each corner, because only a new route and
+# extraction can time a change here. Every arrival is read before the
+# first change, since a changed net loses its parasitics.
+proc reaim_partition_clocks {} {
+  set block [ord::get_db_block]
+  set feeds [get_cells -quiet {reorder_clock_feed* *clock_delay* *_clock_leaf}]
+  if {[llength $feeds]} {
+    unset_dont_touch $feeds
+  }
+  set reorder_registers 0.0
+  set top_registers 0.0
+  set step 0.0
+  foreach corner {slow fast} {
+    set step [expr {$step + [delay_step $corner]}]
+    set group_view($corner) [read_latencies pb_group $corner]
+    set reorder_view($corner) [read_latencies pb_reorder $corner]
+    set reorder_registers [expr {$reorder_registers + [clock_arrival [get_pins u_reorder/clk] $corner] \
+      + [dict get $reorder_view($corner) registers]}]
+    set top_registers [expr {$top_registers + [mean_clock_arrival clk $corner]}]
+  }
+
+  # Count the buffers for each group
+  set changes {}
+  foreach g {0 1 2 3} {
+    set registers 0.0
+    foreach corner {slow fast} {
+      set registers [expr {$registers + [clock_arrival [get_pins u_group$g/clk] $corner] + [dict get $group_view($corner) registers]}]
+    }
+    set box [[$block findInst u_group${g}_clock_leaf] getBBox]
+    set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+    lappend changes [list u_group${g}_clock_leaf/A u_group${g}_clock_delay [expr {round(($reorder_registers - $registers) / $step)}] $location]
+    puts "clock: u_group$g registers [format %+.1f [expr {($registers - $reorder_registers) / 2}]] ps from pb_reorder's over both corners"
+  }
+
+  # Count the buffers for the top's registers
+  set net [[$block findBTerm clk] getNet]
+  while 1 {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![string match reorder_clock_feed* [[$iterm getInst] getName]]} {
+        set next $iterm
+      }
+    }
+    if {![string match clock_delay* [[$next getInst] getName]]} break
+    set net [[[$next getInst] findITerm Y] getNet]
+  }
+  set port_box [[$block findBTerm clk] getBBox]
+  set location [list [expr {[ord::dbu_to_microns [$port_box xCenter]] - 3.0}] 2.0]
+  lappend changes [list [[$next getInst] getName]/A clock_delay [expr {round(($reorder_registers - $top_registers) / $step)}] $location]
+  puts "clock: top registers [format %+.1f [expr {($top_registers - $reorder_registers) / 2}]] ps from pb_reorder's over both corners"
+
+  # Change the delays
+  foreach change $changes {
+    lassign $change pin prefix count location
+    set done [change_delay $pin $prefix $count $location]
+    puts "clock: [format %+d $done] delay buffers ahead of $pin"
+  }
   set_dont_touch [get_cells {reorder_clock_feed* *clock_delay* *_clock_leaf}]
 }

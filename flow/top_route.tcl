@@ -22,6 +22,20 @@ read_spef $build/route.spef
 set ::clock_tree_built 1
 read_constraints
 read_spef $build/route.spef
+report_partition_clocks route_before_aim
+
+# Aim the partition clocks on the extracted wires
+# Only the changed clock nets are routed again, and the wires are
+# extracted once more before hold is repaired on them.
+global_route -start_incremental
+reaim_partition_clocks
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $build/reports/route.drc -bottom_routing_layer M2 -top_routing_layer $top_routing_layer \
+  -verbose 1
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
+write_spef $build/route.spef
+read_spef $build/route.spef
 report_partition_clocks route_before_repair
 
 # Repair hold on the extracted wires

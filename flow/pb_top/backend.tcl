@@ -17,17 +17,9 @@ set feed_spacing 90.0
 set leaf_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
 # Delay buffers are SLVT, whose delay grows least from the fast to the
-# slow corner, so that the leads aimed at the fast corner stay nearest
-# their aim at the slow one.
+# slow corner, so that a balance aimed over both corners is nearest at
+# each of them.
 set delay_buffer BUFx4f_ASAP7_75t_SL
-
-# Return buffer lead
-# The return buffer macros of pb_reorder are aimed this far ahead of the
-# return registers of each group, at the fast corner where hold binds.
-# The aim on the global routes sits 3 ps below the middle of the planned
-# 30 to 40 ps, because on the extracted wires the leads came out 1 ps
-# shorter to 7 ps longer.
-set return_lead 32.0
 
 # Hold repair
 # A margin of 5 ps padded some port paths into the partitions whose setup
