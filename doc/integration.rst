@@ -193,7 +193,14 @@ inverts the data, because the kit's scan flop has only an inverted output. The
 reset synchronizers are not on any chain. Hold ``scan_en`` low during
 functional operation. The shift budget is 4 ns on every scan port. In the
 functional mode ``scan_in`` must settle within 300 ps of the ``clk`` edge at
-the registers (a static level serves), and ``scan_out`` within 445 ps.
+the registers, and ``scan_out`` is valid 445 ps after it.
+
+The chains carry no data while ``scan_en`` is low, but the chip must still
+meet the ``scan_in`` budget in that mode. A partition's timing view has one
+set of arcs for both modes, so the arcs from its ``scan_in`` pins to its first
+scan flops stay in the functional mode and are timed there, and the top
+declares no false path on them, because none has been proven. Holding
+``scan_in`` at a static level during functional operation meets the budget.
 
 Power
 -----
