@@ -31,7 +31,7 @@ expect_failure = if ( $(3) ) > $(1) 2>&1; then echo "bad input: accepted, see $(
   grep -E '$(2)' $(1) | head -3 | sed 's/^/bad input: /'; \
   grep -qE '$(2)' $(1) || { echo "bad input: failed for another reason, see $(1)"; tail -5 $(1); exit 1; }
 
-.PHONY: checks scan reset-unknowns utilization cell-mix clock-insertion clock-table flat-timing checks-bad-inputs
+.PHONY: checks scan reset-unknowns utilization cell-mix clock-insertion clock-table flat-timing checks-bad-inputs power-report
 
 checks: scan reset-unknowns utilization cell-mix clock-insertion flat-timing
 
@@ -157,6 +157,22 @@ flat-timing-%: FORCE
 	  $(layout) -log $(CHECKS)/flat/flat_$*.log scripts/flat_timing.tcl > /dev/null \
 	  || { grep -E '^(flat|Error)' $(CHECKS)/flat/flat_$*.log; exit 1; }
 	@grep '^flat' $(CHECKS)/flat/flat_$*.log
+
+# Power breakdown
+# Each partition's final layout is read with the typical parasitics and
+# workload activity of its sign-off run. The report is read, never judged.
+POWER_LEVEL_DIR ?= $(BUILD)/signoff/LEVEL
+
+power-report: power-report-pb_group power-report-pb_reorder
+
+power-report-%: FORCE
+	@echo "power: $* from $(subst LEVEL,$*,$(POWER_LEVEL_DIR))"
+	@mkdir -p $(CHECKS)/power
+	@LEVEL=$* DEF=$(BUILD)/$*/final.def LEVEL_DIR=$(subst LEVEL,$*,$(POWER_LEVEL_DIR)) OUT_DIR=$(CHECKS)/power PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(layout) -log $(CHECKS)/power/$*.log scripts/power_report.tcl > /dev/null \
+	  || { grep -E '^(power|Error)' $(CHECKS)/power/$*.log; exit 1; }
+	@grep '^power' $(CHECKS)/power/$*.log
+	@cat $(CHECKS)/power/$*.rpt
 
 # Bad inputs
 # Each check is run once on an input that it must reject.
