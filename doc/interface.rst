@@ -434,6 +434,28 @@ whatever writes wait ahead of it on its lane. The queue manager frees an
 address only after its read, so the write-after-read order does not arise in
 normal use, and a testbench accepts either result.
 
+Order inside a group
+^^^^^^^^^^^^^^^^^^^^
+
+A group stores one write and reads one cell per cycle, on different banks. The
+order in which it stores writes to its two banks, and the order between a read
+and the writes waiting for the read's bank, is free. Writes to one address are
+still stored in acceptance order, and the read-after-write rule above holds
+whatever the order. You see the order only as delay, which stays within the
+following bounds.
+
+====================================================  ======================================
+Situation                                             Bound
+====================================================  ======================================
+A write to one bank, read right after it is          The cell shows on egress 16 cycles or
+accepted, while the other lane streams writes to      fewer after the read is accepted
+the other bank of the group
+Writes offered every second cycle to one bank while   Accepted 3 cycles or fewer apart
+both read lanes read that bank
+Writes offered on both lanes to one bank while both   Each lane accepts a write at least
+read lanes read that bank                             every 24 cycles
+====================================================  ======================================
+
 Resets
 ------
 

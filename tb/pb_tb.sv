@@ -2368,13 +2368,19 @@ module pb_tb;
       reg_write(REG_HASH_KEY, 0);
     end
 
-    $display("reset_clk: rst_n in each cycle after a read is accepted");
+    $display("reset_clk: rst_n in each cycle after a read of a corrected cell is accepted");
     for (int offset = 0; offset < 14; offset++) begin
       address_t target;
       longint accepted;
-      target = address_in_group(offset % GROUPS);
+      int group;
+      group = offset % GROUPS;
+      target = address_in_group(group);
+      arm_injection(group, 3 + offset, 0, 0);
+      suspect_group = group;
+      suspect_kind = INJECT_SINGLE;
       queue_write(0, target);
       wait_quiet();
+      suspect_group = -1;
       queue_read(offset % 2, target);
       wait_read_accepted(offset % 2, target, accepted);
       step(offset);
@@ -2384,6 +2390,9 @@ module pb_tb;
       rst_n = 1;
       watch_clk_release(0, 0);
       wait_quiet();
+
+      // Expect the read cut by the reset to leave no count behind
+      reg_expect(REG_ECC_CORR + 8'(4 * group), 32'h0);
     end
 
     $display("reset_clk: register access offered at once after rst_n");
