@@ -69,7 +69,7 @@ $(BUILD)/%/4_global.odb: $(BUILD)/%/global_place.stamp
 	@$(call run_layout,$*,global_place)
 
 $(BUILD)/%/scan_stitch.stamp: $(BUILD)/%/4_global.odb FORCE
-	@scripts/content_stamp.sh $@ $< flow/scan_stitch.tcl $(call layout_inputs,$*)
+	@scripts/content_stamp.sh $@ $< flow/scan_stitch.tcl flow/scan_enable.tcl constraints/$*.shift.sdc $(call layout_inputs,$*)
 $(BUILD)/%/5_stitch.odb: $(BUILD)/%/scan_stitch.stamp
 	@$(call run_layout,$*,scan_stitch)
 

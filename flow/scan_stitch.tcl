@@ -36,7 +36,6 @@ if {[$die dx] >= [$die dy]} {
 set band_width [ord::microns_to_dbu $scan_band_width]
 set flops [lsort -integer -index $long $flops]
 set chains {}
-set chain_bands {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set strip [lrange $flops [expr {$chain * $chain_length}] [expr {($chain + 1) * $chain_length - 1}]]
   set bands {}
@@ -51,7 +50,6 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     lappend distances [list [expr {abs($band - $pin_band)}] $band]
   }
   set order {}
-  set band_orders {}
   set forward 1
   foreach distance [lsort -integer -decreasing -index 0 $distances] {
     set band [lindex $distance 1]
@@ -60,12 +58,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       set members [lreverse $members]
     }
     set band_order [lmap flop $members {lindex $flop 0}]
-    lappend band_orders $band_order
     lappend order {*}$band_order
     set forward [expr {!$forward}]
   }
   lappend chains $order
-  lappend chain_bands $band_orders
 }
 
 # Free the scan outputs
@@ -175,53 +171,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 close $report
 
 # Buffer scan_en
-# Each leaf buffer drives the SE pins of neighbouring flops along a chain,
-# within one band, and one root buffer for each chain drives its leaves.
-# A leaf never spans two bands, because bands beside the macro columns
-# hold few flops and the next band with flops may lie beyond a column.
-# Repair leaves these nets alone, since scan_en is constant in every mode.
-set scan_enable [$block findNet scan_en]
-set leaf_master [$db findMaster BUFx2_ASAP7_75t_R]
-set root_master [$db findMaster BUFx12f_ASAP7_75t_R]
-proc place_at_centre {inst pins} {
-  set x 0
-  set y 0
-  foreach pin $pins {
-    set box [[$pin getInst] getBBox]
-    incr x [$box xCenter]
-    incr y [$box yCenter]
-  }
-  $inst setLocation [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]
-  $inst setPlacementStatus PLACED
-}
-set leaf_count 0
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set root [odb::dbInst_create $block $root_master "scan_enable_root_$chain"]
-  set root_net [odb::dbNet_create $block "scan_enable_root_${chain}_net"]
-  [$root findITerm A] connect $scan_enable
-  [$root findITerm Y] connect $root_net
-  set leaf_inputs {}
-  foreach order [lindex $chain_bands $chain] {
-    for {set first 0} {$first < [llength $order]} {incr first $scan_enable_fanout} {
-      set leaf [odb::dbInst_create $block $leaf_master "scan_enable_leaf_${chain}_$leaf_count"]
-      set leaf_net [odb::dbNet_create $block "scan_enable_leaf_${chain}_${leaf_count}_net"]
-      [$leaf findITerm A] connect $root_net
-      lappend leaf_inputs [$leaf findITerm A]
-      [$leaf findITerm Y] connect $leaf_net
-      set pins {}
-      foreach inst [lrange $order $first [expr {$first + $scan_enable_fanout - 1}]] {
-        set pin [$inst findITerm SE]
-        $pin disconnect
-        $pin connect $leaf_net
-        lappend pins $pin
-      }
-      place_at_centre $leaf $pins
-      incr leaf_count
-    }
-  }
-  place_at_centre $root $leaf_inputs
-}
-puts "scan stitch: scan_en drives $scan_chains roots and $leaf_count leaves"
+source flow/scan_enable.tcl
+build_scan_enable_tree
+repair_scan_enable_tree
 
 # Connect the new buffers' supplies
 global_connect

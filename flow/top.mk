@@ -58,7 +58,7 @@ $(BUILD)/pb_top/4_global.odb: $(BUILD)/pb_top/global_place.stamp
 	@$(call run_layout,pb_top,top_global_place)
 
 $(BUILD)/pb_top/scan_stitch.stamp: $(BUILD)/pb_top/4_global.odb FORCE
-	@scripts/content_stamp.sh $@ $< flow/top_scan_stitch.tcl $(top_inputs)
+	@scripts/content_stamp.sh $@ $< flow/top_scan_stitch.tcl flow/scan_enable.tcl constraints/pb_top.shift.sdc $(top_inputs)
 $(BUILD)/pb_top/5_stitch.odb: $(BUILD)/pb_top/scan_stitch.stamp
 	@$(call run_layout,pb_top,top_scan_stitch)
 

@@ -4,7 +4,6 @@ source flow/top_setup.tcl
 read_db $build/4_global.odb
 
 set block [ord::get_db_block]
-set db [ord::get_db]
 
 # Collect the top's own scan flops with their places
 set flops {}
@@ -84,50 +83,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 close $report
 
 # Buffer scan_en
-# Each leaf buffer drives the SE pins of neighbouring flops along a chain,
-# and one root buffer for each chain drives its leaves. The partitions'
-# scan_en pins and the clock gates stay on the port's net.
-set scan_enable [$block findNet scan_en]
-set leaf_master [$db findMaster BUFx2_ASAP7_75t_R]
-set root_master [$db findMaster BUFx4_ASAP7_75t_R]
-proc place_at_centre {inst pins} {
-  set x 0
-  set y 0
-  foreach pin $pins {
-    set box [[$pin getInst] getBBox]
-    incr x [$box xCenter]
-    incr y [$box yCenter]
-  }
-  $inst setLocation [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]
-  $inst setPlacementStatus PLACED
-}
-set leaf_count 0
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set root [odb::dbInst_create $block $root_master "scan_enable_root_$chain"]
-  set root_net [odb::dbNet_create $block "scan_enable_root_$chain"]
-  [$root findITerm A] connect $scan_enable
-  [$root findITerm Y] connect $root_net
-  set order [lindex $chains $chain]
-  set leaf_inputs {}
-  for {set first 0} {$first < [llength $order]} {incr first $scan_enable_fanout} {
-    set leaf [odb::dbInst_create $block $leaf_master "scan_enable_leaf_${chain}_$leaf_count"]
-    set leaf_net [odb::dbNet_create $block "scan_enable_leaf_${chain}_$leaf_count"]
-    [$leaf findITerm A] connect $root_net
-    lappend leaf_inputs [$leaf findITerm A]
-    [$leaf findITerm Y] connect $leaf_net
-    set pins {}
-    foreach inst [lrange $order $first [expr {$first + $scan_enable_fanout - 1}]] {
-      set pin [$inst findITerm SE]
-      $pin disconnect
-      $pin connect $leaf_net
-      lappend pins $pin
-    }
-    place_at_centre $leaf $pins
-    incr leaf_count
-  }
-  place_at_centre $root $leaf_inputs
-}
-puts "scan stitch: scan_en drives $scan_chains roots and $leaf_count leaves"
+source flow/scan_enable.tcl
+build_scan_enable_tree
+repair_scan_enable_tree
 
 # Connect the new buffers' supplies
 global_connect
