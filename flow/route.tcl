@@ -11,6 +11,33 @@ detailed_route -output_drc $build/reports/route.drc -bottom_routing_layer M2 -to
   -verbose 1
 write_db $build/9_route.odb
 
+# Size the macro clock roots again on the extracted wires
+# The detailed routes of the long branch wires differ from the global
+# routes that the branches were aimed on, and the lead of the return
+# buffer clocks moved by up to 40 ps. The roots that change size are
+# placed and routed again before the repair below times the registers.
+# A level aimed on one corner keeps its roots, because resizing them on
+# the fast corner alone widened pb_group's slow spread.
+source flow/macro_clock.tcl
+set branches [macro_branches]
+if {[llength [aim_corners]] < 2} {
+  puts "route: macro clock roots left as aimed on the [aim_corners] corner"
+} else {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/route.spef
+  read_spef $build/route.spef
+  global_route -start_incremental
+  set resized [trim_macro_branches $branches]
+  detailed_placement
+  global_route -end_incremental
+  puts "route: [llength $resized] macro clock roots resized"
+  if {[llength $resized]} {
+    detailed_route -output_drc $build/reports/route.drc -bottom_routing_layer M2 -top_routing_layer $top_routing_layer \
+      -verbose 1
+    write_db $build/9_route.odb
+  }
+}
+
 # Repair setup and hold on the extracted wires
 # The estimates of global routing leave some ends short, most of all on
 # long wires through the crowded strip beside pb_reorder's west column,
@@ -49,5 +76,6 @@ puts "route: $route_violations routing violations"
 if {![catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules}]} {
   write_spef $build/route.spef
   read_spef $build/route.spef
+  report_macro_clocks $branches route
   report_stage route
 }

@@ -8,9 +8,13 @@ set port_buffer BUFx2_ASAP7_75t_R
 # the returns of pb_group meet their write pins' hold without buffers.
 set clock_buffers {BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
-set macro_clock_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+# The branch roots are strong sizes only, and get their delay from the
+# tree net they hang on. A BUFx2 root driving five leaves was 50 ps later
+# on the slow corner than the aim on the fast one had planned.
+set macro_clock_buffers {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set macro_clock_pins {wclk rclk}
 set macro_clock_lead 35
+set macro_clock_corners {slow fast}
 # The top macros lie far from the early tree nets, which stay near the
 # clock pin low on the west edge, so the drivers may reach that far.
 set macro_tap_reach 150
