@@ -62,14 +62,50 @@ add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.098 -max_rows 6
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Partition supply pins
-# M7 straps cross the M6 supply pins of every partition and rise to the
-# mesh.
-set partition_strap_width 0.544
-define_pdn_grid -name partitions -macro -cells {pb_group pb_reorder} -voltage_domains CORE
-add_pdn_stripe -grid partitions -layer M7 -width $partition_strap_width \
-  -spacing [expr {$partition_strap_pitch / 2 - $partition_strap_width}] -pitch $partition_strap_pitch -offset 1.0
-add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid partitions -layers {M7 M8}
+# Sign-off attaches a partition's current to its abstract at the two ends
+# and the middle of every M6 supply pin, and a 0.288 um pin drops 1.3 ohm/um
+# on its way to the nearest join. The M7 straps of the two supplies
+# therefore alternate at half the join pitch across each partition, from a
+# VDD strap at its west edge to a VSS strap at its east edge, so that no
+# point of a pin lies more than half a join pitch from a join of its net.
+set join_pitch 5.4
+set join_width 0.544
+
+# Find the partitions
+set partition_masters {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && [$master getName] ni $partition_masters} {
+    lappend partition_masters [$master getName]
+  }
+}
+
+# Join each partition's pins across their whole span
+# The pitch is rounded so that its half stays on the manufacturing grid.
+foreach master_name $partition_masters {
+  set master [[ord::get_db] findMaster $master_name]
+  set x_min [$master getWidth]
+  set x_max 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} continue
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] ne "M6"} continue
+        set x_min [expr {min($x_min, [$box xMin])}]
+        set x_max [expr {max($x_max, [$box xMax])}]
+      }
+    }
+  }
+  set span [expr {[ord::dbu_to_microns [expr {$x_max - $x_min}]] - $join_width}]
+  set pitch [expr {$span / (ceil($span / $join_pitch - 0.5) + 0.5)}]
+  set pitch [expr {floor($pitch / 0.004) * 0.004}]
+  define_pdn_grid -name $master_name -macro -cells $master_name -voltage_domains CORE
+  add_pdn_stripe -grid $master_name -layer M7 -width $join_width -spacing [expr {$pitch / 2 - $join_width}] \
+    -pitch $pitch -offset [ord::dbu_to_microns $x_min] -starts_with POWER
+  add_pdn_connect -grid $master_name -layers {M6 M7} -cut_pitch {0.34 0.08}
+  add_pdn_connect -grid $master_name -layers {M7 M8}
+  puts "power grid: $master_name joins every [format %.3f [expr {$pitch / 2}]] um"
+}
 
 # Keep the M5 straps clear of the groups' pin edges
 # Ungoverned, the straps of one supply ran to 0.1 um from the upper

@@ -44,7 +44,6 @@ set top_routing_layer M7
 # both axes. The mesh pitch is half the array pitch, so that one strap of
 # each rail passes under every bump.
 set rail_strap_pitch 5.4
-set partition_strap_pitch 10.8
 set bump_pitch 20.0
 set bump_size 10.0
 set mesh_pitch [expr {$bump_pitch / 2}]
