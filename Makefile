@@ -149,13 +149,17 @@ bench-%: FORCE
 
 # Whole sign-off, one level at a time, partitions first
 # The top's levels check reads the partitions' whole runs, so they come
-# first, one at a time. Every level is run even when one fails.
+# first, one at a time. Every level is run even when one fails. Give
+# SIGNOFF_FLAGS=--record to renew runs/signoff.csv after a change that
+# moves the figures, and commit the file.
+SIGNOFF_FLAGS ?=
+
 signoff: backend backend-top
 	@mkdir -p $(BUILD)/checks
 	@failed=0; \
 	for level in $(LEVELS); do \
 	  echo "signoff: $$level"; \
-	  signoff run signoff/$$level.toml > $(BUILD)/checks/$$level-signoff.log 2>&1 || failed=1; \
+	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) > $(BUILD)/checks/$$level-signoff.log 2>&1 || failed=1; \
 	  grep -E '^(FAIL|SIGNOFF)' $(BUILD)/checks/$$level-signoff.log | sed "s/^/signoff: $$level /"; \
 	done; \
 	$(MAKE) -k checks || failed=1; \
