@@ -34,7 +34,7 @@ abstracts: $(foreach level,$(PARTITIONS),$(call abstract_files,$(level)))
 top_inputs = $(call layout_inputs,pb_top) flow/top_setup.tcl \
   $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/$(level)_slow.lib)
 
-$(BUILD)/pb_top/floorplan.stamp: $(BUILD)/pb_top/synth.v $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/$(level).lef) FORCE
+$(BUILD)/pb_top/floorplan.stamp: $(BUILD)/pb_top/synth.v $(foreach level,$(PARTITIONS),$(call abstract_files,$(level))) FORCE
 	@scripts/content_stamp.sh $@ $(filter-out FORCE,$^) flow/top_floorplan.tcl constraints/pb_top.func.sdc $(top_inputs)
 $(BUILD)/pb_top/1_floorplan.odb: $(BUILD)/pb_top/floorplan.stamp
 	@$(call run_layout,pb_top,top_floorplan)
