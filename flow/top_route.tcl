@@ -38,9 +38,12 @@ write_spef $build/route.spef
 read_spef $build/route.spef
 report_partition_clocks route_before_repair
 
-# Repair hold on the extracted wires
-# The cells that the repair adds are routed in a second, incremental pass.
+# Repair setup and hold on the extracted wires
+# Aiming the clocks again moves the top's registers, and with them every
+# port budget that counts from them, so setup is repaired here too. The
+# cells that the repair adds are routed in a second, incremental pass.
 global_route -start_incremental
+repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
