@@ -64,6 +64,46 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   lappend chains $order
 }
 
+# End each chain on the flop nearest its scan_out pin
+# In the functional mode the chain end drives scan_out[k] within the
+# port's output budget, while the hop into the chain end has the whole
+# cycle. A strip far from the pin would put the long wire inside the
+# budget: pb_reorder's strips reach 170 um from its pins, and a chain end
+# there had 242 ps of repeaters behind it and missed flat timing at the
+# slow corner. So each chain ends on the free flop nearest its pin,
+# taken from whichever chain held it, and the long wire lies on the hop
+# into that flop. No chain ends on a synchronizer's first stage.
+set ends {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set pin [[$block findBTerm "scan_out\[$chain\]"] getBBox]
+  set pin_x [$pin xCenter]
+  set pin_y [$pin yCenter]
+  set nearest ""
+  set nearest_distance 0
+  foreach flop $flops {
+    lassign $flop inst x y
+    if {$inst in $ends} continue
+    if {$synchronizer_pattern ne "" && [regexp $synchronizer_pattern [$inst getName]]} continue
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $inst
+      set nearest_distance $distance
+    }
+  }
+  if {$nearest eq ""} {
+    error "scan stitch: no flop is left to end chain $chain"
+  }
+  lappend ends $nearest
+  set chains [lmap order $chains {lsearch -all -inline -not -exact $order $nearest}]
+  lset chains $chain [concat [lindex $chains $chain] [list $nearest]]
+  puts "scan stitch: chain $chain ends on [$nearest getName], [format %.1f [ord::dbu_to_microns $nearest_distance]] um from its pin"
+}
+foreach order $chains {
+  if {[llength $order] > $max_chain_length} {
+    error "scan stitch: a chain of [llength $order] flops exceeds $max_chain_length"
+  }
+}
+
 # Free the scan outputs
 # The RTL ties them low. Their drivers go once nothing else reads them.
 proc remove_unread_drivers {net} {
