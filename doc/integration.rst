@@ -95,7 +95,7 @@ partitions. The following figures rest on these models and are estimates:
 
 - the slow and fast timing models, wherever a path starts or ends at a macro
   pin (the groups' read data and the return buffers' write and read pins);
-- macro power, 281.1 mW of the slice's 357.6 mW;
+- macro power, 281.1 mW of the slice's 356.9 mW;
 - the static drop at every level, which takes that power;
 - the clock arrival at the macro clock pins, which carries the macros' pin
   capacitance from the typical view.
@@ -139,35 +139,11 @@ The slice's trees reach their flops and macro pins within 595 ps of the
 mean clock arrival at the registers. The chip's clock at the ``clk`` pin must
 be balanced against that arrival for the budgets to hold.
 
-The table gives each sink group's mean arrival from the ``clk`` pin. A
-partition's registers are its ``clk`` pin's arrival plus the latency that
-its timing view records, so these figures rest on the views. The return
-lead is that of ``pb_reorder``'s return-buffer regfiles over each group's
-return registers.
-
-===============================  =================  ===================  ===================
-Sink group                       Target             Slow corner          Fast corner
-===============================  =================  ===================  ===================
-``u_group0`` registers           595 ps or less     481.3 ps             299.4 ps
-``u_group1`` registers           595 ps or less     435.8 ps             274.8 ps
-``u_group2`` registers           595 ps or less     473.2 ps             293.5 ps
-``u_group3`` registers           595 ps or less     400.9 ps             251.9 ps
-``u_reorder`` registers          595 ps or less     407.9 ps             263.9 ps
-Top registers                    595 ps or less     466.4 ps             288.1 ps
-AXI clock sinks                  714 ps or less     461.8 ps             283.0 ps
-Return lead, ``u_group0``        30 to 40 ps        105.8 ps             50.1 ps
-Return lead, ``u_group1``        30 to 40 ps        76.4 ps              38.7 ps
-Return lead, ``u_group2``        30 to 40 ps        81.0 ps              53.0 ps
-Return lead, ``u_group3``        30 to 40 ps        46.5 ps              41.8 ps
-===============================  =================  ===================  ===================
-
-The registers of the five partitions lie within 80.4 ps of each other at
-the slow corner and 47.5 ps at the fast one. The leads of ``u_group0`` and
-``u_group2`` at the fast corner are 10 to 13 ps over the plan, which costs
-setup on their returns and adds to their hold margin. Within each
-partition the sign-off command holds the registers at its ports within
-10 ps of their mean. These figures come from the router's final report of
-the top in the run of commit ``12c9589``.
+The partitions' and the top's registers are balanced with ``pb_reorder``'s
+over both corners, so that the read request and egress ready ports, whose
+budgets count from the top's registers, lose nothing to an offset between
+the levels. Section Insertion delay and skew gives the arrival at every
+sink group, measured on the flat slice.
 
 The skew between each pair that communicates is bounded in the specification,
 section Clock plan.
@@ -210,40 +186,41 @@ on M9. The specification's static drop of 2% per rail is shared between the
 levels, because their drops add: 0.6% inside each partition and 1.4% across
 the top, with the partitions' power drawn through it.
 
-Power comes from the whole sign-off runs of the run record First whole
-sign-off of every level, at the typical corner on the activity of the
+Power comes from the whole sign-off runs of the clean run (run record
+Closure of the first whole sign-off, section Clean run), at the typical corner on the activity of the
 testbench's workload run. Macro power, and with it every drop, is an estimate (see Estimates).
 
 =====================  ==========  ==============  ===========  =====================  ==========
 Level                  Total       Standard cells  Macros       Static drop            Limit
 =====================  ==========  ==============  ===========  =====================  ==========
 ``pb_group``, each     45.0 mW     10.9 mW         34.1 mW      0.42%                  0.6%
-``pb_reorder``         160.8 mW    16.1 mW         144.7 mW     0.33%                  0.6%
-``pb_top``, own cells  16.8 mW     16.8 mW                      1.58% VDD, 1.49% VSS   1.4%
-Slice                  357.6 mW    76.5 mW         281.1 mW
+``pb_reorder``         160.9 mW    16.2 mW         144.7 mW     0.31%                  0.6%
+``pb_top``, own cells  16.2 mW     16.2 mW                      0.99%, 1.03%           1.4%
+Slice                  356.9 mW    75.8 mW         281.1 mW
 =====================  ==========  ==============  ===========  =====================  ==========
 
-The top's drop peaks over ``u_group1`` on ``VDD`` and over ``u_reorder`` on
-``VSS``, where the partitions' power enters their M6 supply pins from the
-top's M7 joins. The chip's own drop up to the bumps must be budgeted outside
-the slice.
+The top's grid joins each partition's M6 supply pins from M7 straps of the
+two supplies that alternate every 2.7 um, because sign-off feeds a
+partition's current in along those pins. The worst point of both rails lies
+over ``u_reorder``, near (445.4, 119.4) um. The chip's own drop up to the bumps must be budgeted
+outside the slice.
 
 Insertion delay and skew
 ------------------------
 
-This section takes the table of insertion delay at every partition instance
-and macro group, at both corners, with the skew between each pair that
-communicates. The table is generated by the project's flat clock measurement.
-It is not included yet, because that measurement is not yet trusted (see What
-is open). Until then the arrivals in Clocks above, from the router's final
-report, are the figures to use.
+The figures are measured on the flat slice (the top's final netlist with the
+partitions' final netlists and every level's extracted parasitics, one corner
+a session) at every register and macro clock pin. The return lead falls
+short of its plan at the fast corner (What is open). Flat timing holds on
+every return with that lead.
+
+.. include:: clock_insertion.rst
 
 What is open
 ------------
 
-Every level has been laid out to GDS and has had one whole sign-off run.
-``pb_group`` and ``pb_reorder`` pass. ``pb_top`` is not signed off, and the
-views of every level are built from those runs' databases.
+Every level gives ``SIGNOFF PASS`` in the clean run that the README names,
+and the views are built from that run's databases.
 
 .. list-table::
    :header-rows: 1
@@ -252,22 +229,12 @@ views of every level are built from those runs' databases.
    * - Item
      - Figure
      - Cause
-   * - Static drop at the top
-     - 1.58% on VDD and 1.49% on VSS, against 1.4%
-     - The top's grid over the partitions is not yet reworked for their measured power
-   * - Slew on the top's ``scan_en`` tree
-     - 0.342 ns against 0.32 ns at one clock gate's ``SE`` pin
-     - The functional case analysis hides the tree from repair
-   * - M4.W.3 at the top
-     - 126 markers
-     - The sign-off command does not draw the regfiles' pins inside ``pb_reorder``'s GDS, which passes its own run
-   * - Flat clock measurement
-     - 16 pairwise skews over 100 ps, up to 177.6 ps
-     - Its partition latencies read 45 to 114 ps below the sign-off command's, cause not found
-   * - Return lead at the fast corner
-     - 50.1 ps at ``u_group0`` and 53.0 ps at ``u_group2``
-     - Over the planned 30 to 40 ps
+   * - Return-buffer lead
+     - -2.2 to 41.8 ps at the slow corner and -16.9 to 17.7 ps at the fast corner, against the planned 30 to 40 ps
+     - A regfile branch in ``pb_reorder`` slows less from the fast to the slow corner than the register tree, so one aim cannot hold the window at both corners
+   * - Regfile clock power
+     - 123.6 mW of ``pb_reorder``'s 160.9 mW
+     - The regfiles' clock pins run every cycle; a gate per return buffer is designed but not laid out
 
-Flat timing across the three levels passes at both corners (setup +5.9 ps at
-the slow corner, hold +7.5 ps at the fast one). Macro timing and power remain
-estimates until the memories' own views are available.
+Macro timing and power remain estimates until the memories' own views are
+available.

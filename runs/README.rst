@@ -59,6 +59,9 @@ pb_reorder  fifth        GDS                  +32.1   0         +11.8  0        
 pb_top      eighteenth   GDS                  -15.2   -32.5     +10.2  0         0      3,452.5  ``first_signoff.rst``
 pb_reorder  sixth        GDS                  +32.2   0         +11.8  0         0      3,710.2  ``first_signoff.rst``
 pb_top      nineteenth   GDS                  -7.2    -29.9     +7.3   0         0      3,480.9  ``first_signoff.rst``
+pb_group    clean 2      GDS                  +21.5   0         +10.5  0         0      2,887.4  ``closure.rst``
+pb_reorder  clean 2      GDS                  +26.8   0         +12.4  0         0      3,735.6  ``closure.rst``
+pb_top      clean 2      GDS                  +39.1   0         +6.7   0         0      3,347.1  ``closure.rst``
 ==========  ===========  ===================  ======  ========  =====  ========  =====  =======  =======================
 
 The synthesis slack comes from the synthesis timer, without wires. The
@@ -76,3 +79,8 @@ From the clock tree on, the slow corner gives the setup figures and the
 fast corner the hold figures, on extracted wires after detailed routing.
 The final figures of ``pb_reorder`` rest on its global routes, because the
 router's shorts stopped extraction.
+
+The clean runs start from an empty ``build/``. The first, of commit
+``27acb6f``, is described in ``closure.rst`` by its sign-off figures only,
+because its databases and logs were lost with the machine that ran it. The
+second is of commit ``47e0ea5``.

@@ -2,46 +2,46 @@ name,figure,value
 pb_group,bench_read_latency,11
 pb_group,bench_read_rate,1.747
 pb_group,bench_write_rate,1.997
-pb_group,cell_area_um2,2854.36
+pb_group,cell_area_um2,2832.11
 pb_group,core_area_um2,11818.8
 pb_group,die_area_um2,11890.2
 pb_group,excepted_endpoints,0
 pb_group,exceptions,2
-pb_group,hold_slack_ns,0.009997
+pb_group,hold_slack_ns,0.010073
 pb_group,period_ns,0.889
-pb_group,power_mw,44.9823
-pb_group,setup_slack_ns,0.027961
+pb_group,power_mw,44.9556
+pb_group,setup_slack_ns,0.034283
 pb_group,synth_cells,13722
 pb_group,timed_endpoints,16764
-pb_group,wire_length_um,191750
+pb_group,wire_length_um,191350
 pb_reorder,bench_read_latency,11
 pb_reorder,bench_read_rate,1.747
 pb_reorder,bench_write_rate,1.997
-pb_reorder,cell_area_um2,3523.45
+pb_reorder,cell_area_um2,3548.92
 pb_reorder,core_area_um2,12351.7
 pb_reorder,die_area_um2,12380.2
 pb_reorder,excepted_endpoints,0
 pb_reorder,exceptions,2
-pb_reorder,hold_slack_ns,0.011679
+pb_reorder,hold_slack_ns,0.011687
 pb_reorder,period_ns,0.889
-pb_reorder,power_mw,160.807
-pb_reorder,setup_slack_ns,0.034699
+pb_reorder,power_mw,160.892
+pb_reorder,setup_slack_ns,0.044449
 pb_reorder,synth_cells,18910
 pb_reorder,timed_endpoints,21816
-pb_reorder,wire_length_um,313183
+pb_reorder,wire_length_um,317076
 pb_top,bench_read_latency,11
 pb_top,bench_read_rate,1.747
 pb_top,bench_write_rate,1.997
-pb_top,cell_area_um2,3278.11
+pb_top,cell_area_um2,3144.35
 pb_top,core_area_um2,114452
 pb_top,die_area_um2,114452
 pb_top,excepted_endpoints,32
 pb_top,exceptions,6
-pb_top,hold_slack_ns,0.009352
+pb_top,hold_slack_ns,0.009235
 pb_top,max_delays_ns,5.889
 pb_top,period_ns,0.889
-pb_top,power_mw,357.557
-pb_top,setup_slack_ns,0.001788
+pb_top,power_mw,356.88
+pb_top,setup_slack_ns,0.044018
 pb_top,synth_cells,13839
 pb_top,timed_endpoints,26658
-pb_top,wire_length_um,573721
+pb_top,wire_length_um,571560
