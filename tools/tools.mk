@@ -33,7 +33,9 @@ flow_refused_messages := STA-03[4-6][0-9]|STA-047[0-9]|STA-1551|STA-3486|STA-973
 # working folder, so it runs in the real build folder with its inputs one
 # folder below. Only exit 0 is a pass.
 level_macros = $(shell echo 'source flow/$(1)/settings.tcl; puts $$macros' | tclsh)
-library_files = $(foreach macro,$(call level_macros,$(1)),--lib $(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+# The kit's sequential cells name the clock gates that the RTL instantiates.
+library_files = --lib $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+  $(foreach macro,$(call level_macros,$(1)),--lib $(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 prove_equivalence = \
   folder=$$(realpath $(BUILD)/$(1))/equivalence; \
   rm -rf $$folder; mkdir -p $$folder/in; \
