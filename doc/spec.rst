@@ -413,6 +413,11 @@ write pins directly, and the slot valid bit is set at the same edge. A slot is
 read only after its valid bit is set, one cycle after its write, so a read and
 a write of one slot never meet at one edge.
 
+The five regfiles of a buffer share one ``pb_clock_gate``, which passes the
+clock only in a cycle that writes or reads the buffer. The read data then
+holds, as it does at an edge without a read enable, so the egress sees the
+same word. In ``shift`` the gate's test enable is ``scan_en``.
+
 Head selection and egress
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 

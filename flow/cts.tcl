@@ -3,6 +3,7 @@
 source flow/backend_setup.tcl
 read_db $build/6_place.odb
 read_constraints
+source flow/macro_clock.tcl
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -11,13 +12,14 @@ set db [ord::get_db]
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 detailed_placement
 
-# Build a clock branch for the macros of each side
+# Build the macro clock branches
 # The tree builder would put the macros' clock pins on a macro tree of
 # its own, with an insertion delay unrelated to the registers', and five
 # levels deep, since each pin is 25 fF. Each macro gets a leaf buffer
 # beside it instead, and every few leaves on one side get a driver, which
 # is hung on the register tree once that stands. Two levels are what the
-# lead over the registers leaves room for.
+# lead over the registers leaves room for. Where a clock gate drives the
+# macros, the gate stands between the driver and the leaves.
 proc add_buffer {master name x y loads} {
   global block db
   set buffer [odb::dbInst_create $block [$db findMaster $master] $name]
@@ -42,26 +44,44 @@ proc centre {iterms} {
   list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
 }
 
+proc by_height {insts} {
+  lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $insts
+}
+set away [ord::microns_to_dbu [expr {$macro_halo + 1.0}]]
+proc add_leaf {inst name} {
+  global macro_clock_pins macro_leaf_buffer away
+  set clock_pins [lmap pin $macro_clock_pins {$inst findITerm $pin}]
+  foreach iterm $clock_pins {
+    $iterm disconnect
+  }
+  lassign [centre $clock_pins] x y
+  set x [expr {[$inst getOrient] eq "MY" ? $x + $away : $x - $away}]
+  list [add_buffer $macro_leaf_buffer $name $x $y $clock_pins] $clock_pins
+}
+
+# Sort the macros by the driver of their clock pins
+# Macros behind a clock gate form that gate's branch, and the others one
+# branch set for each side.
 set sides {}
+set gates {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
+  if {![[$inst getMaster] isBlock]} continue
+  set clock_net [[$inst findITerm [lindex $macro_clock_pins 0]] getNet]
+  set driver [expr {$clock_net eq "NULL" ? "NULL" : [$clock_net getFirstOutput]}]
+  if {$driver ne "NULL" && [is_clock_gate [$driver getInst]]} {
+    dict lappend gates [$driver getInst] $inst
+  } else {
     dict lappend sides [$inst getOrient] $inst
   }
 }
-set away [ord::microns_to_dbu [expr {$macro_halo + 1.0}]]
+
+# Give the free macros of each side leaves and drivers
 set branches {}
 foreach {orient insts} $sides {
   set side [llength $branches]
   set leaves {}
-  foreach inst [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $insts] {
-    set clock_pins [lmap name $macro_clock_pins {$inst findITerm $name}]
-    foreach iterm $clock_pins {
-      $iterm disconnect
-    }
-    lassign [centre $clock_pins] x y
-    set x [expr {$orient eq "MY" ? $x + $away : $x - $away}]
-    set leaf [add_buffer $macro_leaf_buffer macro_clock_${side}_leaf[llength $leaves] $x $y $clock_pins]
-    lappend leaves [list $leaf $clock_pins]
+  foreach inst [by_height $insts] {
+    lappend leaves [add_leaf $inst macro_clock_${side}_leaf[llength $leaves]]
   }
   for {set first 0} {$first < [llength $leaves]} {incr first $macro_leaves_per_driver} {
     set chunk [lrange $leaves $first [expr {$first + $macro_leaves_per_driver - 1}]]
@@ -69,6 +89,32 @@ foreach {orient insts} $sides {
     set driver [add_buffer $macro_driver_buffer macro_clock_${side}_driver[dict size $branches] {*}[centre $inputs] $inputs]
     dict set branches $driver [concat {*}[lmap leaf $chunk {lindex $leaf 1}]]
   }
+}
+
+# Put each clock gate among the leaves of its own macros
+# The gate's output drives a leaf beside each of its macros, and a driver
+# of its own feeds the gate's clock pin. The driver is the branch's root,
+# so that the long wire to the gate hangs on it rather than on a tree net
+# that many registers share.
+set index 0
+foreach {gate insts} $gates {
+  set gated_net [[$gate findITerm GCLK] getNet]
+  $gated_net setSigType CLOCK
+  set gate_clock [$gate findITerm CLK]
+  $gate_clock disconnect
+  set leaves {}
+  foreach inst [by_height $insts] {
+    set leaf [add_leaf $inst macro_clock_gate${index}_leaf[llength $leaves]]
+    [[lindex $leaf 0] findITerm A] connect $gated_net
+    lappend leaves $leaf
+  }
+  lassign [centre [lmap leaf $leaves {[lindex $leaf 0] findITerm A}]] x y
+  $gate swapMaster [$db findMaster [lindex $macro_gate_cells 0]]
+  $gate setLocation [expr {round($x)}] [expr {round($y)}]
+  $gate setPlacementStatus PLACED
+  set driver [add_buffer $macro_driver_buffer macro_clock_gate${index}_driver $x $y [list $gate_clock]]
+  dict set branches $driver [concat {*}[lmap leaf $leaves {lindex $leaf 1}]]
+  incr index
 }
 global_connect
 detailed_placement
@@ -91,7 +137,6 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 
 # Hang each branch on the register tree
-source flow/macro_clock.tcl
 set home {}
 foreach root $branch_roots {
   set box [$root getBBox]

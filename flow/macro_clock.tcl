@@ -39,26 +39,92 @@ proc distance {inst x y} {
   ord::dbu_to_microns [expr {abs([$box xCenter] - $x) + abs([$box yCenter] - $y)}]
 }
 
-proc hang {root net master} {
-  set input [$root findITerm A]
-  $input disconnect
-  $input connect $net
-  if {[[$root getMaster] getName] ne $master} {
-    $root swapMaster [[ord::get_db] findMaster $master]
+# Clock gate that a branch root drives, if any
+proc branch_gate {root} {
+  foreach iterm [[[$root findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [is_clock_gate [$iterm getInst]]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Sizes of a branch
+# A size is the root's cell, and in a gated branch the gate's cell as well.
+# The gate's delay grows from the fast to the slow corner by a share that
+# depends on its threshold voltage, so the gate cells trade the lead at one
+# corner against the other.
+proc branch_sizes {root} {
+  global macro_clock_buffers macro_gate_cells
+  if {[branch_gate $root] eq ""} {
+    return $macro_clock_buffers
+  }
+  set sizes {}
+  foreach gate $macro_gate_cells {
+    foreach master $macro_clock_buffers {
+      lappend sizes [list $master $gate]
+    }
+  }
+  return $sizes
+}
+
+proc branch_size {root} {
+  set size [list [[$root getMaster] getName]]
+  set gate [branch_gate $root]
+  if {$gate ne ""} {
+    lappend size [[$gate getMaster] getName]
+  }
+  return $size
+}
+
+proc resize {inst master} {
+  if {[[$inst getMaster] getName] ne $master} {
+    $inst swapMaster [[ord::get_db] findMaster $master]
   }
 }
 
+proc set_branch_size {root size} {
+  resize $root [lindex $size 0]
+  if {[llength $size] > 1} {
+    resize [branch_gate $root] [lindex $size 1]
+  }
+}
+
+proc hang {root net size} {
+  set input [$root findITerm A]
+  $input disconnect
+  $input connect $net
+  set_branch_size $root $size
+}
+
+proc is_clock_gate {inst} {
+  expr {[[$inst getMaster] findMTerm GCLK] ne "NULL"}
+}
+
+# Leaf inputs on a driver's net, through a clock gate where one stands
+proc leaf_inputs {net} {
+  set inputs {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[is_clock_gate [$iterm getInst]]} {
+      lappend inputs {*}[leaf_inputs [[[$iterm getInst] findITerm GCLK] getNet]]
+    } else {
+      lappend inputs $iterm
+    }
+  }
+  return $inputs
+}
+
 # Rebuild the branches from a saved database
-# Each driver's leaves are named after its side, and each leaf drives the
-# clock pins of one macro.
+# Each driver's leaves are named after its side or clock gate, and each
+# leaf drives the clock pins of one macro.
 proc macro_branches {} {
   global macro_clock_pins
   set branches {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match macro_clock_*_driver* [$inst getName]]} continue
     set pins {}
-    foreach leaf_input [[[$inst findITerm Y] getNet] getITerms] {
-      if {![$leaf_input isInputSignal]} continue
+    foreach leaf_input [leaf_inputs [[$inst findITerm Y] getNet]] {
       foreach iterm [[[[$leaf_input getInst] findITerm Y] getNet] getITerms] {
         if {[[$iterm getMTerm] getName] in $macro_clock_pins && [[[$iterm getInst] getMaster] isBlock]} {
           lappend pins $iterm
@@ -101,10 +167,12 @@ proc aim_corners {} {
 # and the next round corrects the estimate by what this one missed. The
 # update script brings the parasitics up to date after a change.
 proc aim_macro_branches {branches update} {
-  global macro_clock_buffers macro_clock_lead macro_tap_reach
+  global macro_clock_lead macro_tap_reach
   set corners [aim_corners]
   set nets [tree_nets $corners]
+  set size_count 0
   dict for {root pins} $branches {
+    set size_count [expr {max($size_count, [llength [branch_sizes $root]])}]
     set net [[$root findITerm A] getNet]
     if {$net eq "NULL"} {
       set net [lindex [lsort -real -index 1 [lmap candidate $nets {
@@ -117,16 +185,19 @@ proc aim_macro_branches {branches update} {
     }
   }
 
-  # Time each root size on its tap
-  foreach master $macro_clock_buffers {
+  # Time each branch size on its tap
+  # A branch with fewer sizes than another keeps its last one meanwhile.
+  for {set index 0} {$index < $size_count} {incr index} {
     dict for {root pins} $branches {
-      hang $root [lindex [dict get $tap $root] 0] $master
+      set sizes [branch_sizes $root]
+      dict set timed $root [lindex $sizes [expr {min($index, [llength $sizes] - 1)}]]
+      hang $root [lindex [dict get $tap $root] 0] [dict get $timed $root]
     }
     uplevel #0 $update
     dict for {root pins} $branches {
       foreach corner $corners {
         set tap_arrival [dict get [lindex [dict get $tap $root] 1] $corner]
-        dict set delay $root $master $corner [expr {[branch_arrival $pins $corner] - $tap_arrival}]
+        dict set delay $root [dict get $timed $root] $corner [expr {[branch_arrival $pins $corner] - $tap_arrival}]
       }
     }
   }
@@ -142,16 +213,16 @@ proc aim_macro_branches {branches update} {
       foreach net $nets {
         lassign $net tree_net arrivals x y
         if {[distance $root $x $y] > $macro_tap_reach} continue
-        foreach master $macro_clock_buffers {
+        foreach size [branch_sizes $root] {
           set guess {}
           set miss 0.0
           foreach corner $corners {
-            set value [expr {[dict get $arrivals $corner] + [dict get $delay $root $master $corner] + [dict get $missed $root $corner]}]
+            set value [expr {[dict get $arrivals $corner] + [dict get $delay $root $size $corner] + [dict get $missed $root $corner]}]
             dict set guess $corner $value
             set miss [expr {$miss + abs($value - [dict get $target $corner])}]
           }
           if {$best eq "" || $miss < [lindex $best 3]} {
-            set best [list $tree_net $master $guess $miss]
+            set best [list $tree_net $size $guess $miss]
           }
         }
       }
@@ -169,34 +240,34 @@ proc aim_macro_branches {branches update} {
 }
 
 # Size each root again on the extracted wires
-# Only the root's size changes, so its wires stay where they are and the
-# extracted parasitics still time it closely. The caller legalizes and
-# routes the roots that changed.
+# Only the sizes change, so the wires stay where they are and the
+# extracted parasitics still time the branch closely. The caller legalizes
+# and routes the roots that changed.
 proc trim_macro_branches {branches} {
-  global macro_clock_buffers macro_clock_lead
+  global macro_clock_lead
   set corners [aim_corners]
   foreach corner $corners {
     dict set target $corner [expr {[mean_clock_arrival clk $corner] - $macro_clock_lead}]
   }
   set changed {}
   dict for {root pins} $branches {
-    set present [[$root getMaster] getName]
+    set present [branch_size $root]
     set best {}
-    foreach master [lsort -unique [concat $present $macro_clock_buffers]] {
-      $root swapMaster [[ord::get_db] findMaster $master]
+    foreach size [lsort -unique [concat [list $present] [branch_sizes $root]]] {
+      set_branch_size $root $size
       set miss 0.0
       foreach corner $corners {
         set miss [expr {$miss + abs([branch_arrival $pins $corner] - [dict get $target $corner])}]
       }
       if {$best eq "" || $miss < [lindex $best 1] - 0.5} {
-        set best [list $master $miss]
+        set best [list $size $miss]
       }
     }
-    $root swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+    set_branch_size $root [lindex $best 0]
     if {[lindex $best 0] ne $present} {
       lappend changed $root
     }
-    puts "[$root getName]: [lindex $best 0], [format %.1f [lindex $best 1]] ps missed over [join $corners { and }]"
+    puts "[$root getName]: [join [lindex $best 0] { and }], [format %.1f [lindex $best 1]] ps missed over [join $corners { and }]"
   }
   return $changed
 }

@@ -62,6 +62,8 @@ pb_top      nineteenth   GDS                  -7.2    -29.9     +7.3   0        
 pb_group    clean 2      GDS                  +21.5   0         +10.5  0         0      2,887.4  ``closure.rst``
 pb_reorder  clean 2      GDS                  +26.8   0         +12.4  0         0      3,735.6  ``closure.rst``
 pb_top      clean 2      GDS                  +39.1   0         +6.7   0         0      3,347.1  ``closure.rst``
+pb_reorder  seventh      GDS                  +1.6    0         +11.1  0         0      3,664.5  ``return_buffer_gates.rst``
+pb_top      twentieth    GDS                  +22.7   0         +10.7  0         0      3,419.6  ``return_buffer_gates.rst``
 ==========  ===========  ===================  ======  ========  =====  ========  =====  =======  =======================
 
 The synthesis slack comes from the synthesis timer, without wires. The

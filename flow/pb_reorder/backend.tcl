@@ -13,6 +13,9 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 # on the slow corner than the aim on the fast one had planned.
 set macro_clock_buffers {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set macro_clock_pins {wclk rclk}
+# The return buffers' clock gates are sized with the roots. Each drives
+# five leaves spread over two or three macro rows.
+set macro_gate_cells {ICGx4_ASAP7_75t_R ICGx8DC_ASAP7_75t_R ICGx4_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
 set macro_clock_lead 35
 set macro_clock_corners {slow fast}
 # The top macros lie far from the early tree nets, which stay near the

@@ -89,8 +89,8 @@ module pb_reorder
   output logic [LEVEL_W-1:0]            tracker_level0,
   output logic [LEVEL_W-1:0]            tracker_level1,
   output logic                          busy,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic                          scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [REORDER_SCAN_CHAINS-1:0] scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [REORDER_SCAN_CHAINS-1:0] scan_out
@@ -296,6 +296,7 @@ module pb_reorder
     pb_reorder_return_buffer u_return_buffer (
       .clk                (clk),
       .reset              (reset),
+      .scan_en            (scan_en),
       .rt_valid           (rt_valid[g]),
       .rt_slot            (rt_slot[g]),
       .rt_data            (rt_data[g]),

@@ -5,6 +5,7 @@ module pb_reorder_return_buffer
 (
   input  logic                    clk,
   input  logic                    reset,
+  input  logic                    scan_en,
   input  logic                    rt_valid,
   input  logic [SLOT_W-1:0]       rt_slot,
   input  logic [DATA_W-1:0]       rt_data,
@@ -27,6 +28,8 @@ module pb_reorder_return_buffer
   localparam int LINE_W = 64 * WORDS;
 
   logic [LINE_W-1:0] write_line;
+  logic              capture;
+  logic              regfile_clk;
 
   // The corrected flag and the padding are stored but never read back, because the egress
   // lane carries only the uncorrectable flag.
@@ -44,10 +47,22 @@ module pb_reorder_return_buffer
     rt_data
   };
 
+  // Clock the regfiles only in cycles that write or read them
+  // Read data holds while the read clock is stopped, as it does on a clock
+  // edge without a read enable, so the egress sees the same word.
+  assign capture = rt_valid || read_enable;
+
+  pb_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (capture),
+    .test_enable (scan_en),
+    .gated_clk   (regfile_clk)
+  );
+
   // Store in five regfiles
   for (genvar w = 0; w < WORDS; w++) begin : g_word
     pb_rf_64x64 u_rf (
-      .clk           (clk),
+      .clk           (regfile_clk),
       .write_enable  (rt_valid),
       .write_address (rt_slot),
       .write_data    (write_line[64*w +: 64]),
