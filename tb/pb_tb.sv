@@ -2805,6 +2805,9 @@ module pb_tb;
 
     $display("registers: STORED stops at 2048 when writes outnumber the addresses");
     stored_saturation();
+
+    $display("registers: STATUS.idle stays low while a group drains writes after extra frees");
+    idle_during_group_drain();
   endtask
 
   // Rewrite INJECT with byte 3 unstrobed while a stream into its group takes the injection
@@ -2858,6 +2861,113 @@ module pb_tb;
     reg_expect(REG_STATUS, 32'h0, 32'h1);
     drain_stored();
     reg_expect(REG_STORED, 32'h0);
+  endtask
+
+  // Read cells on both lanes while a burst of writes fills one bank of another group
+  // The second free of each cell cancels one write in STORED, so STORED reaches 0 while the group still holds
+  // writes and only the group's own state keeps STATUS.idle low. A write accepted at edge t enters the collision
+  // FIFO at t+2 and reaches its bank at t+3 at the earliest, and the group stores one write per cycle, so the
+  // accepted edges give the last edge at which a write is surely still held.
+  task automatic idle_during_group_drain();
+    localparam int TRIALS = 8;
+    localparam int CELLS_READ = 16;
+    localparam int WRITE_DELAY = 16;
+    localparam int FIRST_STORE = 3;
+    localparam int READS_PER_TRIAL = 2;
+    int decisive;
+    decisive = 0;
+    for (int trial = 0; trial < TRIALS; trial++) begin
+      address_t cells [$];
+      address_t first_half [$];
+      address_t second_half [$];
+      address_t writes [$];
+      int group;
+      longint accepts [$];
+      longint last_store;
+      longint valid_rise;
+      bit valid_seen;
+      longint sample_start [$];
+      longint sample_end [$];
+      bit sample_idle [$];
+      bit settled [longint];
+      bit done;
+
+      // Store cells in two other groups, alternating so that the lanes' heads never share a return buffer
+      group = trial % GROUPS;
+      distinct_addresses((group + 1) % GROUPS, CELLS_READ / 2, first_half);
+      distinct_addresses((group + 2) % GROUPS, CELLS_READ / 2, second_half);
+      for (int i = 0; i < CELLS_READ / 2; i++) begin
+        cells.push_back(first_half[i]);
+        cells.push_back(second_half[i]);
+      end
+      foreach (cells[i]) queue_write(i % 2, cells[i]);
+      wait_quiet();
+
+      // Read each cell on both lanes, lane 1 one cycle behind, and write as many cells into one bank
+      distinct_in_bank(group, (trial / GROUPS) % 2, CELLS_READ, writes);
+      foreach (cells[i]) begin
+        queue_read(0, cells[i]);
+        queue_read(1, cells[i], i == 0 ? 1 : 0);
+      end
+      foreach (writes[i]) queue_write(i % 2, writes[i], i < 2 ? WRITE_DELAY : 0);
+
+      // Read STATUS at a different offset after the last accepted write in each trial
+      done = 0;
+      valid_rise = -1;
+      valid_seen = 0;
+      fork
+        begin
+          while (accepts.size() < CELLS_READ) step();
+          step(trial % 4);
+          repeat (READS_PER_TRIAL) begin
+            logic [31:0] value;
+            reg_read(REG_STATUS, value);
+            sample_start.push_back(ar_cycle);
+            sample_end.push_back(valid_rise);
+            sample_idle.push_back(value[0]);
+          end
+          done = 1;
+        end
+        begin
+          while (!done) begin
+            step();
+            settled[cycle] = model.stored == 0 && model.drained();
+            if (rvalid === 1'b1 && !valid_seen) valid_rise = cycle;
+            valid_seen = rvalid === 1'b1;
+            for (int lane = 0; lane < 2; lane++) begin
+              if (wr_fire[lane] && group_now(wr_addr[lane]) == group) accepts.push_back(cycle);
+            end
+          end
+        end
+      join
+      wait_quiet();
+
+      // Find the earliest edge at which the group can have stored its last write
+      last_store = -1;
+      foreach (accepts[i]) begin
+        last_store = (accepts[i] + FIRST_STORE > last_store + 1) ? accepts[i] + FIRST_STORE : last_store + 1;
+      end
+
+      // Judge each read, sampled between its address handshake and s_axi_rvalid
+      // A sample at the edge that writes the last cell still sees that cell in the group.
+      foreach (sample_start[i]) begin
+        bit held;
+        bit alone;
+        held = sample_end[i] <= last_store;
+        alone = 1;
+        for (longint edge_cycle = sample_start[i]; edge_cycle <= sample_end[i]; edge_cycle++) begin
+          if (!settled.exists(edge_cycle) || !settled[edge_cycle]) alone = 0;
+        end
+        if (held && sample_idle[i]) begin
+          fail($sformatf("STATUS.idle read 1 in cycles %0d to %0d, while group %0d holds a write until cycle %0d at least",
+                         sample_start[i], sample_end[i], group, last_store));
+        end
+        if (held && alone) decisive++;
+      end
+    end
+    $display("registers: %0d STATUS reads fell where STORED was 0 and only group writes were held", decisive);
+    if (decisive == 0) fail("no STATUS read fell where STORED was 0 and only group writes were held");
+    drain_stored();
   endtask
 
   // Sticky status bits set at varied clk cycles and cleared by strobes
