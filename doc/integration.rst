@@ -148,6 +148,42 @@ sink group, measured on the flat slice.
 The skew between each pair that communicates is bounded in the specification,
 section Clock plan.
 
+Partition port budgets
+----------------------
+
+The partitions are closed inside ``pb_top``, so the chip gives them no
+budget of its own. Their functional constraints split each cycle between
+the sender, the top-level wire and the receiver, counted from the mean
+clock arrival at the registers, out of the 864 ps that a cycle leaves
+after setup uncertainty:
+
+==============================================  ======  ========  ========
+Path                                            Sender  Top wire  Receiver
+==============================================  ======  ========  ========
+Spine register to ``pb_group`` write lanes      120     80        664
+Top register to ``pb_group`` reset, inject      200     250       414
+``pb_reorder`` dispatch to ``pb_group`` reads   200     250       414
+``pb_group`` returns to ``pb_reorder``          200     250       414
+``pb_group`` credits and status to the top      200     250       414
+Top pins to ``pb_reorder`` read requests        445     50        369
+Top pins to ``pb_reorder`` egress ready         400     100       364
+``pb_reorder`` read ready, frees to top pins    369     50        445
+``pb_reorder`` egress to top pins               414     50        400
+==============================================  ======  ========  ========
+
+These shares hold in the top as it is placed. Each group's write pins
+face its spine registers, ``pb_reorder`` lies along the north and east
+edges with its read, free and egress pins facing the top's own pins, and
+the longest top-level wire, from the east end of ``u_group0`` through the
+spine to ``pb_reorder``'s return pins, is about 200 um of buffered M4 and
+M6. The top's and the partitions' registers are balanced to one mean
+arrival, so the shares lose nothing to an offset between the levels. For
+hold, inputs assume no arrival before the mean edge, and the groups delay
+their returns by at least 35 ps, which covers the return buffers' hold
+without hold buffers in ``pb_reorder``. If you place a partition in
+another context, its constraints in the hand-off views give these budgets
+port by port.
+
 Resets
 ------
 
