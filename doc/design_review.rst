@@ -136,6 +136,58 @@ Second review
        distributed reset releases
      - ``+test=reset_clk``
 
+Review of the return buffers' clock gates
+-----------------------------------------
+
+The clock gates added to ``pb_reorder``'s return buffers after release 1.0
+were reviewed in the same way, against the requirements, the plan and the
+change itself. No fault makes a timing or function check fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Resolution
+     - Covered by
+   * - G-1
+     - Group 3's branch lands between two levels of the register tree, so
+       its regfiles lead group 3's return registers by 6.2 ps at the slow
+       corner and trail them by 7.0 ps at the fast corner, outside DR-8's
+       30 to 40 ps
+     - medium
+     - Open: the aim could take a weaker or two-stage root, and the trim
+       after routing could move a branch to another tree net. The returns
+       keep their hold through the 35 ps minimum on ``rt_*``
+     - ``make clock-insertion`` return leads, flat hold on the returns
+   * - G-2
+     - The gate's clock arrives about 145 ps before the register mean, so
+       ``rt_valid`` into the gate's enable, not the regfile pins, ends the
+       return path, and the plan's 400 ps of setup no longer holds
+       (``g1_rt_valid`` had 15.2 ps at the slow corner in the trial)
+     - low
+     - The plan's figure is corrected. The gate cells are picked for the
+       lead alone, and ICGx8DC needs 117.6 ps of enable setup against 62 to
+       70 ps for ICGx4
+     - Sign-off slack on the gate enables, flat timing
+   * - G-3
+     - The trial's record said writes and reads of one buffer seldom meet;
+       they meet in about 15% of cycles, and its power is averaged over a
+       run with fill and drain, so at the sustained read rate the gates
+       pass about 68% of edges rather than 53 to 55%
+     - low
+     - The record is corrected and gives both figures; the sustained-rate
+       figure is an estimate from the activity, not a sign-off run
+     - Sign-off power on the workload run
+   * - G-4
+     - The pending list, README and integration notes still gave the lead
+       figures and cause of the design without gates
+     - low
+     - Renewed from the clean run of the gated design
+     - Run record of that run
+
 All twelve testbench runs named here pass on the RTL under the sign-off
 command, at every level. The ordering model checks case 1 as well, and it
 can switch the old rule back on to show the failing case. Of the layout

@@ -732,7 +732,10 @@ about 1,190 nets would take most of B's 10% allowance for hold buffers.
 
 B's regfile clock pins are therefore planned 30 to 40 ps ahead of A's return
 registers, and that pair's skew is bounded to the planned offset instead of
-100 ps. Setup on the path has about 400 ps to spare. The data must therefore
+100 ps. Setup to the regfile pins has about 400 ps to spare. The valid bit
+also enables the return buffer's clock gate, whose clock arrives about
+145 ps before the register mean, so that path is the tighter one (15.2 ps
+at the slow corner in the first gated layout). The data must therefore
 reach B no earlier than 63 ps after A's clock (93 ps less the 30 ps lower end
 of the offset). A's ``rt_*`` outputs carry this as a minimum output delay of
 55 ps, because A's own hold check already adds the 8 ps uncertainty, so that

@@ -11,8 +11,13 @@ and ``scan_en`` drives its test enable as at the top's gates. The regfile
 model holds its read data when the read clock stops, as it does at an edge
 without a read enable, so the egress sees the same words.
 
-The gate passes 53% of the clock edges in the workload, because writes and
-reads of one buffer seldom fall in the same cycle. Separate gates for the
+The gate passes 53 to 55% of the clock edges in the workload run. Each
+buffer is written in 34 to 35.5% of cycles and read as often, and both
+meet in about 15% of cycles. The sign-off power averages the whole run,
+fill and drain included (1.39 returns a cycle). At the sustained read rate
+of 1.747 a cycle the gates would pass about 68% of edges, about 84 mW at
+the regfile clock pins and 121 mW for ``pb_reorder``, an estimate from the
+activity that no sign-off run has made. Separate gates for the
 write and read ports would bring each pin to 34%, at the cost of a second
 branch and a second leaf per regfile. That was not tried.
 
