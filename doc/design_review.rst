@@ -139,9 +139,9 @@ Second review
 Review of the return buffers' clock gates
 -----------------------------------------
 
-The clock gates added to ``pb_reorder``'s return buffers after release 1.0
-were reviewed in the same way, against the requirements, the plan and the
-change itself. No fault makes a timing or function check fail.
+The clock gates added to ``pb_reorder``'s return buffers just before release
+1.0 were reviewed in the same way, against the requirements, the plan and
+the change itself. No fault makes a timing or function check fail.
 
 .. list-table::
    :header-rows: 1
@@ -185,7 +185,7 @@ change itself. No fault makes a timing or function check fail.
      - The pending list, README and integration notes still gave the lead
        figures and cause of the design without gates
      - low
-     - Renewed from the clean run of the gated design
+     - Renewed from the release run
      - Run record of that run
 
 All twelve testbench runs named here pass on the RTL under the sign-off

@@ -95,7 +95,7 @@ partitions. The following figures rest on these models and are estimates:
 
 - the slow and fast timing models, wherever a path starts or ends at a macro
   pin (the groups' read data and the return buffers' write and read pins);
-- macro power, 281.1 mW of the slice's 356.9 mW;
+- macro power, 225.2 mW of the slice's 300.7 mW;
 - the static drop at every level, which takes that power;
 - the clock arrival at the macro clock pins, which carries the macros' pin
   capacitance from the typical view.
@@ -222,23 +222,26 @@ on M9. The specification's static drop of 2% per rail is shared between the
 levels, because their drops add: 0.6% inside each partition and 1.4% across
 the top, with the partitions' power drawn through it.
 
-Power comes from the whole sign-off runs of the clean run (run record
-Closure of the first whole sign-off, section Clean run), at the typical corner on the activity of the
-testbench's workload run. Macro power, and with it every drop, is an estimate (see Estimates).
+Power comes from the whole sign-off runs of release 1.0 (run record
+Release 1.0), at the typical corner on the activity of the testbench's
+workload run. Macro power, and with it every drop, is an estimate (see
+Estimates). The return buffers' regfiles are clocked only in cycles that
+write or read them, through one clock gate per buffer.
 
 =====================  ==========  ==============  ===========  =====================  ==========
 Level                  Total       Standard cells  Macros       Static drop            Limit
 =====================  ==========  ==============  ===========  =====================  ==========
 ``pb_group``, each     45.0 mW     10.9 mW         34.1 mW      0.42%                  0.6%
-``pb_reorder``         160.9 mW    16.2 mW         144.7 mW     0.31%                  0.6%
-``pb_top``, own cells  16.2 mW     16.2 mW                      0.99%, 1.03%           1.4%
-Slice                  356.9 mW    75.8 mW         281.1 mW
+``pb_reorder``         104.6 mW    15.8 mW         88.8 mW      0.31%                  0.6%
+``pb_top``, own cells  16.3 mW     16.3 mW                      0.97%, 0.96%           1.4%
+Slice                  300.7 mW    75.5 mW         225.2 mW
 =====================  ==========  ==============  ===========  =====================  ==========
 
 The top's grid joins each partition's M6 supply pins from M7 straps of the
 two supplies that alternate every 2.7 um, because sign-off feeds a
-partition's current in along those pins. The worst point of both rails lies
-over ``u_reorder``, near (445.4, 119.4) um. The chip's own drop up to the bumps must be budgeted
+partition's current in along those pins. The worst points lie over
+``u_group1`` (VDD, near (345.2, 192.7) um) and ``u_group3`` (VSS, near
+(345.2, 46.2) um). The chip's own drop up to the bumps must be budgeted
 outside the slice.
 
 Insertion delay and skew
@@ -247,16 +250,16 @@ Insertion delay and skew
 The figures are measured on the flat slice (the top's final netlist with the
 partitions' final netlists and every level's extracted parasitics, one corner
 a session) at every register and macro clock pin. The return lead falls
-short of its plan at the fast corner (What is open). Flat timing holds on
-every return with that lead.
+short of its plan (What is open). Flat timing holds on every return with
+that lead.
 
 .. include:: clock_insertion.rst
 
 What is open
 ------------
 
-Every level gives ``SIGNOFF PASS`` in the clean run that the README names,
-and the views are built from that run's databases.
+Every level gives ``SIGNOFF PASS`` in the release run, and the views are
+built from that run's databases.
 
 .. list-table::
    :header-rows: 1
@@ -266,11 +269,8 @@ and the views are built from that run's databases.
      - Figure
      - Cause
    * - Return-buffer lead
-     - -2.2 to 41.8 ps at the slow corner and -16.9 to 17.7 ps at the fast corner, against the planned 30 to 40 ps
-     - A regfile branch in ``pb_reorder`` slows less from the fast to the slow corner than the register tree, so one aim cannot hold the window at both corners
-   * - Regfile clock power
-     - 123.6 mW of ``pb_reorder``'s 160.9 mW
-     - The regfiles' clock pins run every cycle; a gate per return buffer is designed but not laid out
+     - 6.2 to 42.9 ps at the slow corner and -7.0 to 18.6 ps at the fast corner, against the planned 30 to 40 ps
+     - A regfile branch in ``pb_reorder`` slows less from the fast to the slow corner than the register trees, so one aim cannot hold the window at both corners, and group 3's branch lands between two tree levels. The returns keep at least 57.4 ps of hold at the fast corner
 
 Macro timing and power remain estimates until the memories' own views are
 available.

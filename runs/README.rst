@@ -64,6 +64,9 @@ pb_reorder  clean 2      GDS                  +26.8   0         +12.4  0        
 pb_top      clean 2      GDS                  +39.1   0         +6.7   0         0      3,347.1  ``closure.rst``
 pb_reorder  seventh      GDS                  +1.6    0         +11.1  0         0      3,664.5  ``return_buffer_gates.rst``
 pb_top      twentieth    GDS                  +22.7   0         +10.7  0         0      3,419.6  ``return_buffer_gates.rst``
+pb_group    release 1.0  GDS                  +21.5   0         +10.5  0         0      2,887.4  ``release_1.0.rst``
+pb_reorder  release 1.0  GDS                  +1.6    0         +11.1  0         0      3,664.5  ``release_1.0.rst``
+pb_top      release 1.0  GDS                  +22.7   0         +10.7  0         0      3,419.6  ``release_1.0.rst``
 ==========  ===========  ===================  ======  ========  =====  ========  =====  =======  =======================
 
 The synthesis slack comes from the synthesis timer, without wires. The
@@ -85,4 +88,6 @@ router's shorts stopped extraction.
 The clean runs start from an empty ``build/``. The first, of commit
 ``27acb6f``, is described in ``closure.rst`` by its sign-off figures only,
 because its databases and logs were lost with the machine that ran it. The
-second is of commit ``47e0ea5``.
+second is of commit ``47e0ea5``. The release run of commit ``0f6a21b`` is
+the third, and the router's figures equal those of the clock gates' trial
+runs, because every stage runs with a pinned thread count.

@@ -230,7 +230,9 @@ SLVT, share of cells                      1.77%, 8.43%, 3.94%        2.14%, 5.30
 Logic cells as placed, slice              123,039                    120,787
 ========================================  =========================  =========================
 
-The check lines and verdict of each level's sign-off stand in
+The release run of commit ``0f6a21b``, with the return buffers' clock
+gates, is the third clean run, and run record Release 1.0 gives its
+figures. The check lines and verdict of each level's sign-off stand in
 ``clean2_signoff.txt``. In the second run every own check passed but the
 clock check: scan shift through all 4, 5 and 26 chains (the top with its
 partitions linked), the four-state reset simulation, utilization (56.3% and

@@ -17,31 +17,31 @@ pb_group,wire_length_um,191350
 pb_reorder,bench_read_latency,11
 pb_reorder,bench_read_rate,1.747
 pb_reorder,bench_write_rate,1.997
-pb_reorder,cell_area_um2,3548.92
+pb_reorder,cell_area_um2,3477.75
 pb_reorder,core_area_um2,12351.7
 pb_reorder,die_area_um2,12380.2
 pb_reorder,excepted_endpoints,0
 pb_reorder,exceptions,2
-pb_reorder,hold_slack_ns,0.011687
+pb_reorder,hold_slack_ns,0.006513
 pb_reorder,period_ns,0.889
-pb_reorder,power_mw,160.892
-pb_reorder,setup_slack_ns,0.044449
-pb_reorder,synth_cells,18910
-pb_reorder,timed_endpoints,21816
-pb_reorder,wire_length_um,317076
+pb_reorder,power_mw,104.557
+pb_reorder,setup_slack_ns,0.011859
+pb_reorder,synth_cells,18878
+pb_reorder,timed_endpoints,21824
+pb_reorder,wire_length_um,310891
 pb_top,bench_read_latency,11
 pb_top,bench_read_rate,1.747
 pb_top,bench_write_rate,1.997
-pb_top,cell_area_um2,3144.35
+pb_top,cell_area_um2,3216.84
 pb_top,core_area_um2,114452
 pb_top,die_area_um2,114452
 pb_top,excepted_endpoints,32
 pb_top,exceptions,6
-pb_top,hold_slack_ns,0.009235
+pb_top,hold_slack_ns,0.007409
 pb_top,max_delays_ns,5.889
 pb_top,period_ns,0.889
-pb_top,power_mw,356.88
-pb_top,setup_slack_ns,0.044018
+pb_top,power_mw,300.651
+pb_top,setup_slack_ns,0.027289
 pb_top,synth_cells,13839
 pb_top,timed_endpoints,26658
-pb_top,wire_length_um,571560
+pb_top,wire_length_um,579376
