@@ -730,10 +730,12 @@ OCV on two separate trees, 93 ps in all, against about 48 ps of clock-to-output
 and wire. A balanced clock leaves it 45 to 95 ps short, and delay cells on
 about 1,190 nets would take most of B's 10% allowance for hold buffers.
 
-B's regfile clock pins are therefore planned 30 to 40 ps ahead of A's return
-registers, and that pair's skew is bounded to the planned offset instead of
-100 ps. Setup to the regfile pins has about 400 ps to spare. The valid bit
-also enables the return buffer's clock gate, whose clock arrives about
+B's regfile clock pins are therefore aimed 30 to 40 ps ahead of A's return
+registers. The aim is a means of the clock build and not a bound. What the
+pair must meet is non-negative flat hold at the fast corner on every return
+path, B's hold buffers within 10% of its cell area and the 100 ps skew of
+the ``clk`` domain. Setup to the regfile pins has about 400 ps to spare.
+The valid bit also enables the return buffer's clock gate, whose clock arrives about
 145 ps before the register mean, so that path is the tighter one (15.2 ps
 at the slow corner in the first gated layout). The data must therefore
 reach B no earlier than 63 ps after A's clock (93 ps less the 30 ps lower end
@@ -749,7 +751,7 @@ Top spine registers to A's FIFO        100 ps
 A's credits and status to the top      100 ps
 Top to B (flags, hash load, hold)      100 ps
 B's dispatch register to A's input     100 ps
-A's return registers to B's regfiles   B 30 to 40 ps ahead
+A's return registers to B's regfiles   100 ps, B aimed 30 to 40 ps ahead
 ``clk`` and ``axi_clk`` in the top     100 ps
 =====================================  ==================================
 

@@ -91,3 +91,7 @@ because its databases and logs were lost with the machine that ran it. The
 second is of commit ``47e0ea5``. The release run of commit ``0f6a21b`` is
 the third, and the router's figures equal those of the clock gates' trial
 runs, because every stage runs with a pinned thread count.
+
+Runs of the own checks alone build no layout, so they have records but no
+row: ``own_checks.rst``, ``clock_flat.rst`` and, on the build of release
+1.0 with the clock check of design review DR-8, ``own_checks_release_1.0.rst``.

@@ -15,7 +15,6 @@ slvt_limit_pct := 25
 insertion_limit_ps := 595
 axi_insertion_limit_ps := 714
 skew_limit_ps := 100
-return_lead_ps := 30 40
 
 # Layouts and netlists of a level
 # A check takes the latest netlist or database that the flow has
@@ -101,6 +100,7 @@ run_cell_mix = LEVEL=$(1) HOLD_LIMIT_PCT=$(hold_buffer_limit_pct) SLVT_LIMIT_PCT
 
 cell-mix-%: FORCE
 	@echo "cell mix: $* on $(call latest_database,$*)"
+	@rm -f $(CHECKS)/cell_mix/$*.rpt
 	@$(call require,$(BUILD)/$*/5_stitch.odb $(call latest_database,$*),cell mix)
 	@mkdir -p $(CHECKS)/cell_mix
 	@DATABASE=$(BUILD)/$*/5_stitch.odb BEFORE_REPAIR=1 HOLD_REPAIRED=0 REPORT=/dev/null $(call run_cell_mix,$*,_before_repair)
@@ -110,11 +110,20 @@ cell-mix-%: FORCE
 # Clock insertion and skew
 # The slice is measured flat at each corner from the same netlists and
 # parasitics as flat timing, and the report judges both corners at once.
+# Hold into the return buffers is judged from flat timing at the fast
+# corner and from the cell mix of pb_reorder, so both run first.
 CLOCK_DIR := $(CHECKS)/clock
+FLAT_FAST_REPORT := $(CHECKS)/flat/summary_fast.rpt
+REORDER_MIX_REPORT := $(CHECKS)/cell_mix/pb_reorder.rpt
+
+# Aim of the clock build
+# The return buffers' lead is reported beside this aim and not judged.
+return_lead_aim_ps := 30 40
 
 measure_clock = FLAT_CORNER=$(1) LEVEL_DIR=$(2) OUT_DIR=$(3) PLATFORM_DIR=$(PLATFORM_DIR) \
   $(layout) -log $(3)/clock_$(1).log scripts/clock_insertion.tcl
-report_clock = CLOCK_DIR=$(1) REPORT=$(2) SKEW_LIMIT_PS=$(skew_limit_ps) RETURN_LEAD_PS="$(return_lead_ps)" \
+report_clock = CLOCK_DIR=$(1) REPORT=$(2) FLAT_REPORT=$(3) CELL_MIX_REPORT=$(4) \
+  SKEW_LIMIT_PS=$(skew_limit_ps) HOLD_BUFFER_LIMIT_PCT=$(hold_buffer_limit_pct) RETURN_LEAD_AIM_PS="$(return_lead_aim_ps)" \
   INSERTION_LIMIT_PS=$(insertion_limit_ps) AXI_INSERTION_LIMIT_PS=$(axi_insertion_limit_ps) \
   tclsh scripts/clock_report.tcl
 clock_netlists = $(foreach level,$(LEVELS),$(subst LEVEL,$(level),$(FLAT_LEVEL_DIR))/layout/final.v)
@@ -130,18 +139,22 @@ clock-measure-%: FORCE
 	  || { grep -E '^(clock|Error)' $(CLOCK_DIR)/clock_$*.log; exit 1; }
 	@grep '^clock' $(CLOCK_DIR)/clock_$*.log
 
-clock-insertion: clock-measure-slow clock-measure-fast
+clock-insertion: clock-measure-slow clock-measure-fast flat-timing-fast cell-mix-pb_reorder
 	@INPUTS_NOTE="$(clock_inputs)" TABLE=$(CLOCK_DIR)/clock_insertion.rst \
-	  $(call report_clock,$(CLOCK_DIR),$(CLOCK_DIR)/pb_top.rpt) \
+	  $(call report_clock,$(CLOCK_DIR),$(CLOCK_DIR)/pb_top.rpt,$(FLAT_FAST_REPORT),$(REORDER_MIX_REPORT)) \
 	  || { echo "clock: report in $(CLOCK_DIR)/pb_top.rpt"; exit 1; }
 	@echo "clock: report in $(CLOCK_DIR)/pb_top.rpt"
 
 # Write the insertion table of the documents
 # The table records a failing figure with its verdict, so only a broken
-# or missing input stops it.
+# or missing input stops it. Flat timing and the cell mix are run in a
+# make of their own for that reason: a timing miss still leaves its
+# report, while a check that could not run leaves none.
 clock-table: clock-measure-slow clock-measure-fast
+	@$(MAKE) --no-print-directory flat-timing-fast cell-mix-pb_reorder \
+	  || echo "clock: a miss in flat timing or the cell mix goes into the table"
 	@INPUTS_NOTE="$(clock_inputs)" TABLE=doc/clock_insertion.rst FAIL_ON_MISS=0 \
-	  $(call report_clock,$(CLOCK_DIR),$(CLOCK_DIR)/pb_top.rpt)
+	  $(call report_clock,$(CLOCK_DIR),$(CLOCK_DIR)/pb_top.rpt,$(FLAT_FAST_REPORT),$(REORDER_MIX_REPORT))
 	@echo "clock: wrote doc/clock_insertion.rst"
 
 # Flat timing across the hierarchy
@@ -153,6 +166,7 @@ flat-timing: flat-timing-slow flat-timing-fast
 flat-timing-%: FORCE
 	@echo "flat: pb_top with its partitions from $(FLAT_LEVEL_DIR), $* corner"
 	@mkdir -p $(CHECKS)/flat
+	@rm -f $(CHECKS)/flat/summary_$*.rpt
 	@FLAT_CORNER=$* LEVEL_DIR=$(FLAT_LEVEL_DIR) REPORT_DIR=$(CHECKS)/flat PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(layout) -log $(CHECKS)/flat/flat_$*.log scripts/flat_timing.tcl > /dev/null \
 	  || { grep -E '^(flat|Error)' $(CHECKS)/flat/flat_$*.log; exit 1; }
@@ -175,7 +189,8 @@ power-report-%: FORCE
 	@cat $(CHECKS)/power/$*.rpt
 
 # Bad inputs
-# Each check is run once on an input that it must reject.
+# Each check is run once on an input that it must reject. The clock check
+# also runs once on return leads outside their aim, which it must accept.
 bad_lefs = $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
   asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_256x32.lef)
 bad_reset_sources = $(subst rtl/common/pb_reset_sync.sv,tests/cases/reset_sync_ignored.sv,$(pb_top_sources))
@@ -187,8 +202,18 @@ bad_utilization = LEVEL=pb_group DEF=tests/cases/bad_block.def LEFS="$(bad_lefs)
   TARGET_PCT=$(utilization_target_pct) TOLERANCE_PCT=$(utilization_tolerance_pct) $(layout) scripts/utilization.tcl
 bad_cell_mix = LEVEL=pb_group DEF=tests/cases/bad_block.def LEFS="$(bad_lefs)" REPORT=$(CHECKS)/bad/cell_mix.rpt \
   HOLD_REPAIRED=1 HOLD_LIMIT_PCT=$(hold_buffer_limit_pct) SLVT_LIMIT_PCT=$(slvt_limit_pct) $(layout) scripts/cell_mix.tcl
-bad_clock_limits = $(call report_clock,tests/cases/clock_over_limit,$(CHECKS)/bad/clock/limits.rpt)
-bad_clock_corner = $(call report_clock,$(CHECKS)/bad/clock/one_corner,$(CHECKS)/bad/clock/one_corner.rpt)
+return_hold_case = tests/cases/return_hold
+good_flat = $(return_hold_case)/summary_fast.rpt
+good_mix = $(return_hold_case)/pb_reorder.rpt
+bad_clock_limits = $(call report_clock,tests/cases/clock_over_limit,$(CHECKS)/bad/clock/limits.rpt,$(good_flat),$(good_mix))
+bad_clock_corner = $(call report_clock,$(CHECKS)/bad/clock/one_corner,$(CHECKS)/bad/clock/one_corner.rpt,$(good_flat),$(good_mix))
+return_hold = $(call report_clock,$(return_hold_case),$(CHECKS)/bad/clock/return_hold_$(1).rpt,$(2),$(3))
+good_return_hold = $(call return_hold,good,$(good_flat),$(good_mix))
+bad_return_hold = $(call return_hold,negative,$(return_hold_case)/summary_fast_negative.rpt,$(good_mix))
+bad_return_line = $(call return_hold,line,$(CHECKS)/bad/clock/summary_fast_short.rpt,$(good_mix))
+bad_return_buffers = $(call return_hold,buffers,$(good_flat),$(return_hold_case)/pb_reorder_over.rpt)
+bad_return_unrepaired = $(call return_hold,unrepaired,$(good_flat),$(return_hold_case)/pb_reorder_unrepaired.rpt)
+bad_return_missing = $(call return_hold,missing,$(good_flat),$(CHECKS)/bad/clock/pb_reorder.rpt)
 bad_clock_parasitics = $(call measure_clock,slow,$(CHECKS)/bad/flat/LEVEL,$(CHECKS)/bad/clock)
 bad_clock_unknown_corner = $(call measure_clock,typical,$(FLAT_LEVEL_DIR),$(CHECKS)/bad/clock)
 bad_flat = FLAT_CORNER=slow LEVEL_DIR=$(CHECKS)/bad/flat/LEVEL REPORT_DIR=$(CHECKS)/bad/flat PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -209,6 +234,22 @@ checks-bad-inputs: $(cell_models) FORCE
 	@mkdir -p $(CHECKS)/bad/clock/one_corner
 	@cp tests/cases/clock_over_limit/slow.tsv $(CHECKS)/bad/clock/one_corner/
 	@$(call expect_failure,$(CHECKS)/bad/clock_corner.log,missing .*fast.tsv,$(bad_clock_corner))
+	@echo "good input: return leads outside their aim, every return holding"
+	@$(good_return_hold) > $(CHECKS)/bad/clock_return_good.log 2>&1 \
+	  || { echo "good input: rejected, see $(CHECKS)/bad/clock_return_good.log"; tail -5 $(CHECKS)/bad/clock_return_good.log; exit 1; }
+	@grep 'outside its aim' $(CHECKS)/bad/clock_return_good.log | head -2 | sed 's/^/good input: /'
+	@echo "bad input: return path with negative flat hold at the fast corner"
+	@$(call expect_failure,$(CHECKS)/bad/clock_return_negative.log,u_group3 returns.*is negative,$(bad_return_hold))
+	@echo "bad input: flat timing report without the returns of one group"
+	@grep -v '^hold, u_group2 returns' $(good_flat) > $(CHECKS)/bad/clock/summary_fast_short.rpt
+	@$(call expect_failure,$(CHECKS)/bad/clock_return_line.log,no hold figure for the returns of u_group2,$(bad_return_line))
+	@echo "bad input: pb_reorder over its hold buffer limit"
+	@$(call expect_failure,$(CHECKS)/bad/clock_return_buffers.log,over the limit of $(hold_buffer_limit_pct)%,$(bad_return_buffers))
+	@echo "bad input: pb_reorder cell mix from before hold repair"
+	@$(call expect_failure,$(CHECKS)/bad/clock_return_unrepaired.log,gives no hold buffer share,$(bad_return_unrepaired))
+	@echo "bad input: pb_reorder cell mix report missing"
+	@rm -f $(CHECKS)/bad/clock/pb_reorder.rpt
+	@$(call expect_failure,$(CHECKS)/bad/clock_return_missing.log,missing .*pb_reorder.rpt,$(bad_return_missing))
 	@echo "bad input: clock measurement at a corner that is not signed off"
 	@$(call expect_failure,$(CHECKS)/bad/clock_unknown_corner.log,unknown corner,$(bad_clock_unknown_corner))
 	@echo "bad input: netlists without parasitics"

@@ -220,8 +220,8 @@ for {set g 0} {$g < 4} {incr g} {
   write_pair "u_group$g read credits to u_reorder" skew $senders $receivers
 
   # Split the returns by receiver
-  # The return buffers are held to their planned lead over the return
-  # registers, and the slot valid registers to the skew limit.
+  # The return buffers are measured for their lead over the return
+  # registers, and the slot valid registers are held to the skew limit.
   lassign [boundary u_group$g {rt_*} out] senders receivers
   write_pair "u_group$g returns to u_reorder registers" skew $senders \
     [lmap name $receivers {expr {[is_macro $name] ? [continue] : $name}}]

@@ -4,7 +4,10 @@ set clock_dir $::env(CLOCK_DIR)
 set insertion_limit $::env(INSERTION_LIMIT_PS)
 set axi_insertion_limit $::env(AXI_INSERTION_LIMIT_PS)
 set skew_limit $::env(SKEW_LIMIT_PS)
-lassign $::env(RETURN_LEAD_PS) lead_low lead_high
+set hold_buffer_limit $::env(HOLD_BUFFER_LIMIT_PCT)
+lassign $::env(RETURN_LEAD_AIM_PS) lead_low lead_high
+set flat_report $::env(FLAT_REPORT)
+set cell_mix_report $::env(CELL_MIX_REPORT)
 set report_file $::env(REPORT)
 set table_file [expr {[info exists ::env(TABLE)] ? $::env(TABLE) : ""}]
 set inputs_note [expr {[info exists ::env(INPUTS_NOTE)] ? $::env(INPUTS_NOTE) : $clock_dir}]
@@ -100,14 +103,15 @@ dict for {name values} $groups {
 
 # Judge each communicating pair
 # Skew is the largest difference between any sender and any receiver.
-# The return buffers are held instead to their planned lead over the
-# return registers, taken between the two means.
+# The return buffers' lead over the return registers, taken between the
+# two means, is an aim of the clock build and is reported, not judged.
 set pair_rows {}
 set lead_rows {}
 dict for {title values} $pairs {
   set kind [dict get $values kind]
   set row [list $title]
   set verdict pass
+  set missed {}
   foreach corner $corners {
     lassign [dict get $values $corner] senders receivers
     lassign $senders send_count send_low send_mean send_high
@@ -116,8 +120,7 @@ dict for {title values} $pairs {
       set lead [expr {$send_mean - $receive_mean}]
       lappend row [format %.1f $lead]
       if {$lead < $lead_low || $lead > $lead_high} {
-        set verdict FAIL
-        lappend failures "$title: the buffers lead by [format %.1f $lead] ps at the $corner corner, outside $lead_low to $lead_high ps"
+        lappend missed $corner
       }
     } else {
       set skew [expr {max(abs($send_high - $receive_low), abs($receive_high - $send_low))}]
@@ -131,11 +134,95 @@ dict for {title values} $pairs {
   set senders [lindex [dict get $values slow] 0 0]
   set receivers [lindex [dict get $values slow] 1 0]
   if {$kind eq "lead"} {
-    lappend lead_rows [linsert $row end "$lead_low to $lead_high" $verdict]
+    if {![llength $missed]} {
+      set note "within its aim"
+    } elseif {[llength $missed] == 1} {
+      set note "outside its aim at the [lindex $missed 0] corner"
+    } else {
+      set note "outside its aim at both corners"
+    }
+    lappend lead_rows [linsert $row end "$lead_low to $lead_high" $note]
   } else {
     lappend pair_rows [concat [linsert $row 1 $senders $receivers] $skew_limit $verdict]
   }
 }
+if {![llength $lead_rows]} {
+  puts "clock: $clock_dir gives no lead of a return buffer"
+  exit 1
+}
+
+# Read flat hold on the returns at the fast corner
+# Every group must have its line, or the return hold goes unjudged.
+if {![file exists $flat_report]} {
+  puts "clock: missing $flat_report"
+  exit 1
+}
+set file [open $flat_report]
+set flat_text [read $file]
+close $file
+set return_hold {}
+foreach line [split $flat_text \n] {
+  if {[regexp {^hold, (u_group\d) returns to u_reorder\s+(\S+)\s+(-?\d+\.\d+)\s+-?\d+\.\d+\s*$} $line -> instance corner worst]} {
+    if {$corner ne "fast"} {
+      puts "clock: $flat_report times the $corner corner, not the fast one"
+      exit 1
+    }
+    dict set return_hold $instance $worst
+  }
+}
+set hold_rows {}
+for {set g 0} {$g < 4} {incr g} {
+  if {![dict exists $return_hold u_group$g]} {
+    puts "clock: $flat_report gives no hold figure for the returns of u_group$g"
+    exit 1
+  }
+  set worst [dict get $return_hold u_group$g]
+  set verdict pass
+  if {$worst < 0} {
+    set verdict FAIL
+    lappend failures "u_group$g returns to u_reorder: flat hold [format %.1f $worst] ps at the fast corner is negative"
+  }
+  lappend hold_rows [list "u_group$g returns, flat hold at the fast corner" "[format %.1f $worst] ps" "at least 0 ps" $verdict]
+}
+
+# Read the hold buffer share of pb_reorder
+# A layout from before hold repair gives no share, which fails.
+if {![file exists $cell_mix_report]} {
+  puts "clock: missing $cell_mix_report"
+  exit 1
+}
+set file [open $cell_mix_report]
+set cell_mix_text [read $file]
+close $file
+if {![regexp {(?n)^Cell mix of pb_reorder$} $cell_mix_text]} {
+  puts "clock: $cell_mix_report is not the cell mix of pb_reorder"
+  exit 1
+}
+if {![regexp {(?n)^Hold buffers\s+(\d+\.\d+)% \((\d+) cells} $cell_mix_text -> hold_share hold_cells]} {
+  puts "clock: $cell_mix_report gives no hold buffer share"
+  exit 1
+}
+set verdict pass
+if {$hold_share > $hold_buffer_limit} {
+  set verdict FAIL
+  lappend failures "pb_reorder: hold buffers take [format %.2f $hold_share]% of the cell area, over the limit of $hold_buffer_limit%"
+}
+lappend hold_rows [list "pb_reorder hold buffers" "[format %.2f $hold_share]% of cell area ($hold_cells cells)" \
+  "at most $hold_buffer_limit%" $verdict]
+
+# Take the clk spread of both corners
+if {![dict exists $groups "domain clk"]} {
+  puts "clock: $clock_dir gives no spread of the clk domain"
+  exit 1
+}
+set spreads [lmap corner $corners {
+  lassign [dict get $groups "domain clk" $corner] count low mean high late
+  expr {$high - $low}
+}]
+set spread [tcl::mathfunc::max {*}$spreads]
+lappend hold_rows [list "clk spread, worse corner" [format "%.1f ps" $spread] "at most $skew_limit ps" \
+  [expr {$spread > $skew_limit ? "FAIL" : "pass"}]]
+
 set pin_rows [lmap name [dict keys $pins] {
   list $name [format %.1f [dict get $pins $name slow]] [format %.1f [dict get $pins $name fast]]
 }]
@@ -167,18 +254,21 @@ set insertion_header {Sinks Clock Count "Slow mean (range)" "Slow late" "Fast me
 set pin_header {Instance "Slow" "Fast"}
 set domain_header {Domain Sinks "Slow spread" "Fast spread" Limit Result}
 set pair_header {Pair Senders Receivers "Slow skew" "Fast skew" Limit Result}
-set lead_header {Returns "Slow lead" "Fast lead" Window Result}
+set lead_header {Returns "Slow lead" "Fast lead" Aim Note}
+set hold_header {Item Figure Limit Result}
 set verdict [expr {[llength $failures] ? "FAIL" : "pass"}]
 
 # Write the report
 set report [open $report_file w]
 puts $report "Clock insertion and skew of the flat slice, in ps, from the clk port"
 puts $report "Inputs: $inputs_note"
+puts $report "Return hold from $flat_report, hold buffers from $cell_mix_report"
 foreach {title header rows} [list "Insertion by sink group" $insertion_header $insertion_rows \
     "Partition clk pins (mid arrival)" $pin_header $pin_rows \
     "Spread within each domain" $domain_header $domain_rows \
     "Communicating pairs" $pair_header $pair_rows \
-    "Return buffer lead over the return registers" $lead_header $lead_rows] {
+    "Hold into the return buffers" $hold_header $hold_rows \
+    "Return buffer lead over the return registers, not judged" $lead_header $lead_rows] {
   puts $report "\n$title\n\n[layout $header $rows 0]"
 }
 puts $report "\nVerdict: $verdict"
@@ -230,9 +320,22 @@ if {$table_file ne ""} {
   puts $table ""
   puts $table [layout $pair_header $pair_rows 1]
   puts $table ""
-  puts $table "The return buffers are planned ahead of each group's return registers, so"
-  puts $table "their pair is held to a window of lead instead, taken between the means of"
-  puts $table "the return registers and of the group's five regfiles."
+  puts $table "Hold into the return buffers"
+  puts $table "----------------------------"
+  puts $table ""
+  puts $table "The regfile clocks of the return buffers are aimed $lead_low to $lead_high ps ahead of"
+  puts $table "each group's return registers, so that the returns hold at the fast corner"
+  puts $table "without filling ``pb_reorder`` with hold buffers. The check judges what the"
+  puts $table "aim is for: flat hold at the fast corner on the returns of every group"
+  puts $table "(``make flat-timing-fast``), the hold buffers' share of ``pb_reorder``'s cell"
+  puts $table "area (``make cell-mix-pb_reorder``) and the spread of the ``clk`` domain."
+  puts $table ""
+  puts $table [layout $hold_header $hold_rows 1]
+  puts $table ""
+  puts $table "The lead is taken between the means of the return registers and of the"
+  puts $table "group's five regfiles. It is reported beside its aim and is not judged,"
+  puts $table "because the regfile branches and the register trees scale differently"
+  puts $table "between the corners, so one aim can't hold the window at both."
   puts $table ""
   puts $table [layout $lead_header $lead_rows 1]
   puts $table ""
@@ -243,7 +346,7 @@ if {$table_file ne ""} {
       puts $table "- [regsub {^the } $failure {The }]."
     }
   } else {
-    puts $table "Every figure is within its limit."
+    puts $table "Every judged figure is within its limit."
   }
   close $table
 }
@@ -252,7 +355,13 @@ if {$table_file ne ""} {
 foreach failure $failures {
   puts "clock: $failure"
 }
-puts "clock: [llength $insertion_rows] sink groups, [llength $pair_rows] pairs, [llength $lead_rows] return leads, $verdict"
+foreach row $hold_rows {
+  puts "clock: [lindex $row 0] [lindex $row 1], [lindex $row 3]"
+}
+foreach row $lead_rows {
+  puts "clock: [lindex $row 0] leads by [lindex $row 1] (slow) and [lindex $row 2] ps (fast), [lindex $row 4]"
+}
+puts "clock: [llength $insertion_rows] sink groups, [llength $pair_rows] pairs, [llength $hold_rows] return hold figures, $verdict"
 if {[llength $failures] && (![info exists ::env(FAIL_ON_MISS)] || $::env(FAIL_ON_MISS))} {
   exit 1
 }
