@@ -106,6 +106,68 @@ Cells as placed
 .. include:: placed_cells.rst
    :start-line: 3
 
+Reading back the views
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-readback`` reads the top's views as chip integration reads
+them and times the slice's ports against the specification's budgets. It
+takes nothing but the hand-off folder that ``READBACK_VIEWS`` names
+(``build/handoff`` by default) and compares the result with the sign-off
+run that ``READBACK_SIGNOFF`` names. Every view must match the SHA-256 in
+its manifest. The LEF's pins must match each corner's Liberty by name and
+direction, and the GDS by metal, rectangle and label, and the GDS die area
+must equal the LEF's size.
+
+Each corner's timing view is read as a cell in a small wrapper, one corner
+and mode a session. The clock reaches the cell's ``clk`` pin without delay,
+so the view's own arcs carry the slice's tree. Each port's budget comes from
+the specification's limits, must equal the delay in the mode's constraints,
+and is placed at the clock arrival of the register that those constraints
+name as the mean. A session of its own finds that arrival at each corner on
+the slice's netlist and parasitics with the partitions' views. Inputs are
+driven by ``BUFx2_ASAP7_75t_R`` and outputs carry 5 fF. The AXI ports are
+timed at the AXI period in a session of their own, because the view gives
+their arcs against ``clk``. Setup and hold are reported for every port at
+all three corners.
+
+The read-back fails when a view is missing or differs from its manifest,
+when a line of the LEF, of the constraints or of a timing report has no
+known form, when a budgeted pin has no arc, and when a port misses its
+budget. ``make checks-bad-readback`` runs it on a hand-off without its fast
+timing view, on an abstract with one pin moved and on a timing report with a
+malformed line, and each must fail.
+
+Release 1.0 was read back by ``make handoff-readback`` pointed at the
+hand-off folder and the ``pb_top`` sign-off run of the release build. Every
+view was read and the read-back passed. The table gives each port group's
+worst slack in ps, setup at the slow corner and hold at the fast corner.
+The sign-off figure of an input group is the worst endpoint whose worst
+path starts at one of its ports, and that of an output group the worst of
+its ports.
+
+.. include:: handoff_readback.rst
+
+The LEF and the GDS agree on the die area of 478.44 x 239.22 um and on all
+1,351 pins, the 1,349 signals and ``VDD`` and ``VSS`` on M1, M2, M8 and M9.
+The 18 pins without arcs are those that sign-off lists as unread inputs
+(``s_axi_awaddr[1:0]``, ``s_axi_araddr[1:0]`` and ``s_axi_wdata`` bits 19
+and 22 to 30) and constant outputs (``s_axi_bresp``, ``s_axi_rresp``).
+``scan_en`` is held by case analysis in both modes and has no budget.
+
+The view reads more slack than sign-off in two places. Hold on the inputs
+that enter ``pb_reorder`` (``rd*`` and ``eg*_ready``) and on ``scan_in`` is
+up to 19 ps better at the slow corner and 7.7 ps better at the fast corner,
+where hold is least. Setup on ``scan_in`` is up to 11.5 ps better at the
+fast corner. Every output and the AXI inputs read less slack in the view.
+Leave that much hold margin on those inputs when you time the chip on
+these views. The cause of the difference was not traced.
+
+The read-back does not time ``pb_group`` and ``pb_reorder`` on their own
+views, it uses the netlist and parasitics only to find the reference
+arrivals, and it compares the GDS only at the pins and the outline. The
+shift mode is timed on the functional arcs, because the view has one set of
+arcs for both modes.
+
 Outline and pins
 ----------------
 

@@ -97,6 +97,69 @@ doc/placed_cells.rst: $(foreach level,$(LEVELS),$(HANDOFF)/cells/$(level).txt) s
 
 placed-cells: doc/placed_cells.rst
 
+# Read back the top's views
+# The top's abstract, timing views and constraints are read as chip
+# integration would read them, from the hand-off folder alone, and its
+# ports are timed against the specification's budgets. Point
+# READBACK_VIEWS at another hand-off, such as a release's, and
+# READBACK_SIGNOFF at the sign-off run of the same databases.
+READBACK_VIEWS ?= $(HANDOFF)
+READBACK_SIGNOFF ?= $(BUILD)/signoff/pb_top
+READBACK_DIR ?= $(CHECKS)/readback
+readback_corners := slow typical fast
+
+run_readback = STEP=$(1) MODE=$(2) CONTEXT=$(3) CORNER=$(4) VIEWS=$(READBACK_VIEWS) OUT_DIR=$(READBACK_DIR) \
+  PLATFORM_DIR=$(PLATFORM_DIR) $(layout) -log $(READBACK_DIR)/logs/$(1)_$(2)_$(3)_$(4).log \
+  scripts/readback_timing.tcl > /dev/null \
+  || { grep -E '^(readback|Error)' $(READBACK_DIR)/logs/$(1)_$(2)_$(3)_$(4).log; exit 1; }; \
+  grep '^readback' $(READBACK_DIR)/logs/$(1)_$(2)_$(3)_$(4).log; \
+  if grep -E '$(flow_refused_messages)' $(READBACK_DIR)/logs/$(1)_$(2)_$(3)_$(4).log; then exit 1; fi
+
+handoff-readback: FORCE
+	@echo "readback: pb_top views in $(READBACK_VIEWS), sign-off run $(READBACK_SIGNOFF)"
+	@rm -rf $(READBACK_DIR)
+	@mkdir -p $(READBACK_DIR)/logs
+	@python3 scripts/readback_prepare.py $(READBACK_VIEWS) $(READBACK_DIR)
+	@for corner in $(readback_corners); do for mode in func shift; do \
+	  $(call run_readback,reference,$$mode,netlist,$$corner); done; done
+	@for corner in $(readback_corners); do for context in func:clk func:axi shift:clk; do \
+	  $(call run_readback,wrapper,$${context%:*},$${context#*:},$$corner); done; done
+	@PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/readback_layout.py $(READBACK_VIEWS)/pb_top/pb_top.lef $(READBACK_VIEWS)/pb_top/pb_top.gds \
+	  $(READBACK_DIR)/layout.rpt
+	@python3 scripts/readback_report.py $(READBACK_DIR) $(READBACK_SIGNOFF) $(READBACK_DIR)/pb_top.rpt $(READBACK_DIR)/readback.rst
+
+# Write the read-back table of the documents
+handoff-readback-table: FORCE
+	@test -f $(READBACK_DIR)/readback.rst || { echo "readback: no table in $(READBACK_DIR), run make handoff-readback"; exit 1; }
+	@cp $(READBACK_DIR)/readback.rst doc/handoff_readback.rst
+	@echo "readback: wrote doc/handoff_readback.rst"
+
+# Read-back on bad views
+# A hand-off without its fast timing view, an abstract with one pin
+# moved and a timing report with a line of no known form must each stop
+# the read-back. The last two take the views and reports of a finished
+# read-back.
+bad_readback = $(CHECKS)/bad/readback
+
+checks-bad-readback: FORCE
+	@$(call require,$(READBACK_VIEWS)/pb_top/pb_top.lef $(READBACK_VIEWS)/pb_top/pb_top.gds $(READBACK_DIR)/ports.tsv,bad input)
+	@rm -rf $(bad_readback)
+	@mkdir -p $(bad_readback)/views $(bad_readback)/reports
+	@for level in $(LEVELS); do mkdir -p $(bad_readback)/views/$$level; \
+	  ln -s $(abspath $(READBACK_VIEWS))/$$level/* $(bad_readback)/views/$$level/; done
+	@rm $(bad_readback)/views/pb_top/pb_top_fast.lib
+	@echo "bad input: hand-off without pb_top_fast.lib"
+	@$(call expect_failure,$(bad_readback)/missing.log,pb_top_fast.lib is missing,python3 scripts/readback_prepare.py $(bad_readback)/views $(bad_readback)/missing)
+	@awk -v pin=wr0_valid -v dy=0.144 -f tests/cases/readback_pin_moved.awk $(READBACK_VIEWS)/pb_top/pb_top.lef > $(bad_readback)/moved.lef
+	@echo "bad input: abstract with wr0_valid moved"
+	@$(call expect_failure,$(bad_readback)/moved.log,pin wr0_valid differs,PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/readback_layout.py $(bad_readback)/moved.lef $(READBACK_VIEWS)/pb_top/pb_top.gds $(bad_readback)/moved.rpt)
+	@cp $(READBACK_DIR)/*.tsv $(READBACK_DIR)/*.rpt $(bad_readback)/reports/
+	@cat tests/cases/readback_unparsed_line.rpt >> $(bad_readback)/reports/func_clk_slow.setup.rpt
+	@echo "bad input: timing report with a line of no known form"
+	@$(call expect_failure,$(bad_readback)/unparsed.log,cannot be parsed,python3 scripts/readback_report.py $(bad_readback)/reports $(READBACK_SIGNOFF) $(bad_readback)/unparsed.rpt $(bad_readback)/unparsed.rst)
+
+checks-bad-inputs: checks-bad-readback
+
 # Hand-off on bad databases
 # A copy of pb_group's stamps without its final database, and one whose
 # finish stage records another script than the one there now, must both
@@ -122,4 +185,4 @@ checks-bad-handoff: FORCE
 
 checks-bad-inputs: checks-bad-handoff
 
-.PHONY: handoff placed-cells checks-bad-handoff
+.PHONY: handoff placed-cells checks-bad-handoff handoff-readback handoff-readback-table checks-bad-readback

@@ -1,0 +1,137 @@
+# Hand-off read-back timing
+
+set views $::env(VIEWS)
+set out $::env(OUT_DIR)
+set step $::env(STEP)
+set corner $::env(CORNER)
+set mode $::env(MODE)
+set platform $::env(PLATFORM_DIR)
+set library_dir $platform/lib/NLDM
+set level pb_top
+set process [dict get {slow SS typical TT fast FF} $corner]
+
+proc read_rows {path} {
+  set file [open $path]
+  set rows [lmap line [split [string trim [read $file]] \n] {split $line \t}]
+  close $file
+  return $rows
+}
+
+# Find the register clock arrival behind each reference pin
+# The slice's netlist is timed on its own parasitics with the
+# partitions' views of the corner. The clock port's driving cell is left
+# out, as it was when the timing view was written, so that the arrival
+# matches the view's arcs.
+if {$step eq "reference"} {
+  foreach vt {RVT LVT SLVT} {
+    read_liberty $library_dir/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
+    read_liberty $library_dir/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
+    read_liberty $library_dir/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
+    read_liberty $library_dir/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz
+    read_liberty $library_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+  }
+  foreach partition {pb_group pb_reorder} {
+    read_liberty $views/$partition/${partition}_$corner.lib
+  }
+  read_verilog $views/$level/$level.v
+  link_design $level
+  read_spef $views/$level/${level}_$corner.spef
+
+  set sdc_in [open $views/$level/$level.$mode.sdc]
+  set text [read $sdc_in]
+  close $sdc_in
+  set sdc_out [open $out/$level.$mode.$corner.sdc w]
+  set dropped 0
+  foreach line [split $text \n] {
+    if {[regexp {^set_driving_cell .*\[get_ports \{clk\}\]$} $line]} {
+      incr dropped
+      continue
+    }
+    puts $sdc_out $line
+  }
+  close $sdc_out
+  if {$dropped != 1} {
+    error "readback: $level.$mode.sdc sets $dropped driving cells on clk, where one was expected"
+  }
+  read_sdc $out/$level.$mode.$corner.sdc
+
+  set references [lsort -unique [regexp -all -inline {reference_pin \[get_pins \{[^\}]+\}\]} $text]]
+  set arrivals [open $out/reference_${mode}_$corner.tsv w]
+  foreach reference $references {
+    regexp {\{([^\}]+)\}} $reference -> pin
+    with_output_to_variable report [list report_arrival -digits 4 [get_pins $pin]]
+    if {![regexp {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $report -> clock early late]} {
+      error "readback: no rising clock arrives at $pin in the $mode mode"
+    }
+    puts $arrivals [join [list $pin $clock $early $late] \t]
+    puts "readback: $mode $corner reference $pin ($clock) early $early ps, late $late ps"
+  }
+  close $arrivals
+  exit
+}
+
+# Read the view as a cell
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $views/$level/$level.lef
+read_liberty $library_dir/asap7sc7p5t_INVBUF_RVT_${process}_nldm_220122.lib.gz
+read_liberty $views/$level/${level}_$corner.lib
+read_verilog $out/wrapper.v
+link_design ${level}_context
+
+# Clock the wrapper
+# The AXI ports are timed in a context of their own at the AXI period,
+# because the view gives their arcs against clk and every AXI edge is a
+# clk edge at the pin. The clock reaches the cell's pin without delay,
+# and the view adds the slice's own tree.
+set context $::env(CONTEXT)
+set clock_name [expr {$context eq "axi" ? "axi_clk" : "clk"}]
+foreach row [read_rows $out/clocks.tsv] {
+  lassign $row clock_mode name period setup hold
+  if {$clock_mode eq $mode && $name eq $clock_name} {
+    create_clock -name $name -period $period [get_ports clk]
+    set_clock_uncertainty -setup $setup [get_clocks $name]
+    set_clock_uncertainty -hold $hold [get_clocks $name]
+  }
+}
+if {[llength [all_clocks]] != 1} {
+  error "readback: clocks.tsv gives no $clock_name in the $mode mode"
+}
+set_propagated_clock [all_clocks]
+
+# Place each budget at the reference arrival
+# A late input arrives the budget after the reference pin's late clock,
+# and an early one after its early clock. Outputs are required against
+# the early clock for setup and the late clock for hold, as the block's
+# own constraints read them.
+set references {}
+foreach row [read_rows $out/reference_${mode}_$corner.tsv] {
+  lassign $row pin clock early late
+  dict set references $pin [list $early $late]
+}
+set constrained 0
+foreach row [read_rows $out/ports.tsv] {
+  lassign $row port direction port_mode group min max clock reference
+  if {$port_mode ne $mode || $clock ne $clock_name} continue
+  lassign [dict get $references $reference] early late
+  set object [get_ports $port]
+  if {$direction eq "input"} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $object
+    set_input_delay -clock $clock_name -max [expr {$max + $late}] $object
+    set_input_delay -clock $clock_name -min [expr {$min + $early}] $object
+  } else {
+    set_load 5 $object
+    set_output_delay -clock $clock_name -max [expr {$max - $early}] $object
+    set_output_delay -clock $clock_name -min [expr {$min - $late}] $object
+  }
+  incr constrained
+}
+puts "readback: $mode $context $corner: $constrained ports at their budgets"
+
+# Report every endpoint
+# The report lists one line per endpoint, which the read-back's report
+# parses. An endpoint that is missing has no arc in the view.
+foreach {check delay} {setup max hold min} {
+  report_checks -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 -format end -digits 3 \
+    > $out/${mode}_${context}_${corner}.$check.rpt
+}
+puts "readback: $mode $context $corner: worst setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
