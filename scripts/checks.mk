@@ -173,17 +173,20 @@ flat-timing-%: FORCE
 	@grep '^flat' $(CHECKS)/flat/flat_$*.log
 
 # Power breakdown
-# Each partition's final layout is read with the typical parasitics and
-# workload activity of its sign-off run. The report is read, never judged.
+# Each level's final layout is read with the typical parasitics and
+# workload activity of its sign-off run, and the top counts each partition
+# with the power of the partition's own run. The report is read, never judged.
 POWER_LEVEL_DIR ?= $(BUILD)/signoff/LEVEL
 
-power-report: power-report-pb_group power-report-pb_reorder
+power-report: $(foreach level,$(LEVELS),power-report-$(level))
+
+run_power_report = LEVEL=$(1) DEF=$(2) LEVEL_DIR=$(subst LEVEL,$(1),$(3)) LEVEL_PATTERN=$(3) BUILD_DIR=$(BUILD) \
+  OUT_DIR=$(4) PLATFORM_DIR=$(PLATFORM_DIR) $(layout) -log $(4)/$(1).log scripts/power_report.tcl
 
 power-report-%: FORCE
 	@echo "power: $* from $(subst LEVEL,$*,$(POWER_LEVEL_DIR))"
 	@mkdir -p $(CHECKS)/power
-	@LEVEL=$* DEF=$(BUILD)/$*/final.def LEVEL_DIR=$(subst LEVEL,$*,$(POWER_LEVEL_DIR)) OUT_DIR=$(CHECKS)/power PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(layout) -log $(CHECKS)/power/$*.log scripts/power_report.tcl > /dev/null \
+	@$(call run_power_report,$*,$(BUILD)/$*/final.def,$(POWER_LEVEL_DIR),$(CHECKS)/power) > /dev/null \
 	  || { grep -E '^(power|Error)' $(CHECKS)/power/$*.log; exit 1; }
 	@grep '^power' $(CHECKS)/power/$*.log
 	@cat $(CHECKS)/power/$*.rpt
@@ -216,6 +219,8 @@ bad_return_unrepaired = $(call return_hold,unrepaired,$(good_flat),$(return_hold
 bad_return_missing = $(call return_hold,missing,$(good_flat),$(CHECKS)/bad/clock/pb_reorder.rpt)
 bad_clock_parasitics = $(call measure_clock,slow,$(CHECKS)/bad/flat/LEVEL,$(CHECKS)/bad/clock)
 bad_clock_unknown_corner = $(call measure_clock,typical,$(FLAT_LEVEL_DIR),$(CHECKS)/bad/clock)
+bad_power_missing = $(call run_power_report,pb_top,$(BUILD)/pb_top/final.def,$(CHECKS)/bad/power/LEVEL,$(CHECKS)/bad/power)
+bad_power_unparsed = $(call run_power_report,pb_top,$(BUILD)/pb_top/final.def,tests/cases/power_unparsed/LEVEL,$(CHECKS)/bad/power)
 bad_flat = FLAT_CORNER=slow LEVEL_DIR=$(CHECKS)/bad/flat/LEVEL REPORT_DIR=$(CHECKS)/bad/flat PLATFORM_DIR=$(PLATFORM_DIR) \
   $(layout) scripts/flat_timing.tcl
 
@@ -257,4 +262,9 @@ checks-bad-inputs: $(cell_models) FORCE
 	  ln -sf $(abspath $(BUILD))/$$level/place.v $(CHECKS)/bad/flat/$$level/layout/final.v; done
 	@$(call expect_failure,$(CHECKS)/bad/flat.log,inputs are missing,$(bad_flat))
 	@$(call expect_failure,$(CHECKS)/bad/clock_parasitics.log,inputs are missing,$(bad_clock_parasitics))
+	@echo "bad input: power breakdown without a sign-off run"
+	@mkdir -p $(CHECKS)/bad/power
+	@$(call expect_failure,$(CHECKS)/bad/power_missing.log,inputs are missing,$(bad_power_missing))
+	@echo "bad input: power breakdown on a partition report cut short"
+	@$(call expect_failure,$(CHECKS)/bad/power_unparsed.log,cannot be parsed,$(bad_power_unparsed))
 	@echo "bad input: every check failed as it must"

@@ -1,10 +1,46 @@
-# Power breakdown of a partition
+# Power breakdown of a level
 
 set level $::env(LEVEL)
 set level_dir $::env(LEVEL_DIR)
 set out_dir $::env(OUT_DIR)
 source scripts/check_setup.tcl
 file mkdir $out_dir
+
+# Take tcllib from where tclsh finds it
+# The layout tool's Tcl starts with an empty package path.
+lappend auto_path {*}[exec tclsh << {puts $auto_path}]
+package require json
+
+# Read a figure of a sign-off run
+# A report that can't be parsed, or that lacks the figure, stops the
+# breakdown, because a partition left at zero would pass for an idle one.
+proc run_figure {run_dir figure} {
+  set path $run_dir/report.json
+  require_files power [list $path]
+  set file [open $path]
+  set text [read $file]
+  close $file
+  if {[catch {dict get [json::json2dict $text] checks power figures $figure value} value]
+      || ![string is double -strict $value]} {
+    puts "power: no power figure $figure in $path"
+    error "power: $path cannot be parsed"
+  }
+  return $value
+}
+
+# Take the sign-off figures
+# At the top, each partition instance counts with the power of its own
+# run, as the sign-off power check counts it.
+set signoff_mw [run_figure $level_dir power_mw]
+set window_ns [run_figure $level_dir workload_ns]
+set partition_mw {}
+if {$level eq "pb_top"} {
+  foreach partition {pb_group pb_reorder} {
+    set partition_dir [string map [list LEVEL $partition] $::env(LEVEL_PATTERN)]
+    dict set partition_mw $partition [run_figure $partition_dir power_mw]
+    puts "power: $partition counts [format %.2f [dict get $partition_mw $partition]] mW from $partition_dir"
+  }
+}
 
 # Name the inputs
 # The layout, the typical parasitics and the workload activity are the
@@ -13,7 +49,11 @@ file mkdir $out_dir
 set layout $::env(DEF)
 set parasitics $level_dir/parasitics/TT.spef
 set activity $level_dir/activity/activity.tcl
-require_files power [list $layout $parasitics $activity constraints/$level.func.sdc]
+set partition_views {}
+foreach partition [dict keys $partition_mw] {
+  lappend partition_views $::env(BUILD_DIR)/$partition/${partition}_typical.lib $::env(BUILD_DIR)/$partition/$partition.lef
+}
+require_files power [concat $layout $parasitics $activity constraints/$level.func.sdc $partition_views]
 
 # Read the typical corner
 foreach vt {RVT LVT SLVT} {
@@ -26,6 +66,9 @@ foreach vt {RVT LVT SLVT} {
 foreach macro {fakeram_256x128 fakeram7_256x32 fakeregfile_64x64} {
   read_liberty $library_dir/$macro.lib
 }
+foreach {view lef} $partition_views {
+  read_liberty $view
+}
 set lef_dir $platform/lef
 read_lef $lef_dir/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
@@ -33,6 +76,9 @@ foreach vt {R L SL} {
 }
 foreach macro {fakeram_256x128 fakeram7_256x32 fakeregfile_64x64} {
   read_lef $lef_dir/$macro.lef
+}
+foreach {view lef} $partition_views {
+  read_lef $lef
 }
 read_def $layout
 puts "power: $level read from $layout"
@@ -66,6 +112,7 @@ puts "power: groups in $out_dir/$level.groups.rpt"
 # input. Registers are found from their Liberty clock pins.
 proc instance_kind {inst} {
   set cell [get_property $inst ref_name]
+  if {[dict exists $::partition_mw $cell]} { return partition }
   if {[string match fake* $cell]} { return macro }
   if {[string match ICG* $cell]} { return clock_gate }
   foreach pin [get_pins -quiet -of_objects $inst] {
@@ -90,6 +137,7 @@ proc instance_mw {inst} {
 # The database is flat, so the hierarchy is the instance name up to its
 # first dot, with the return buffer macros of a group counted apart.
 set kinds {macro 0.0 clock_gate 0.0 register 0.0 clock_tree 0.0 logic 0.0}
+if {[dict size $partition_mw]} { dict set kinds partition 0.0 }
 set blocks {}
 set registers {}
 set macros {}
@@ -98,10 +146,15 @@ foreach inst [sta::network_leaf_instances] {
   if {[regexp {^(FILLER|TAPCELL|DECAP)} $cell]} continue
   set name [string map {\\ {}} [get_full_name $inst]]
   set kind [instance_kind $inst]
-  set power [instance_mw $inst]
+  if {$kind eq "partition"} {
+    set power [dict get $partition_mw $cell]
+  } else {
+    set power [instance_mw $inst]
+  }
   dict set kinds $kind [expr {[dict get $kinds $kind] + $power}]
   set block [expr {[string first . $name] > 0 ? [lindex [split $name .] 0] : "(top)"}]
   if {$kind eq "macro"} { append block " macros" }
+  if {$kind eq "partition"} { set block "$name ($cell run)" }
   if {![dict exists $blocks $block]} { dict set blocks $block 0.0 }
   dict set blocks $block [expr {[dict get $blocks $block] + $power}]
   if {$kind eq "register"} { lappend registers $inst }
@@ -172,12 +225,19 @@ set macro_clock_mw [sum_mw $macros]
 set total [tcl::mathop::+ {*}[dict values $kinds]]
 set report [open $out_dir/$level.rpt w]
 puts $report "$level power on the workload, TT corner, in mW"
+puts $report [format "activity of %.1f ns from %s, where sign-off gives %.2f mW" $window_ns $level_dir $signoff_mw]
+if {$level ne "pb_top"} {
+  puts $report "sign-off adds the macro estimates of the limits to the total below"
+}
 puts $report ""
 puts $report [format "%-34s %9s %6s" hierarchy mW %]
 foreach {block power} [lsort -stride 2 -index 1 -real -decreasing $blocks] {
   puts $report [format "%-34s %9.2f %6.1f" $block $power [expr {100 * $power / $total}]]
 }
 puts $report [format "%-34s %9.2f" total $total]
+if {$level eq "pb_top"} {
+  puts $report [format "%-34s %9.2f" "sign-off less this total" [expr {$signoff_mw - $total}]]
+}
 puts $report ""
 puts $report [format "%-34s %9s %6s" kind mW %]
 foreach {kind power} [lsort -stride 2 -index 1 -real -decreasing $kinds] {
@@ -194,6 +254,9 @@ set rows [list \
   "combinational data" [dict get $kinds logic] \
   "macro clock pins" $macro_clock_mw \
   "macro data pins" [expr {$macro_mw - $macro_clock_mw}]]
+if {[dict exists $kinds partition]} {
+  lappend rows "partitions, from their own runs" [dict get $kinds partition]
+}
 puts $report [format "%-34s %9s %6s" network mW %]
 foreach {row power} $rows {
   puts $report [format "%-34s %9.2f %6.1f" $row $power [expr {100 * $power / $total}]]

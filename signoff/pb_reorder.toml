@@ -14,6 +14,12 @@ synth = "build/pb_reorder/synth.v"
 def = "build/pb_reorder/final.def"
 gds = "build/pb_reorder/final.gds"
 
+[power]
+# Average over the 1500 cycles in which the workload measures its rates,
+# so neither the prefill nor the drain counts.
+from_ns = 326.819
+to_ns = 1660.319
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["models/fakeram_256x128.sv"]
