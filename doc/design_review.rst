@@ -158,10 +158,12 @@ the change itself. No fault makes a timing or function check fail.
        corner and trail them by 7.0 ps at the fast corner, outside the
        30 to 40 ps aim of DR-8
      - medium
-     - Open as a weakness of the clock build. The aim could take a weaker or
-       two-stage root, and the trim after routing could move a branch to
-       another tree net. The returns keep their hold through the 35 ps
-       minimum on ``rt_*``, and DR-8 is now judged by that hold
+     - Open as a weakness of the clock build. The aim now counts a branch
+       that trails its aim three times, so group 3 takes the root net and
+       its regfiles lead ``pb_reorder``'s register mean by 53 to 59 ps at
+       both corners, early rather than late for hold. The returns keep
+       their hold through the 35 ps minimum on ``rt_*``, and DR-8 is
+       judged by that hold
      - ``make clock-insertion``, with the lead reported beside its aim and
        flat hold on the returns judged
    * - G-2
@@ -170,9 +172,11 @@ the change itself. No fault makes a timing or function check fail.
        return path, and the plan's 400 ps of setup no longer holds
        (``g1_rt_valid`` had 15.2 ps at the slow corner in the trial)
      - low
-     - The plan's figure is corrected. The gate cells are picked for the
-       lead alone, and ICGx8DC needs 117.6 ps of enable setup against 62 to
-       70 ps for ICGx4
+     - Each buffer now has a write gate on ``rt_valid`` and a read gate on
+       its read enable, so no OR stands ahead of either enable, and
+       ICGx8DC in RVT (107 to 117 ps of enable setup) is no longer a
+       candidate. The enables keep 52 to 153 ps at the slow corner, and
+       sign-off setup is 43.8 ps
      - Sign-off slack on the gate enables, flat timing
    * - G-3
      - The trial's record said writes and reads of one buffer seldom meet;
@@ -180,8 +184,9 @@ the change itself. No fault makes a timing or function check fail.
        run with fill and drain, so at the sustained read rate the gates
        pass about 68% of edges rather than 53 to 55%
      - low
-     - The record is corrected and gives both figures; the sustained-rate
-       figure is an estimate from the activity, not a sign-off run
+     - The record is corrected and gives both figures. The write and read
+       ports now have gates of their own, so each pin gets only its own
+       accesses (run record Write and read gates of the return buffers)
      - Sign-off power on the workload run
    * - G-4
      - The pending list, README and integration notes still gave the lead

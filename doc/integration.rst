@@ -288,7 +288,8 @@ Power comes from the whole sign-off runs of release 1.0 (run record
 Release 1.0), at the typical corner on the activity of the testbench's
 workload run. Macro power, and with it every drop, is an estimate (see
 Estimates). The return buffers' regfiles are clocked only in cycles that
-write or read them, through one clock gate per buffer.
+write or read them, through a write gate and a read gate per buffer.
+The figures below are those of the single gate of release 1.0.
 
 =====================  ==========  ==============  ===========  =====================  ==========
 Level                  Total       Standard cells  Macros       Static drop            Limit

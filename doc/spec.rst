@@ -413,10 +413,12 @@ write pins directly, and the slot valid bit is set at the same edge. A slot is
 read only after its valid bit is set, one cycle after its write, so a read and
 a write of one slot never meet at one edge.
 
-The five regfiles of a buffer share one ``pb_clock_gate``, which passes the
-clock only in a cycle that writes or reads the buffer. The read data then
-holds, as it does at an edge without a read enable, so the egress sees the
-same word. In ``shift`` the gate's test enable is ``scan_en``.
+Each buffer has two ``pb_clock_gate`` cells. The write gate passes the clock
+to the five ``wclk`` pins only in a cycle with ``rt_valid``, and the read gate
+passes it to the five ``rclk`` pins only in a cycle with the buffer's read
+enable. While the read clock is stopped the read data holds, as it does at an
+edge without a read enable, so the egress sees the same word. In ``shift``
+both gates' test enable is ``scan_en``.
 
 Head selection and egress
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -735,9 +737,10 @@ registers. The aim is a means of the clock build and not a bound. What the
 pair must meet is non-negative flat hold at the fast corner on every return
 path, B's hold buffers within 10% of its cell area and the 100 ps skew of
 the ``clk`` domain. Setup to the regfile pins has about 400 ps to spare.
-The valid bit also enables the return buffer's clock gate, whose clock arrives about
-145 ps before the register mean, so that path is the tighter one (15.2 ps
-at the slow corner in the first gated layout). The data must therefore
+The valid bit also enables the return buffer's write gate, whose clock
+arrives about 170 ps before the register mean, so that path is the tighter
+one (52 to 103 ps at the slow corner in the layout with separate write and
+read gates). The data must therefore
 reach B no earlier than 63 ps after A's clock (93 ps less the 30 ps lower end
 of the offset). A's ``rt_*`` outputs carry this as a minimum output delay of
 55 ps, because A's own hold check already adds the 8 ps uncertainty, so that

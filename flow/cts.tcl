@@ -44,13 +44,12 @@ proc centre {iterms} {
   list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
 }
 
-proc by_height {insts} {
-  lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $insts
+proc by_height {items} {
+  lsort -command {apply {{a b} {expr {[[[lindex $a 0] getBBox] yMin] - [[[lindex $b 0] getBBox] yMin]}}}} $items
 }
 set away [ord::microns_to_dbu [expr {$macro_halo + 1.0}]]
-proc add_leaf {inst name} {
-  global macro_clock_pins macro_leaf_buffer away
-  set clock_pins [lmap pin $macro_clock_pins {$inst findITerm $pin}]
+proc add_leaf {inst clock_pins name} {
+  global macro_leaf_buffer away
   foreach iterm $clock_pins {
     $iterm disconnect
   }
@@ -61,27 +60,34 @@ proc add_leaf {inst name} {
 
 # Sort the macros by the driver of their clock pins
 # Macros behind a clock gate form that gate's branch, and the others one
-# branch set for each side.
+# branch set for each side. The clock pins of a macro that one net drives
+# share a leaf, and pins on nets of their own get a leaf each.
 set sides {}
 set gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
-  set clock_net [[$inst findITerm [lindex $macro_clock_pins 0]] getNet]
-  set driver [expr {$clock_net eq "NULL" ? "NULL" : [$clock_net getFirstOutput]}]
-  if {$driver ne "NULL" && [is_clock_gate [$driver getInst]]} {
-    dict lappend gates [$driver getInst] $inst
-  } else {
-    dict lappend sides [$inst getOrient] $inst
+  set pins_by_net {}
+  foreach pin $macro_clock_pins {
+    set iterm [$inst findITerm $pin]
+    dict lappend pins_by_net [$iterm getNet] $iterm
+  }
+  dict for {clock_net clock_pins} $pins_by_net {
+    set driver [expr {$clock_net eq "NULL" ? "NULL" : [$clock_net getFirstOutput]}]
+    if {$driver ne "NULL" && [is_clock_gate [$driver getInst]]} {
+      dict lappend gates [$driver getInst] [list $inst $clock_pins]
+    } else {
+      dict lappend sides [$inst getOrient] [list $inst $clock_pins]
+    }
   }
 }
 
 # Give the free macros of each side leaves and drivers
 set branches {}
-foreach {orient insts} $sides {
+foreach {orient items} $sides {
   set side [llength $branches]
   set leaves {}
-  foreach inst [by_height $insts] {
-    lappend leaves [add_leaf $inst macro_clock_${side}_leaf[llength $leaves]]
+  foreach item [by_height $items] {
+    lappend leaves [add_leaf {*}$item macro_clock_${side}_leaf[llength $leaves]]
   }
   for {set first 0} {$first < [llength $leaves]} {incr first $macro_leaves_per_driver} {
     set chunk [lrange $leaves $first [expr {$first + $macro_leaves_per_driver - 1}]]
@@ -97,14 +103,14 @@ foreach {orient insts} $sides {
 # so that the long wire to the gate hangs on it rather than on a tree net
 # that many registers share.
 set index 0
-foreach {gate insts} $gates {
+foreach {gate items} $gates {
   set gated_net [[$gate findITerm GCLK] getNet]
   $gated_net setSigType CLOCK
   set gate_clock [$gate findITerm CLK]
   $gate_clock disconnect
   set leaves {}
-  foreach inst [by_height $insts] {
-    set leaf [add_leaf $inst macro_clock_gate${index}_leaf[llength $leaves]]
+  foreach item [by_height $items] {
+    set leaf [add_leaf {*}$item macro_clock_gate${index}_leaf[llength $leaves]]
     [[lindex $leaf 0] findITerm A] connect $gated_net
     lappend leaves $leaf
   }

@@ -159,6 +159,17 @@ proc aim_corners {} {
   return fast
 }
 
+# Miss of a branch arrival against its aim
+# A level can weigh a branch that trails its aim above one that leads by
+# as much, where the hold of the macros' inputs binds.
+proc aim_miss {arrival target} {
+  global macro_clock_late_weight
+  if {![info exists macro_clock_late_weight] || $arrival <= $target} {
+    return [expr {abs($arrival - $target)}]
+  }
+  expr {$macro_clock_late_weight * ($arrival - $target)}
+}
+
 # Aim the branches at the registers' mean arrival, less the lead
 # Each root size is timed first on the present tree net, or on the
 # nearest one for a root not yet hung. Each round then picks the tree
@@ -219,7 +230,7 @@ proc aim_macro_branches {branches update} {
           foreach corner $corners {
             set value [expr {[dict get $arrivals $corner] + [dict get $delay $root $size $corner] + [dict get $missed $root $corner]}]
             dict set guess $corner $value
-            set miss [expr {$miss + abs($value - [dict get $target $corner])}]
+            set miss [expr {$miss + [aim_miss $value [dict get $target $corner]]}]
           }
           if {$best eq "" || $miss < [lindex $best 3]} {
             set best [list $tree_net $size $guess $miss]
@@ -257,7 +268,7 @@ proc trim_macro_branches {branches} {
       set_branch_size $root $size
       set miss 0.0
       foreach corner $corners {
-        set miss [expr {$miss + abs([branch_arrival $pins $corner] - [dict get $target $corner])}]
+        set miss [expr {$miss + [aim_miss [branch_arrival $pins $corner] [dict get $target $corner]]}]
       }
       if {$best eq "" || $miss < [lindex $best 1] - 0.5} {
         set best [list $size $miss]

@@ -67,6 +67,9 @@ pb_top      twentieth    GDS                  +22.7   0         +10.7  0        
 pb_group    release 1.0  GDS                  +21.5   0         +10.5  0         0      2,887.4  ``release_1.0.rst``
 pb_reorder  release 1.0  GDS                  +1.6    0         +11.1  0         0      3,664.5  ``release_1.0.rst``
 pb_top      release 1.0  GDS                  +22.7   0         +10.7  0         0      3,419.6  ``release_1.0.rst``
+pb_reorder  eighth       GDS                  +37.0   0         +11.0  0         0      3,736.8  ``return_buffer_ports.rst``
+pb_reorder  ninth        GDS                  -16.5   -16.5     +19.0  0         0      3,769.4  ``return_buffer_ports.rst``
+pb_reorder  tenth        GDS                  +34.9   0         +12.5  0         0      3,679.4  ``return_buffer_ports.rst``
 ==========  ===========  ===================  ======  ========  =====  ========  =====  =======  =======================
 
 The synthesis slack comes from the synthesis timer, without wires. The

@@ -13,11 +13,19 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 # on the slow corner than the aim on the fast one had planned.
 set macro_clock_buffers {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set macro_clock_pins {wclk rclk}
-# The return buffers' clock gates are sized with the roots. Each drives
-# five leaves spread over two or three macro rows.
-set macro_gate_cells {ICGx4_ASAP7_75t_R ICGx8DC_ASAP7_75t_R ICGx4_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
+# The return buffers' write and read clock gates are sized with the roots.
+# Each drives five leaves spread over two or three macro rows. ICGx8DC in
+# RVT is left out, because it needs 107 to 117 ps of enable setup at the
+# slow corner, against 44 to 77 ps for these, and its clock arrives about
+# 170 ps ahead of the register mean.
+set macro_gate_cells {ICGx4_ASAP7_75t_L ICGx4_ASAP7_75t_R ICGx8DC_ASAP7_75t_L}
 set macro_clock_lead 35
 set macro_clock_corners {slow fast}
+# Hold on the returns binds, and setup into the write pins has about
+# 400 ps to spare, so a branch that trails its aim counts three times
+# what one that leads by as much does. Group 3 lies between two tree
+# levels and otherwise took the later one, 5 ps behind the registers.
+set macro_clock_late_weight 3
 # The top macros lie far from the early tree nets, which stay near the
 # clock pin low on the west edge, so the drivers may reach that far.
 set macro_tap_reach 150

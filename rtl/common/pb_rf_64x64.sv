@@ -1,7 +1,8 @@
 // Return buffer regfile wrapper
 
 module pb_rf_64x64 (
-  input  logic        clk,
+  input  logic        write_clk,
+  input  logic        read_clk,
   input  logic        write_enable,
   input  logic [5:0]  write_address,
   input  logic [63:0] write_data,
@@ -10,10 +11,10 @@ module pb_rf_64x64 (
   output logic [63:0] read_data
 );
 
-  // Write whole words on both ports of one clock
+  // Write whole words
   fakeregfile_64x64 u_regfile (
-    .wclk      (clk),
-    .rclk      (clk),
+    .wclk      (write_clk),
+    .rclk      (read_clk),
     .wen_in    (write_enable),
     .ren_in    (read_enable),
     .waddr_in  (write_address),

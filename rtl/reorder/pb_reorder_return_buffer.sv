@@ -28,8 +28,8 @@ module pb_reorder_return_buffer
   localparam int LINE_W = 64 * WORDS;
 
   logic [LINE_W-1:0] write_line;
-  logic              capture;
-  logic              regfile_clk;
+  logic              write_clk;
+  logic              read_clk;
 
   // The corrected flag and the padding are stored but never read back, because the egress
   // lane carries only the uncorrectable flag.
@@ -47,22 +47,28 @@ module pb_reorder_return_buffer
     rt_data
   };
 
-  // Clock the regfiles only in cycles that write or read them
+  // Clock each regfile port only in cycles that use it
   // Read data holds while the read clock is stopped, as it does on a clock
   // edge without a read enable, so the egress sees the same word.
-  assign capture = rt_valid || read_enable;
-
-  pb_clock_gate u_clock_gate (
+  pb_clock_gate u_write_gate (
     .clk         (clk),
-    .enable      (capture),
+    .enable      (rt_valid),
     .test_enable (scan_en),
-    .gated_clk   (regfile_clk)
+    .gated_clk   (write_clk)
+  );
+
+  pb_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_enable),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
   );
 
   // Store in five regfiles
   for (genvar w = 0; w < WORDS; w++) begin : g_word
     pb_rf_64x64 u_rf (
-      .clk           (regfile_clk),
+      .write_clk     (write_clk),
+      .read_clk      (read_clk),
       .write_enable  (rt_valid),
       .write_address (rt_slot),
       .write_data    (write_line[64*w +: 64]),
