@@ -37,3 +37,36 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after placement; the RTL ties scan_out to 0"
+
+[[extra_bench]]
+top = "pb_gate_tb"
+files = [
+  "rtl/common/pb_clock_gate.sv",
+  "rtl/common/pb_reset_sync.sv",
+  "rtl/common/pb_rf_64x64.sv",
+  "rtl/reorder/pb_reorder.sv",
+  "rtl/reorder/pb_reorder_dispatch.sv",
+  "rtl/reorder/pb_reorder_egress.sv",
+  "rtl/reorder/pb_reorder_freed.sv",
+  "rtl/reorder/pb_reorder_hash.sv",
+  "rtl/reorder/pb_reorder_head_select.sv",
+  "rtl/reorder/pb_reorder_intake.sv",
+  "rtl/reorder/pb_reorder_levels.sv",
+  "rtl/reorder/pb_reorder_return_buffer.sv",
+  "rtl/reorder/pb_reorder_slots.sv",
+  "rtl/reorder/pb_reorder_tracker.sv",
+  "rtl/top/pb_axi_slave.sv",
+  "rtl/top/pb_clock_divider.sv",
+  "rtl/top/pb_commit_control.sv",
+  "rtl/top/pb_credit_arbiter.sv",
+  "rtl/top/pb_gauss_jordan.sv",
+  "rtl/top/pb_hash.sv",
+  "rtl/top/pb_ingress_lane.sv",
+  "rtl/top/pb_register_block.sv",
+  "rtl/top/pb_spine_register.sv",
+  "rtl/top/pb_top.sv",
+  "tb/pb_ref_model.sv",
+  "tests/bench/pb_gate_tb.sv",
+]
+timescale = "1ns/1ps"
+plusargs = ["+test=banks +seed=1", "+test=buffers +seed=2", "+test=reset +seed=3"]

@@ -37,3 +37,35 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after placement; the RTL ties scan_out to 0"
+
+[[extra_bench]]
+top = "pb_gate_tb"
+files = [
+  "rtl/common/pb_reset_sync.sv",
+  "rtl/common/pb_sram_256x128.sv",
+  "rtl/common/pb_sram_256x32.sv",
+  "rtl/group/pb_bank.sv",
+  "rtl/group/pb_collision_fifo.sv",
+  "rtl/group/pb_group.sv",
+  "rtl/group/pb_group_scheduler.sv",
+  "rtl/group/pb_read_queue.sv",
+  "rtl/group/pb_read_return.sv",
+  "rtl/group/pb_secded_corrector.sv",
+  "rtl/group/pb_secded_encoder.sv",
+  "rtl/group/pb_secded_syndrome.sv",
+  "rtl/group/pb_write_stage.sv",
+  "rtl/top/pb_axi_slave.sv",
+  "rtl/top/pb_clock_divider.sv",
+  "rtl/top/pb_commit_control.sv",
+  "rtl/top/pb_credit_arbiter.sv",
+  "rtl/top/pb_gauss_jordan.sv",
+  "rtl/top/pb_hash.sv",
+  "rtl/top/pb_ingress_lane.sv",
+  "rtl/top/pb_register_block.sv",
+  "rtl/top/pb_spine_register.sv",
+  "rtl/top/pb_top.sv",
+  "tb/pb_ref_model.sv",
+  "tests/bench/pb_gate_tb.sv",
+]
+timescale = "1ns/1ps"
+plusargs = ["+test=banks +seed=1", "+test=buffers +seed=2", "+test=reset +seed=3"]
