@@ -2,6 +2,7 @@
   "top": "pb_group",
   "files": [
     "rtl/common/pb_pkg.sv",
+    "rtl/common/pb_clock_gate.sv",
     "rtl/common/pb_sram_256x128.sv",
     "rtl/common/pb_sram_256x32.sv",
     "rtl/group/pb_bank.sv",
@@ -31,7 +32,6 @@
   "bench": {
     "top": "pb_tb",
     "files": [
-      "rtl/common/pb_clock_gate.sv",
       "rtl/common/pb_reset_sync.sv",
       "rtl/common/pb_rf_64x64.sv",
       "rtl/reorder/pb_reorder.sv",

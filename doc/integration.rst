@@ -210,6 +210,25 @@ sink group, measured on the flat slice.
 The skew between each pair that communicates is bounded in the specification,
 section Clock plan.
 
+Each bank of ``pb_group`` clocks its three macros through its own clock
+gate, whose enable is the bank's access in that cycle. The gate is the
+root of the bank's branch and stands in the rows above the tag macro, with
+a leaf buffer beside each macro. Its clock pin hangs on the partition's
+register tree, on the tree net and with the gate cell that bring the macro
+pins nearest the registers' mean arrival at the fast corner. Measured inside
+the partition after routing (run record Clock gates of the banks), the
+macro clock pins arrive within these offsets of that mean:
+
+=========  =================  =================
+Bank       Slow               Fast
+=========  =================  =================
+0          +5.3 to +7.3 ps    +0.8 to +2.7 ps
+1          +5.2 to +7.1 ps    -1.9 to -0.1 ps
+=========  =================  =================
+
+The registers' mean is 153.4 ps at the slow corner and 90.7 ps at the fast
+one, counted from the partition's ``clk`` pin.
+
 Partition port budgets
 ----------------------
 

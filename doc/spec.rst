@@ -360,6 +360,12 @@ already in the FIFO and the FIFO always drains. A read can still wait for a
 long time while writes to its bank keep the FIFO at four or more entries, which
 uniform traffic does not do.
 
+The three macros of a bank share one ``pb_clock_gate``, which passes the clock
+only in a cycle in which the scheduler reads or writes that bank. A macro
+ignores an edge with ``ce_in`` low and holds its read data, so the stopped
+clock changes neither the stored words nor the word that the read return
+registers. In ``shift`` the gate's test enable is ``scan_en``.
+
 Read path
 ---------
 

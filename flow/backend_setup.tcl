@@ -9,6 +9,17 @@ file mkdir $build/reports
 source flow/$level/settings.tcl
 source flow/$level/backend.tcl
 
+# Setup slack that hold repair keeps, where a level sets one
+# On placement estimates the guard also keeps the setup margin that the
+# routes are expected to take.
+if {[info exists hold_setup_margin]} {
+  set hold_guard_placed [list -setup_margin [expr {$hold_setup_margin + $setup_margin}]]
+  set hold_guard_routed [list -setup_margin $hold_setup_margin]
+} else {
+  set hold_guard_placed {}
+  set hold_guard_routed {}
+}
+
 # Read timing at the slow and fast corners
 # The macros have a typical view only. It serves both corners, and the
 # constraints derate it by 10%.

@@ -101,7 +101,9 @@ foreach {orient items} $sides {
 # The gate's output drives a leaf beside each of its macros, and a driver
 # of its own feeds the gate's clock pin. The driver is the branch's root,
 # so that the long wire to the gate hangs on it rather than on a tree net
-# that many registers share.
+# that many registers share. A level whose gates lie close to the tree
+# sets macro_gate_roots, and each gate is then its own branch's root.
+set gate_roots [expr {[info exists macro_gate_roots] && $macro_gate_roots}]
 set index 0
 foreach {gate items} $gates {
   set gated_net [[$gate findITerm GCLK] getNet]
@@ -118,8 +120,12 @@ foreach {gate items} $gates {
   $gate swapMaster [$db findMaster [lindex $macro_gate_cells 0]]
   $gate setLocation [expr {round($x)}] [expr {round($y)}]
   $gate setPlacementStatus PLACED
-  set driver [add_buffer $macro_driver_buffer macro_clock_gate${index}_driver $x $y [list $gate_clock]]
-  dict set branches $driver [concat {*}[lmap leaf $leaves {lindex $leaf 1}]]
+  if {$gate_roots} {
+    dict set branches $gate [concat {*}[lmap leaf $leaves {lindex $leaf 1}]]
+  } else {
+    set driver [add_buffer $macro_driver_buffer macro_clock_gate${index}_driver $x $y [list $gate_clock]]
+    dict set branches $driver [concat {*}[lmap leaf $leaves {lindex $leaf 1}]]
+  }
   incr index
 }
 global_connect
@@ -150,7 +156,9 @@ foreach root $branch_roots {
 }
 aim_macro_branches $branches {estimate_parasitics -placement}
 foreach root $branch_roots {
-  approach $root
+  if {![is_clock_gate $root]} {
+    approach $root
+  }
 }
 estimate_parasitics -placement
 aim_macro_branches $branches {estimate_parasitics -placement}
@@ -165,7 +173,7 @@ read_constraints
 # Repair
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_guard_placed
 detailed_placement
 check_placement -verbose
 

@@ -41,6 +41,9 @@ proc distance {inst x y} {
 
 # Clock gate that a branch root drives, if any
 proc branch_gate {root} {
+  if {[is_clock_gate $root]} {
+    return ""
+  }
   foreach iterm [[[$root findITerm Y] getNet] getITerms] {
     if {[$iterm isInputSignal] && [is_clock_gate [$iterm getInst]]} {
       return [$iterm getInst]
@@ -56,6 +59,9 @@ proc branch_gate {root} {
 # corner against the other.
 proc branch_sizes {root} {
   global macro_clock_buffers macro_gate_cells
+  if {[is_clock_gate $root]} {
+    return $macro_gate_cells
+  }
   if {[branch_gate $root] eq ""} {
     return $macro_clock_buffers
   }
@@ -91,7 +97,7 @@ proc set_branch_size {root size} {
 }
 
 proc hang {root net size} {
-  set input [$root findITerm A]
+  set input [root_input $root]
   $input disconnect
   $input connect $net
   set_branch_size $root $size
@@ -99,6 +105,37 @@ proc hang {root net size} {
 
 proc is_clock_gate {inst} {
   expr {[[$inst getMaster] findMTerm GCLK] ne "NULL"}
+}
+
+# Clock input of a branch root, a buffer or a clock gate
+proc root_input {root} {
+  $root findITerm [expr {[is_clock_gate $root] ? "CLK" : "A"}]
+}
+
+# Clock gate that is a branch root itself
+# Such a gate drives leaves of its own and hangs on the register tree
+# without a driver ahead of it.
+proc is_gate_root {inst} {
+  if {![is_clock_gate $inst]} {
+    return 0
+  }
+  set clock_net [[$inst findITerm CLK] getNet]
+  if {$clock_net ne "NULL"} {
+    set driver [$clock_net getFirstOutput]
+    if {$driver ne "NULL" && [string match macro_clock_*_driver* [[$driver getInst] getName]]} {
+      return 0
+    }
+  }
+  set gated_net [[$inst findITerm GCLK] getNet]
+  if {$gated_net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$gated_net getITerms] {
+    if {[string match macro_clock_*_leaf* [[$iterm getInst] getName]]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # Leaf inputs on a driver's net, through a clock gate where one stands
@@ -117,14 +154,21 @@ proc leaf_inputs {net} {
 
 # Rebuild the branches from a saved database
 # Each driver's leaves are named after its side or clock gate, and each
-# leaf drives the clock pins of one macro.
+# leaf drives the clock pins of one macro. A gate that is its own root
+# drives its leaves directly.
 proc macro_branches {} {
   global macro_clock_pins
   set branches {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match macro_clock_*_driver* [$inst getName]]} continue
+    if {[string match macro_clock_*_driver* [$inst getName]]} {
+      set output Y
+    } elseif {[is_gate_root $inst]} {
+      set output GCLK
+    } else {
+      continue
+    }
     set pins {}
-    foreach leaf_input [leaf_inputs [[$inst findITerm Y] getNet]] {
+    foreach leaf_input [leaf_inputs [[$inst findITerm $output] getNet]] {
       foreach iterm [[[[$leaf_input getInst] findITerm Y] getNet] getITerms] {
         if {[[$iterm getMTerm] getName] in $macro_clock_pins && [[[$iterm getInst] getMaster] isBlock]} {
           lappend pins $iterm
@@ -141,7 +185,7 @@ proc macro_branches {} {
 # tree net that many registers share.
 proc approach {root} {
   global home
-  set tree_box [[[[[$root findITerm A] getNet] getFirstOutput] getInst] getBBox]
+  set tree_box [[[[[root_input $root] getNet] getFirstOutput] getInst] getBBox]
   lassign [dict get $home $root] x y
   $root setLocation [expr {($x + [$tree_box xCenter]) / 2}] [expr {($y + [$tree_box yCenter]) / 2}]
 }
@@ -184,7 +228,7 @@ proc aim_macro_branches {branches update} {
   set size_count 0
   dict for {root pins} $branches {
     set size_count [expr {max($size_count, [llength [branch_sizes $root]])}]
-    set net [[$root findITerm A] getNet]
+    set net [[root_input $root] getNet]
     if {$net eq "NULL"} {
       set net [lindex [lsort -real -index 1 [lmap candidate $nets {
         list [lindex $candidate 0] [distance $root [lindex $candidate 2] [lindex $candidate 3]]

@@ -58,7 +58,7 @@ if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} mes
   unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin 10
   set_case_analysis 0 [get_ports scan_en]
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $hold_margin {*}$hold_guard_routed
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $build/reports/route.drc -bottom_routing_layer M2 -top_routing_layer $top_routing_layer \

@@ -70,6 +70,7 @@ pb_top      release 1.0  GDS                  +22.7   0         +10.7  0        
 pb_reorder  eighth       GDS                  +37.0   0         +11.0  0         0      3,736.8  ``return_buffer_ports.rst``
 pb_reorder  ninth        GDS                  -16.5   -16.5     +19.0  0         0      3,769.4  ``return_buffer_ports.rst``
 pb_reorder  tenth        GDS                  +34.9   0         +12.5  0         0      3,679.4  ``return_buffer_ports.rst``
+pb_group    bank gates   GDS                  +8.8    0         +1.4   0         0      2,889.3  ``bank_clock_gates.rst``
 ==========  ===========  ===================  ======  ========  =====  ========  =====  =======  =======================
 
 The synthesis slack comes from the synthesis timer, without wires. The
@@ -87,6 +88,9 @@ From the clock tree on, the slow corner gives the setup figures and the
 fast corner the hold figures, on extracted wires after detailed routing.
 The final figures of ``pb_reorder`` rest on its global routes, because the
 router's shorts stopped extraction.
+
+The hold figure of the bank gates' run is the router's own, which reads
+the return outputs more pessimistically than sign-off (+11.1 ps there).
 
 The clean runs start from an empty ``build/``. The first, of commit
 ``27acb6f``, is described in ``closure.rst`` by its sign-off figures only,

@@ -41,7 +41,6 @@ reason = "scan flops are swapped in and chains stitched after placement; the RTL
 [[extra_bench]]
 top = "pb_gate_tb"
 files = [
-  "rtl/common/pb_clock_gate.sv",
   "rtl/common/pb_reset_sync.sv",
   "rtl/common/pb_rf_64x64.sv",
   "rtl/reorder/pb_reorder.sv",

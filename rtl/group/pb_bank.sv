@@ -2,6 +2,7 @@
 
 module pb_bank (
   input  logic                       clk,
+  input  logic                       scan_en,
   input  logic                       read_enable,
   input  logic                       write_enable,
   input  logic [pb_pkg::ROW_W-1:0]   read_row,
@@ -14,14 +15,25 @@ module pb_bank (
 
   logic                     enable;
   logic [pb_pkg::ROW_W-1:0] address;
+  logic                     macro_clk;
 
   // Share the single port between read and write
   assign enable = read_enable || write_enable;
   assign address = write_enable ? write_row : read_row;
 
+  // Clock the macros only in cycles that access the bank
+  // A macro ignores an edge with ce_in low and holds its read data, so the
+  // stopped clock changes nothing that the read return sees.
+  pb_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (scan_en),
+    .gated_clk   (macro_clk)
+  );
+
   // Low data half
   pb_sram_256x128 u_data_low (
-    .clk          (clk),
+    .clk          (macro_clk),
     .enable       (enable),
     .write_enable (write_enable),
     .address      (address),
@@ -31,7 +43,7 @@ module pb_bank (
 
   // High data half
   pb_sram_256x128 u_data_high (
-    .clk          (clk),
+    .clk          (macro_clk),
     .enable       (enable),
     .write_enable (write_enable),
     .address      (address),
@@ -41,7 +53,7 @@ module pb_bank (
 
   // Tag and check bits
   pb_sram_256x32 u_side (
-    .clk          (clk),
+    .clk          (macro_clk),
     .enable       (enable),
     .write_enable (write_enable),
     .address      (address),

@@ -36,8 +36,8 @@ module pb_group #(
   output logic                                    ecc_uncorrectable,
   output logic [2:0]                              fifo_level,
   output logic                                    busy,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic                                    scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [pb_pkg::GROUP_SCAN_CHAINS-1:0]    scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [pb_pkg::GROUP_SCAN_CHAINS-1:0]    scan_out
@@ -180,6 +180,7 @@ module pb_group #(
   // Bank 0
   pb_bank u_bank0 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .read_enable  (read_go && !head_bank),
     .write_enable (write_go[0]),
     .read_row     (head_row),
@@ -191,6 +192,7 @@ module pb_group #(
   // Bank 1
   pb_bank u_bank1 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .read_enable  (read_go && head_bank),
     .write_enable (write_go[1]),
     .read_row     (head_row),
