@@ -229,6 +229,39 @@ Bank       Slow               Fast
 The registers' mean is 153.4 ps at the slow corner and 90.7 ps at the fast
 one, counted from the partition's ``clk`` pin.
 
+Each return buffer of ``pb_reorder`` clocks the write ports of its five
+regfiles through a write gate (enable ``rt_valid``) and their read ports
+through a read gate (enable the buffer's read). Every branch is a driver, then
+the gate, then one leaf buffer for each regfile pin. All eight drivers hang
+on the root net of the partition's tree beside the ``clk`` pin on the west
+edge, and each branch is aimed at the registers' mean less 35 ps at both
+corners, with a branch that arrives late counted three times as much as
+one that arrives early, because late costs hold on the returns and early
+costs only setup. The aim picks tree net, driver size and gate cell at the
+clock tree and again on the global routes, and sizes driver and gate again
+on the extracted wires after routing. The gates of groups 0 and 1 stand in
+the return strip west of the first regfile column, those of groups 2 and 3
+in the channel east of it.
+
+=====  =====  =============  =====================  ==================  ==================
+Group  Port   Gate           Driver                 Slow, from mean     Fast, from mean
+=====  =====  =============  =====================  ==================  ==================
+0      write  ICGx8DC, LVT   BUFx6f, LVT            -46.9 to -35.5 ps   -36.6 to -24.7 ps
+0      read   ICGx8DC, LVT   BUFx6f, LVT            -50.5 to -40.4 ps   -39.0 to -28.6 ps
+1      write  ICGx8DC, LVT   BUFx6f, LVT            -47.9 to -45.4 ps   -31.5 to -29.1 ps
+1      read   ICGx8DC, LVT   BUFx6f, LVT            -46.7 to -44.2 ps   -30.8 to -28.2 ps
+2      write  ICGx4, RVT     BUFx16f, LVT           -33.6 to -32.3 ps   -35.9 to -34.5 ps
+2      read   ICGx4, RVT     BUFx12f, LVT           -36.6 to -35.1 ps   -39.1 to -37.6 ps
+3      write  ICGx4, RVT     BUFx8, LVT             -54.3 to -53.1 ps   -57.8 to -56.6 ps
+3      read   ICGx4, RVT     BUFx8, LVT             -55.4 to -54.7 ps   -58.5 to -57.8 ps
+=====  =====  =============  =====================  ==================  ==================
+
+The offsets are the flow's, measured inside the partition after routing
+(``reports/route.macros``) against the registers' mean of 253.6 ps at the
+slow corner and 168.3 ps at the fast one. Group 3's branch leads by more
+than the aim because no tree net gives it 30 to 40 ps (design review G-1),
+which is safe for hold.
+
 Partition port budgets
 ----------------------
 

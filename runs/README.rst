@@ -71,6 +71,13 @@ pb_reorder  eighth       GDS                  +37.0   0         +11.0  0        
 pb_reorder  ninth        GDS                  -16.5   -16.5     +19.0  0         0      3,769.4  ``return_buffer_ports.rst``
 pb_reorder  tenth        GDS                  +34.9   0         +12.5  0         0      3,679.4  ``return_buffer_ports.rst``
 pb_group    bank gates   GDS                  +8.8    0         +1.4   0         0      2,889.3  ``bank_clock_gates.rst``
+pb_group    reg gates    GDS                  +12.3   0         +10.2  0         0      2,691.2  ``register_clock_gates.rst``
+pb_group    both gates   GDS                  +18.9   0         +3.2   0         0      2,678.8  ``gated_group_closure.rst``
+pb_group    scan order   GDS                  +19.0   0         +4.0   0         0      2,622.3  ``gated_group_closure.rst``
+pb_group    gate leaves  GDS                  +15.2   0         +3.3   0         0      2,691.6  ``gated_group_closure.rst``
+pb_group    lead 10      GDS                  +19.1   0         +4.1   0         0      2,611.2  ``gated_group_closure.rst``
+pb_group    lead 5       GDS                  +18.3   0         +3.9   0         0      2,624.2  ``gated_group_closure.rst``
+pb_group    margin 10    GDS                  +21.4   0         +5.1   0         0      2,614.5  ``gated_group_closure.rst``
 ==========  ===========  ===================  ======  ========  =====  ========  =====  =======  =======================
 
 The synthesis slack comes from the synthesis timer, without wires. The
@@ -89,8 +96,9 @@ fast corner the hold figures, on extracted wires after detailed routing.
 The final figures of ``pb_reorder`` rest on its global routes, because the
 router's shorts stopped extraction.
 
-The hold figure of the bank gates' run is the router's own, which reads
-the return outputs more pessimistically than sign-off (+11.1 ps there).
+The hold figures of the bank gates' run and of the gated runs after it are
+the router's own, which reads the return outputs more pessimistically than
+sign-off (+11.1 ps there for the bank gates, +12.9 ps for margin 10).
 
 The clean runs start from an empty ``build/``. The first, of commit
 ``27acb6f``, is described in ``closure.rst`` by its sign-off figures only,

@@ -25,7 +25,7 @@ set macro_leaves_per_driver 5
 # 25 ps of setup and 5 ps of hold from the estimates that repair worked on.
 set setup_margin 20
 set hold_buffer_prefix hold
-set hold_margin 12
+set hold_margin 10
 
 # Hold repair keeps 20 ps of setup
 # The return outputs are timed against a reference register whose derated
