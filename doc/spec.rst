@@ -311,21 +311,6 @@ therefore planned. It can come down only where the workload run still meets
 the goal, and otherwise the planned cell count is corrected. The top holds
 ``FIFO_DEPTH`` credits per group.
 
-Clock gates of the write path
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
-
-Each collision FIFO entry is clocked through a ``pb_clock_gate`` of its own,
-which passes the edge only when the entry is written (``written[i]``). Each
-bank's staged write in the write stage is gated the same way on its
-``stage_load``. An entry or stage that is not loaded holds its word, as it did
-behind a load enable, so no port sees a difference. In ``shift`` the gates'
-test enable is ``scan_en``, so every flop behind them shifts.
-
-On the workload run the lowest FIFO entry is written in 26% of the cycles, the
-next in 13% and the upper four in about 4% or fewer, and each bank stage is loaded
-in about 22%. The issue register, loaded in 45% of the cycles, keeps its load
-enable, because a gate would save it less than 0.3 mW.
-
 Error-correcting code
 ---------------------
 
@@ -561,10 +546,7 @@ Scan
 Every flop except the reset synchronizers is a scan flop. ASAP7's SDFHx1 has
 only an inverted output, so the chains invert, and the shift test accounts for
 it. Chains are stitched by location within each level after a first global
-placement, and no chain ends on a synchronizer's first stage. In ``pb_group``
-each band of a chain takes the flops of one clock net after another, because
-the FIFO entries behind separate gates stand interleaved and a hop between
-two gated branches needs a hold buffer.
+placement, and no chain ends on a synchronizer's first stage.
 
 ==============  ======  ================  ================  ==============================
 Level           Chains  Flops (estimate)  Flops per chain   Top ports, k = chain

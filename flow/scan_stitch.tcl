@@ -11,9 +11,7 @@ set flops {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
   set box [$inst getBBox]
-  set clock_net [[$inst findITerm CLK] getNet]
-  set clock_name [expr {$clock_net eq "NULL" ? "" : [$clock_net getName]}]
-  lappend flops [list $inst [$box xCenter] [$box yCenter] $clock_name]
+  lappend flops [list $inst [$box xCenter] [$box yCenter]]
 }
 set flop_count [llength $flops]
 set chain_length [expr {int(ceil(double($flop_count) / $scan_chains))}]
@@ -37,27 +35,6 @@ if {[$die dx] >= [$die dy]} {
 }
 set band_width [ord::microns_to_dbu $scan_band_width]
 set flops [lsort -integer -index $long $flops]
-
-# Run through a band once for each clock net
-# A hop between flops behind different clock gates carries the clock
-# variation of two branches, and such hops need hold buffers. A
-# level whose gated banks interleave sets scan_order_by_clock, and each
-# band then visits the flops of one clock net after another, in turns.
-proc order_by_clock {members} {
-  set by_clock {}
-  foreach flop $members {
-    dict lappend by_clock [lindex $flop 3] $flop
-  }
-  set order {}
-  set forward 1
-  foreach clock_net [lsort [dict keys $by_clock]] {
-    set group [dict get $by_clock $clock_net]
-    lappend order {*}[expr {$forward ? $group : [lreverse $group]}]
-    set forward [expr {!$forward}]
-  }
-  return $order
-}
-
 set chains {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set strip [lrange $flops [expr {$chain * $chain_length}] [expr {($chain + 1) * $chain_length - 1}]]
@@ -79,9 +56,6 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set members [lsort -integer -index $long [dict get $bands $band]]
     if {!$forward} {
       set members [lreverse $members]
-    }
-    if {[info exists scan_order_by_clock] && $scan_order_by_clock} {
-      set members [order_by_clock $members]
     }
     set band_order [lmap flop $members {lindex $flop 0}]
     lappend order {*}$band_order

@@ -121,3 +121,16 @@ read-return reset (28) and the scheduler's age bits (94 and 104), none of
 which a port can see. What was not run: the other sign-off checks of
 ``pb_group``, any check of ``pb_top`` or of the flat slice, and the top
 built on the new views.
+
+Withdrawn
+---------
+
+The register gates were taken out again before release 1.1. Without the
+load-enable muxes of 2,320 flops the synthesized ``pb_group`` is so much
+smaller that its floorplan misses the specification's 56% utilization:
+the own check reads 50.3% of the free core at floorplan (target 56% within
+0.5 points) and the placed check in CI 53.3% of the rows. Back at 56% the
+partition's rows would be about a tenth smaller, which moves its frozen
+pins, its grid and its place in the top's floorplan, and that rework did
+not fit this release. The bank gates stay. The figures above are those of
+the withdrawn layout.

@@ -83,3 +83,7 @@ equivalence proof of the placed netlist, the cell mix and the power report.
 The mutant survivors are those of release 1.0. What was not run: the other
 sign-off checks of ``pb_group``, any check of ``pb_top`` or of the flat
 slice, and the top built on the new views.
+
+These gates were withdrawn before release 1.1, because they take
+``pb_group``'s floorplan below its 56% utilization target (run record
+Closing pb_group with both sets of clock gates, section Withdrawn).

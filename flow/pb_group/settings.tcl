@@ -48,6 +48,5 @@ set placed_utilization_ceiling 0.64
 set scan_chains 4
 set max_chain_length 1100
 set scan_band_width 2.7
-set scan_order_by_clock 1
 set scan_enable_fanout 32
 set synchronizer_pattern {}

@@ -5,7 +5,6 @@ module pb_collision_fifo #(
 ) (
   input  logic                                clk,
   input  logic                                reset,
-  input  logic                                scan_en,
   input  logic [1:0]                          write_valid,
   input  logic [1:0]                          write_inject,
   input  logic [1:0][pb_pkg::DATA_W-1:0]      write_data,
@@ -36,7 +35,6 @@ module pb_collision_fifo #(
   logic [DEPTH-1:0]                     second_free;
   logic [DEPTH-1:0]                     lane0_slot;
   logic [DEPTH-1:0]                     lane1_slot;
-  logic [DEPTH-1:0]                     entry_clk;
 
   // Number the slot pairs, first below second
   function automatic int pair(int first, int second);
@@ -62,26 +60,16 @@ module pb_collision_fifo #(
   assign lane1_slot = !write_valid[1] ? '0 : write_valid[0] ? second_free : first_free;
   assign written = lane0_slot | lane1_slot;
 
-  // Clock each entry only in the cycle that writes it
-  // An entry is written in a quarter of the cycles or fewer, and most entries
-  // far less often, so its clock pins are gated rather than held by a mux.
-  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    pb_clock_gate u_clock_gate (
-      .clk(clk),
-      .enable(written[i]),
-      .test_enable(scan_en),
-      .gated_clk(entry_clk[i])
-    );
-
-    // Store the entry
-    always_ff @(posedge entry_clk[i]) begin
+  // Store entries
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
       if (lane0_slot[i]) begin
         data[i] <= write_data[0];
         tag[i] <= write_tag[0];
         bank[i] <= write_bank[0];
         row[i] <= write_row[0];
         inject[i] <= write_inject[0];
-      end else begin
+      end else if (lane1_slot[i]) begin
         data[i] <= write_data[1];
         tag[i] <= write_tag[1];
         bank[i] <= write_bank[1];

@@ -89,7 +89,6 @@ module pb_group #(
   ) u_fifo (
     .clk          (clk),
     .reset        (reset),
-    .scan_en      (scan_en),
     .write_valid  (wr_valid),
     .write_inject (wr_inject),
     .write_data   ({wr1_data, wr0_data}),
@@ -141,7 +140,6 @@ module pb_group #(
   pb_write_stage u_write_stage (
     .clk          (clk),
     .reset        (reset),
-    .scan_en      (scan_en),
     .issue_load   (issue_load),
     .stage_load   (stage_load),
     .write_go     (write_go),

@@ -3,7 +3,6 @@
 module pb_write_stage (
   input  logic                                 clk,
   input  logic                                 reset,
-  input  logic                                 scan_en,
   input  logic                                 issue_load,
   input  logic [1:0]                           stage_load,
   input  logic [1:0]                           write_go,
@@ -40,7 +39,6 @@ module pb_write_stage (
   logic [HIGH_COUNT-1:0]           high1;
   logic [CODE_W-1:0]               flip;
   logic [CODE_W-1:0]               codeword;
-  logic [1:0]                      stage_clk;
 
   // Hold the write that left the FIFO
   always_ff @(posedge clk) begin
@@ -94,19 +92,12 @@ module pb_write_stage (
   assign codeword = {check, issue_tag, issue_data} ^ flip;
 
   // Stage one write per bank
-  // Each bank takes a write in about a quarter of the cycles, so its stage
-  // is clocked through a gate on its load.
-  for (genvar b = 0; b < 2; b++) begin : g_stage
-    pb_clock_gate u_clock_gate (
-      .clk(clk),
-      .enable(stage_load[b]),
-      .test_enable(scan_en),
-      .gated_clk(stage_clk[b])
-    );
-
-    always_ff @(posedge stage_clk[b]) begin
-      stage_word[b] <= codeword;
-      stage_row[b] <= issue_row;
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      if (stage_load[b]) begin
+        stage_word[b] <= codeword;
+        stage_row[b] <= issue_row;
+      end
     end
   end
 
