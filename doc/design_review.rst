@@ -214,3 +214,80 @@ from a group into ``pb_reorder``, ``pb_reorder``'s hold buffers within 10% of
 its cell area, and the 100 ps skew of the ``clk`` domain. On the release
 build the returns keep at least 57.4 ps of flat hold, the hold buffers take
 3.41% and the ``clk`` spread is 57.6 ps. No requirement changes.
+
+Gates of release 1.1
+--------------------
+
+Release 1.1 adds a clock gate to each bank of ``pb_group`` and splits each
+return buffer's gate into a write gate and a read gate. These changes were
+reviewed against the requirements, the plan and the change itself, on a
+build of them with whole sign-off runs at every level and ``pb_group``'s
+hold repaired to 12 ps rather than 11 ps. No fault makes a timing or
+function check fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Resolution
+     - Covered by
+   * - H-1
+     - ``pb_group`` mutants 8 (a bank gate's enable stuck high) and 9 (its
+       test enable inverted) pass every bench, because no bench watches the
+       macro clock. A check bound to ``pb_bank`` that fails on a macro clock
+       edge with ``scan_en`` low and no access passes the design in
+       ``+test=banks`` of the gate bench (62 edges per bank, none without
+       access) and fails both changes made to every bank (5,393 of 5,455 edges
+       without access), while the bench passes them
+     - low
+     - Open. The check belongs in the RTL runs of the benches. A netlist run
+       has no ``pb_bank`` and must leave it out
+     - Sign-off mutants of ``pb_group``
+   * - H-2
+     - The specification gave the minimum output delay of ``rt_*`` as 55 ps,
+       while the constraints set 35 ps, and the sentence on the write gate
+       had been put inside the hold budget of the returns
+     - low
+     - Specification corrected, section Return path offset
+     - Flat hold at the fast corner on the returns
+   * - H-3
+     - The specification justified the bank gate by a macro holding its read
+       data at an edge with ``ce_in`` low. The kit's model of the 256x32
+       macro makes that data unknown, and only the project's models hold it
+     - low
+     - Specification now gives the real reason: the read return registers
+       the word at the edge right after the read, which the gate passes. The
+       comment in ``pb_bank.sv`` still gives the old reason
+     - ``+test=banks`` of the gate bench
+   * - H-4
+     - The flow repairs ``pb_group``'s hold to 11 ps, but the run record of
+       the bank gates ends at 12 ps and no record holds a run at 11 ps
+     - low
+     - Noted in run record Clock gates of the banks. The release run gives
+       the figures at 11 ps
+     - Sign-off of ``pb_group`` in the release run
+   * - H-5
+     - The integration notes' power section named only the return buffers'
+       gates, beside a ``pb_group`` figure from banks clocked on every edge
+     - low
+     - Integration notes corrected
+     - Sign-off power of each level
+
+The following were worked through and hold on that build. On the flat slice
+the gate enables keep at least 113.5 ps of setup at the slow corner (bank
+gates), 130.0 ps (read gates) and 224.4 ps (write gates), and at least
+170.0 ps of hold at the fast corner. Every macro clock pin, both regfile
+ports included, arrives by 490.0 ps at the slow corner against 595 ps, and
+the ``clk`` spread is 73.4 ps against 100 ps. The returns keep at least
+75.5 ps of flat hold at the fast corner, and hold buffers take 2.57% of
+``pb_reorder``'s area. In ``shift`` every gate is held open by ``scan_en``
+and every chain shifts at every level. The gates' test enables are constant
+in both modes and so are not timed, as for the clock divider's gate. The
+four-state reset run shows no unknown control output in the 94 cycles after
+reset, with writes and reads through the gates. The workload accepts the
+same 2,996 writes and 2,621 reads in the power window as in release 1.0, so
+the window still covers the sustained traffic and neither fill nor drain.
+A scan capture with ``scan_en`` falling was not timed or simulated.

@@ -339,9 +339,10 @@ the top, with the partitions' power drawn through it.
 Power comes from the whole sign-off runs of release 1.0 (run record
 Release 1.0), at the typical corner on the activity of the testbench's
 workload run. Macro power, and with it every drop, is an estimate (see
-Estimates). The return buffers' regfiles are clocked only in cycles that
-write or read them, through a write gate and a read gate per buffer.
-The figures below are those of the single gate of release 1.0.
+Estimates). Each bank of ``pb_group`` now clocks its macros only in cycles
+that access it, and each return buffer clocks its regfiles through a write
+gate and a read gate. The figures below are those of release 1.0, with
+every bank macro clocked on every edge and a single gate per return buffer.
 
 =====================  ==========  ==============  ===========  =====================  ==========
 Level                  Total       Standard cells  Macros       Static drop            Limit

@@ -361,10 +361,12 @@ long time while writes to its bank keep the FIFO at four or more entries, which
 uniform traffic does not do.
 
 The three macros of a bank share one ``pb_clock_gate``, which passes the clock
-only in a cycle in which the scheduler reads or writes that bank. A macro
-ignores an edge with ``ce_in`` low and holds its read data, so the stopped
-clock changes neither the stored words nor the word that the read return
-registers. In ``shift`` the gate's test enable is ``scan_en``.
+only in a cycle in which the scheduler reads or writes that bank. The read
+return registers a macro's word at the edge right after its read, whatever
+the bank does at that edge, so the design never needs the read data to hold
+while the clock is stopped. Note that the kit's own model of the 256x32
+macro makes its read data unknown at an edge with ``ce_in`` low. In
+``shift`` the gate's test enable is ``scan_en``.
 
 Read path
 ---------
@@ -743,15 +745,18 @@ registers. The aim is a means of the clock build and not a bound. What the
 pair must meet is non-negative flat hold at the fast corner on every return
 path, B's hold buffers within 10% of its cell area and the 100 ps skew of
 the ``clk`` domain. Setup to the regfile pins has about 400 ps to spare.
+
+For hold, the data must reach B no earlier than 63 ps after A's clock (93 ps
+less the 30 ps lower end of the offset). A's ``rt_*`` outputs carry a
+minimum output delay of 35 ps, to which A's own hold check adds the 8 ps
+uncertainty, so that A builds part of any hold delay that is still needed.
+The rest is judged by flat hold at the fast corner on every return path.
+These figures rest on the typical-only macro models and are estimates.
+
 The valid bit also enables the return buffer's write gate, whose clock
-arrives about 170 ps before the register mean, so that path is the tighter
-one (52 to 103 ps at the slow corner in the layout with separate write and
-read gates). The data must therefore
-reach B no earlier than 63 ps after A's clock (93 ps less the 30 ps lower end
-of the offset). A's ``rt_*`` outputs carry this as a minimum output delay of
-55 ps, because A's own hold check already adds the 8 ps uncertainty, so that
-any hold delay still needed is built inside A. These figures rest on the
-typical-only macro models and are estimates.
+arrives about 170 ps before the register mean, so setup into the gate's
+enable is tighter than setup into the regfile pins (52 to 103 ps at the slow
+corner in the partition's own layout with separate write and read gates).
 
 =====================================  ==================================
 Communicating pair                     Skew bound

@@ -119,6 +119,9 @@ outputs::
 Their window is now about 43 ps, and release 1.0's was 48.6 ps, so setup
 can't reach +34.3 ps there without taking hold below +10.1 ps.
 
+The flow now repairs hold in ``pb_group`` to 11 ps rather than the 12 ps of
+run 5. No run of that setting is recorded here.
+
 Results
 -------
 
