@@ -137,8 +137,9 @@ budget. ``make checks-bad-readback`` runs it on a hand-off without its fast
 timing view, on an abstract with one pin moved and on a timing report with a
 malformed line, and each must fail.
 
-Release 1.0 was read back by ``make handoff-readback`` pointed at the
-hand-off folder and the ``pb_top`` sign-off run of the release build. Every
+Release 1.1 was read back by ``make handoff-readback`` on the hand-off
+folder and the ``pb_top`` sign-off run of the release build (release 1.0's
+views had passed the same read-back). Every
 view was read and the read-back passed. The table gives each port group's
 worst slack in ps, setup at the slow corner and hold at the fast corner.
 The sign-off figure of an input group is the worst endpoint whose worst
@@ -154,7 +155,8 @@ The 18 pins without arcs are those that sign-off lists as unread inputs
 and 22 to 30) and constant outputs (``s_axi_bresp``, ``s_axi_rresp``).
 ``scan_en`` is held by case analysis in both modes and has no budget.
 
-The view reads more slack than sign-off in two places. Hold on the inputs
+In the read-back of release 1.0 the view read more slack than sign-off in
+two places. Hold on the inputs
 that enter ``pb_reorder`` (``rd*`` and ``eg*_ready``) and on ``scan_in`` is
 up to 19 ps better at the slow corner and 7.7 ps better at the fast corner,
 where hold is least. Setup on ``scan_in`` is up to 11.5 ps better at the
@@ -336,26 +338,29 @@ on M9. The specification's static drop of 2% per rail is shared between the
 levels, because their drops add: 0.6% inside each partition and 1.4% across
 the top, with the partitions' power drawn through it.
 
-Power comes from the whole sign-off runs of release 1.0 (run record
-Release 1.0), at the typical corner on the activity of the testbench's
-workload run. Macro power, and with it every drop, is an estimate (see
-Estimates). Each bank of ``pb_group`` now clocks its macros only in cycles
-that access it, and each return buffer clocks its regfiles through a write
-gate and a read gate. The figures below are those of release 1.0, with
-every bank macro clocked on every edge and a single gate per return buffer.
+Power comes from the whole sign-off runs of release 1.1 (commit
+``46a0846``, run record Release 1.1), at the typical corner on the activity
+of the testbench's workload over its 1500 measured cycles (326.819 to
+1660.319 ns), where the slice accepts 1.997 writes and 1.747 reads a cycle.
+Macro power, and with it every drop, is an estimate (see Estimates). Each
+bank of ``pb_group`` clocks its macros only in cycles that access it, and
+each return buffer clocks its regfiles through a write gate and a read gate.
 
 =====================  ==========  ==============  ===========  =====================  ==========
 Level                  Total       Standard cells  Macros       Static drop            Limit
 =====================  ==========  ==============  ===========  =====================  ==========
-``pb_group``, each     45.0 mW     10.9 mW         34.1 mW      0.42%                  0.6%
-``pb_reorder``         104.6 mW    15.8 mW         88.8 mW      0.31%                  0.6%
-``pb_top``, own cells  16.3 mW     16.3 mW                      0.97%, 0.96%           1.4%
-Slice                  300.7 mW    75.5 mW         225.2 mW
+``pb_group``, each     35.55 mW    11.27 mW        24.27 mW     0.38%                  0.6%
+``pb_reorder``         94.19 mW    17.58 mW        76.61 mW     0.26%                  0.6%
+``pb_top``, own cells  17.50 mW    17.50 mW                     0.78%                  1.4%
+Slice                  253.87 mW   80.16 mW        173.71 mW
 =====================  ==========  ==============  ===========  =====================  ==========
+
+On the same window release 1.0 drew 45.56, 123.32 and 17.66 mW, 323.24 mW
+for the slice (run record Power baseline of release 1.0).
 
 The top's grid joins each partition's M6 supply pins from M7 straps of the
 two supplies that alternate every 2.7 um, because sign-off feeds a
-partition's current in along those pins. The worst points lie over
+partition's current in along those pins. In release 1.0 the worst points lay over
 ``u_group1`` (VDD, near (345.2, 192.7) um) and ``u_group3`` (VSS, near
 (345.2, 46.2) um). The chip's own drop up to the bumps must be budgeted
 outside the slice.
@@ -374,14 +379,14 @@ return with that lead.
 What is open
 ------------
 
-Every level gives ``SIGNOFF PASS`` in the release run, the project's own
-checks pass on its build, and the views are built from that run's databases.
-The return-buffer lead is 6.2 to 42.9 ps at the slow corner and -7.0 to
-18.6 ps at the fast corner, outside its aim of 30 to 40 ps, because a
-regfile branch in ``pb_reorder`` slows less from the fast to the slow corner
-than the register trees and group 3's branch lands between two tree levels.
-It is an aim of the clock build and not a bar, and the returns keep at least
-57.4 ps of hold at the fast corner.
+Every level gives ``SIGNOFF PASS`` in the release run of release 1.1, the
+project's own checks pass on its build, and the views are built from that
+run's databases. The read request inputs (``rd*``) keep only 3.0 ps of hold
+at the fast corner at sign-off, against 7.4 ps in release 1.0, and
+``pb_group``'s setup is 1.0 ps below release 1.0's. The return-buffer lead
+is 33.6 to 65.6 ps at the slow corner and 12.9 to 50.3 ps at the fast
+corner, outside its aim of 30 to 40 ps. It is an aim of the clock build and
+not a bar, and the returns keep at least 71.4 ps of hold at the fast corner.
 
 Macro timing and power remain estimates until the memories' own views are
 available.

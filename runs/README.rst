@@ -78,6 +78,11 @@ pb_group    gate leaves  GDS                  +15.2   0         +3.3   0        
 pb_group    lead 10      GDS                  +19.1   0         +4.1   0         0      2,611.2  ``gated_group_closure.rst``
 pb_group    lead 5       GDS                  +18.3   0         +3.9   0         0      2,624.2  ``gated_group_closure.rst``
 pb_group    margin 10    GDS                  +21.4   0         +5.1   0         0      2,614.5  ``gated_group_closure.rst``
+pb_group    hold 10      GDS                  +8.3    0         +0.8   0         0      2,877.1  ``release_1.1.rst``
+pb_group    guard 30     GDS                  +12.1   0         +0.9   0         0      2,890.3  ``release_1.1.rst``
+pb_group    release 1.1  GDS                  +13.0   0         +1.4   0         0      2,880.0  ``release_1.1.rst``
+pb_reorder  release 1.1  GDS                  +34.9   0         +12.5  0         0      3,679.4  ``release_1.1.rst``
+pb_top      release 1.1  GDS                  +55.9   0         +8.2   0         0      3,357.3  ``release_1.1.rst``
 ==========  ===========  ===================  ======  ========  =====  ========  =====  =======  =======================
 
 The synthesis slack comes from the synthesis timer, without wires. The
