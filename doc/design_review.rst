@@ -243,8 +243,13 @@ function check fail.
        access) and fails both changes made to every bank (5,393 of 5,455 edges
        without access), while the bench passes them
      - low
-     - Open. The check belongs in the RTL runs of the benches. A netlist run
-       has no ``pb_bank`` and must leave it out
+     - The gate bench now checks every bank macro in every run. The check is
+       bound to the macros, because the mutant check simulates ``pb_group``
+       flattened and has no ``pb_bank``, and an edge also fails while the
+       slice has been quiet for 32 edges, because mutant 8 holds ``ce_in``
+       high with the gate. Both mutants are caught in the sign-off's mutant
+       check of ``pb_group``. A release counts the testbench alone, where
+       they still survive
      - Sign-off mutants of ``pb_group``
    * - H-2
      - The specification gave the minimum output delay of ``rt_*`` as 55 ps,
@@ -258,9 +263,10 @@ function check fail.
        data at an edge with ``ce_in`` low. The kit's model of the 256x32
        macro makes that data unknown, and only the project's models hold it
      - low
-     - Specification now gives the real reason: the read return registers
-       the word at the edge right after the read, which the gate passes. The
-       comment in ``pb_bank.sv`` still gives the old reason
+     - Specification and the comment in ``pb_bank.sv`` now give the real
+       reason: the read return registers the word at the edge right after
+       the read. The synthesized ``pb_group`` netlist is unchanged by the
+       comment
      - ``+test=banks`` of the gate bench
    * - H-4
      - The flow repairs ``pb_group``'s hold to 11 ps, but the run record of

@@ -201,6 +201,9 @@ bad_reset_sources = $(subst rtl/common/pb_reset_sync.sv,tests/cases/reset_sync_i
 bad_scan = $(call simulate_netlist,scan_shift_tb,LEVEL=scan_broken_chain SCAN_PORTS=2,scripts/scan_shift_tb.sv \
   tests/cases/scan_broken_chain.v $(cell_models) +chains=tests/cases/scan_broken_chain.chains)
 bad_reset = $(call simulate_rtl,reset_unknowns_tb,$(bad_reset_sources) $(rtl_models) scripts/reset_unknowns_tb.sv)
+bad_bank_gate_sources = $(subst rtl/group/pb_bank.sv,tests/cases/bank_gate_held_open.sv,$(pb_top_sources))
+bad_bank_gate = $(call simulate_rtl,pb_gate_tb,$(bad_bank_gate_sources) $(rtl_models) tb/pb_ref_model.sv \
+  tests/bench/pb_macro_clock_check.sv tests/bench/pb_gate_tb.sv +test=banks +seed=1)
 bad_utilization = LEVEL=pb_group DEF=tests/cases/bad_block.def LEFS="$(bad_lefs)" REPORT=$(CHECKS)/bad/utilization.rpt \
   TARGET_PCT=$(utilization_target_pct) TOLERANCE_PCT=$(utilization_tolerance_pct) $(layout) scripts/utilization.tcl
 bad_cell_mix = LEVEL=pb_group DEF=tests/cases/bad_block.def LEFS="$(bad_lefs)" REPORT=$(CHECKS)/bad/cell_mix.rpt \
@@ -230,6 +233,8 @@ checks-bad-inputs: $(cell_models) FORCE
 	@$(call expect_failure,$(CHECKS)/bad/scan.log,FAILS,$(bad_scan))
 	@echo "bad input: reset synchronizer without its clear"
 	@$(call expect_failure,$(CHECKS)/bad/reset.log,is unknown,$(bad_reset))
+	@echo "bad input: bank clock gate held open"
+	@$(call expect_failure,$(CHECKS)/bad/bank_gate.log,saw [0-9]+ edges. [1-9][0-9]* without access,$(bad_bank_gate))
 	@echo "bad input: block with a nearly empty core, SLVT cells and hold buffers"
 	@$(call expect_failure,$(CHECKS)/bad/utilization.log,misses its target,$(bad_utilization))
 	@$(call expect_failure,$(CHECKS)/bad/cell_mix.log,exceeds,$(bad_cell_mix))

@@ -65,7 +65,8 @@ files = [
   "rtl/top/pb_spine_register.sv",
   "rtl/top/pb_top.sv",
   "tb/pb_ref_model.sv",
+  "tests/bench/pb_macro_clock_check.sv",
   "tests/bench/pb_gate_tb.sv",
 ]
 timescale = "1ns/1ps"
-plusargs = ["+test=banks +seed=1", "+test=buffers +seed=2", "+test=reset +seed=3"]
+plusargs = ["+test=banks +seed=1", "+test=buffers +seed=2", "+test=reset +seed=3", "+test=busy +seed=4"]

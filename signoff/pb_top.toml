@@ -79,6 +79,6 @@ reason = "an ECC counter reaches its last value only after 2^32 - 1 errors in on
 
 [[extra_bench]]
 top = "pb_gate_tb"
-files = ["tb/pb_ref_model.sv", "tests/bench/pb_gate_tb.sv"]
+files = ["tb/pb_ref_model.sv", "tests/bench/pb_macro_clock_check.sv", "tests/bench/pb_gate_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=banks +seed=1", "+test=buffers +seed=2", "+test=reset +seed=3"]
+plusargs = ["+test=banks +seed=1", "+test=buffers +seed=2", "+test=reset +seed=3", "+test=busy +seed=4"]

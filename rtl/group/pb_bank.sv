@@ -22,8 +22,9 @@ module pb_bank (
   assign address = write_enable ? write_row : read_row;
 
   // Clock the macros only in cycles that access the bank
-  // A macro ignores an edge with ce_in low and holds its read data, so the
-  // stopped clock changes nothing that the read return sees.
+  // The read return registers the word at the edge right after the read,
+  // whatever the bank does at that edge, so no read data has to hold while the
+  // clock is stopped.
   pb_clock_gate u_clock_gate (
     .clk         (clk),
     .enable      (enable),

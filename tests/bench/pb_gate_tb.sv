@@ -13,6 +13,8 @@ module pb_gate_tb;
   localparam int OPEN_EDGE = 6;
   localparam int ERROR_LIMIT = 10;
   localparam longint WATCHDOG_CYCLES = 30000;
+  localparam int BANK_MACROS = 3 * 2 * GROUPS;
+  localparam int QUIET_EDGES = 32;
 
   // Run settings
   string test_name;
@@ -67,11 +69,15 @@ module pb_gate_tb;
   logic wready;
   logic bvalid;
   logic [1:0] bresp;
+  logic arvalid;
+  logic [7:0] araddr;
+  logic rready;
   logic arready;
   logic rvalid;
   logic [31:0] rdata;
   logic [1:0] rresp;
   logic axi_phase;
+  logic scan_en;
   logic [pb_pkg::SCAN_CHAINS-1:0] scan_out;
 
   pb_top dut (
@@ -118,15 +124,15 @@ module pb_gate_tb;
     .s_axi_bvalid(bvalid),
     .s_axi_bready(1'b0),
     .s_axi_bresp(bresp),
-    .s_axi_arvalid(1'b0),
+    .s_axi_arvalid(arvalid),
     .s_axi_arready(arready),
-    .s_axi_araddr(8'h00),
+    .s_axi_araddr(araddr),
     .s_axi_rvalid(rvalid),
-    .s_axi_rready(1'b0),
+    .s_axi_rready(rready),
     .s_axi_rdata(rdata),
     .s_axi_rresp(rresp),
     .axi_phase(axi_phase),
-    .scan_en(1'b0),
+    .scan_en(scan_en),
     .scan_in('0),
     .scan_out(scan_out)
   );
@@ -148,6 +154,10 @@ module pb_gate_tb;
   bit rd_fire [2];
   bit eg_fire [2];
   bit fr_fire [2];
+  bit axi_edge;
+  bit ar_fire;
+  bit r_fire;
+  logic [31:0] r_data_seen;
 
   // Reads that must see no contention
   typedef struct {
@@ -163,6 +173,16 @@ module pb_gate_tb;
   function automatic void finish_bench();
     $display("gate: %0d cycles, %0d writes, %0d reads, %0d cells delivered, %0d errors", cycle,
              model.writes_accepted, model.reads_accepted, model.cells_delivered, errors);
+    $display("gate: macro clock check on %0d bank macros saw %0d edges, %0d without access, over %0d quiet cycles",
+             pb_macro_clock_state::macros, pb_macro_clock_state::edges, pb_macro_clock_state::idle_edges,
+             quiet_cycles);
+
+    // Fail a run in which the macro clock check was not bound or judged nothing
+    if (pb_macro_clock_state::macros != BANK_MACROS || pb_macro_clock_state::edges == 0 || quiet_cycles == 0) begin
+      errors++;
+      $display("ERROR %s: macro clock check bound to %0d of %0d bank macros, %0d edges, %0d quiet cycles", test_name,
+               pb_macro_clock_state::macros, BANK_MACROS, pb_macro_clock_state::edges, quiet_cycles);
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end
@@ -235,7 +255,16 @@ module pb_gate_tb;
 
   // Sample the pins between edges
   // Every input changes just after a rising edge, so the values at the falling edge are those of the coming edge.
+  int idle_edges_seen;
+  longint last_transfer;
+  longint quiet_cycles;
+
   always @(negedge clk) begin : monitor
+    if (pb_macro_clock_state::idle_edges != idle_edges_seen) begin
+      fail($sformatf("%0d bank macro clock edges without access and with scan_en low",
+                     pb_macro_clock_state::idle_edges - idle_edges_seen));
+      idle_edges_seen = pb_macro_clock_state::idle_edges;
+    end
     if (running) begin
       cycle++;
       if (cycle > WATCHDOG_CYCLES) begin
@@ -248,9 +277,26 @@ module pb_gate_tb;
         eg_fire[lane] = eg_valid[lane] === 1'b1 && eg_ready[lane] === 1'b1;
         fr_fire[lane] = fr_valid[lane] === 1'b1;
       end
+      axi_edge = axi_phase === 1'b1;
+      ar_fire = axi_edge && arvalid === 1'b1 && arready === 1'b1;
+      r_fire = axi_edge && rvalid === 1'b1 && rready === 1'b1;
+      if (r_fire) begin
+        r_data_seen = rdata;
+      end
       check_pins();
       if (rst_n === 1'b1) begin
         score_cycle();
+      end
+
+      // Mark the slice quiet once every transfer is done and no write or read was taken for 32 edges
+      // The wait is longer than a write can take from acceptance to its bank behind a full collision FIFO.
+      if (wr_fire[0] || wr_fire[1] || rd_fire[0] || rd_fire[1]) begin
+        last_transfer = cycle;
+      end
+      pb_macro_clock_state::slice_quiet = rst_n === 1'b1 && agents_quiet() && model.drained()
+                                          && cycle - last_transfer >= QUIET_EDGES;
+      if (pb_macro_clock_state::slice_quiet) begin
+        quiet_cycles++;
       end
     end
   end
@@ -623,6 +669,151 @@ module pb_gate_tb;
     $display("gate: reset of %0d edges after %0d cycles of traffic, first transfers taken at r6", length, lead);
   endtask
 
+  // Read one register, and give the edges of its address handshake and of the rise of s_axi_rvalid
+  task automatic register_read(logic [7:0] address, output logic [31:0] value, output longint ar_cycle,
+                               output longint valid_cycle);
+    int waited;
+    value = 'x;
+    ar_cycle = -1;
+    valid_cycle = -1;
+    waited = 0;
+    while (!axi_edge) begin
+      step();
+    end
+    arvalid = 1;
+    araddr = address;
+    rready = 1;
+    while (waited < 100) begin
+      step();
+      waited++;
+      if (valid_cycle < 0 && rvalid === 1'b1) begin
+        valid_cycle = cycle;
+      end
+      if (ar_fire) begin
+        arvalid = 0;
+        ar_cycle = cycle;
+      end
+      if (r_fire) begin
+        rready = 0;
+        value = r_data_seen;
+        return;
+      end
+    end
+    arvalid = 0;
+    rready = 0;
+    fail($sformatf("register read of %h timed out", address));
+  endtask
+
+  // Read cells twice while a burst of writes fills one bank of another group, then read STATUS
+  // The second free of each cell cancels one write in STORED, so STORED reaches 0 while the group still holds
+  // writes. A write accepted at edge t reaches its bank at t+3 at the earliest and a group stores one write per
+  // cycle, so the accepted edges give the last edge at which a write is surely still held. A read whose window,
+  // from its address handshake to the rise of s_axi_rvalid, ends by that edge must find STATUS.idle at 0. Each
+  // trial repeats the case with the read started 0 to 5 edges after the last write, a whole read period.
+  task automatic idle_while_group_drains(int trials);
+    localparam int CELLS_READ = 16;
+    localparam int WRITE_DELAY = 16;
+    localparam int FIRST_STORE = 3;
+    localparam int OFFSETS = 6;
+    localparam logic [7:0] STATUS_ADDRESS = 8'h04;
+    for (int trial = 0; trial < trials; trial++) begin
+      int group;
+      int bank;
+      int decisive;
+      int wrong;
+      string reads;
+      group = trial % GROUPS;
+      bank = (trial / GROUPS) % 2;
+      decisive = 0;
+      wrong = 0;
+      reads = "";
+      for (int offset = 0; offset < OFFSETS; offset++) begin
+        address_t cells [$];
+        address_t writes [$];
+        longint accepts [$];
+        bit settled [longint];
+        longint last_store;
+        longint ar_cycle;
+        longint valid_cycle;
+        logic [31:0] value;
+        bit done;
+        bit held;
+        bit alone;
+
+        // Store cells in the two next groups, alternating so that the lanes' heads never share a return buffer
+        for (int k = 0; k < CELLS_READ; k++) begin
+          cells.push_back(cell_address((group + 1 + k % 2) % GROUPS, k % 4 / 2));
+          offer_write(k % 2, cells[k]);
+        end
+        wait_quiet();
+        step(IDLE_CYCLES / 4);
+
+        // Read each cell on both lanes and write as many cells into one bank of the group
+        for (int k = 0; k < CELLS_READ; k++) begin
+          writes.push_back(cell_address(group, bank));
+          offer_read(0, cells[k]);
+          offer_read(1, cells[k], k == 0 ? 1 : 0);
+          offer_write(k % 2, writes[k], k < 2 ? WRITE_DELAY : 0);
+        end
+
+        // Read STATUS a number of edges after the last write of the group
+        done = 0;
+        fork
+          begin
+            while (accepts.size() < CELLS_READ) begin
+              step();
+            end
+            step(offset);
+            register_read(STATUS_ADDRESS, value, ar_cycle, valid_cycle);
+            done = 1;
+          end
+          begin
+            while (!done) begin
+              step();
+              settled[cycle] = model.stored == 0 && model.drained();
+              for (int lane = 0; lane < 2; lane++) begin
+                if (wr_fire[lane] && int'(wr_addr[lane][1:0]) == group) begin
+                  accepts.push_back(cycle);
+                end
+              end
+            end
+          end
+        join
+        wait_quiet();
+
+        // Find the earliest edge at which the group can have stored its last write
+        last_store = -1;
+        foreach (accepts[k]) begin
+          last_store = accepts[k] + FIRST_STORE > last_store + 1 ? accepts[k] + FIRST_STORE : last_store + 1;
+        end
+
+        // Judge the read, and count it when STORED was 0 and nothing else was outstanding
+        held = ar_cycle >= 0 && valid_cycle >= 0 && valid_cycle <= last_store;
+        alone = held;
+        for (longint edge_cycle = ar_cycle; edge_cycle <= valid_cycle; edge_cycle++) begin
+          if (!settled.exists(edge_cycle) || !settled[edge_cycle]) alone = 0;
+        end
+        if (held && value[0] !== 1'b0) begin
+          wrong++;
+          reads = {reads, $sformatf(" %0d-%0d (store by %0d)", ar_cycle, valid_cycle, last_store)};
+        end
+        if (alone) begin
+          decisive++;
+        end
+      end
+
+      // Report each trial once
+      $display("busy: trial %0d group %0d bank %0d: %0d STATUS reads with only group writes held, %0d read idle",
+               trial, group, bank, decisive, wrong);
+      if (wrong > 0) begin
+        fail($sformatf("STATUS.idle read 1 while group %0d held writes, in reads%s", group, reads));
+      end
+      if (decisive == 0) begin
+        fail($sformatf("trial %0d had no STATUS read with STORED at 0 and only group writes held", trial));
+      end
+    end
+  endtask
+
   // Start-up
 
   function automatic void idle_pins();
@@ -640,6 +831,12 @@ module pb_gate_tb;
       fr_fire[lane] = 0;
       read_plain[lane] = 0;
     end
+    arvalid = 0;
+    araddr = '0;
+    rready = 0;
+    axi_edge = 0;
+    ar_fire = 0;
+    r_fire = 0;
     for (int group = 0; group < GROUPS; group++) begin
       next_row[group] = '{0, 0};
     end
@@ -647,6 +844,10 @@ module pb_gate_tb;
     release_cycle = -1;
     errors = 0;
     running = 0;
+    scan_en = 0;
+    idle_edges_seen = 0;
+    last_transfer = 0;
+    quiet_cycles = 0;
   endfunction
 
   task automatic power_up();
@@ -654,6 +855,7 @@ module pb_gate_tb;
     axi_rst_n = 0;
     step(6);
     running = 1;
+    pb_macro_clock_state::armed = 1;
     rst_n = 1;
     axi_rst_n = 1;
     release_cycle = cycle;
@@ -695,6 +897,9 @@ module pb_gate_tb;
         idle_bursts(3);
         reset_during_traffic(54, 2);
         isolated_accesses();
+      end
+      "busy": begin
+        idle_while_group_drains(8);
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
