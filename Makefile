@@ -74,7 +74,7 @@ $(BUILD)/%/5_stitch.odb: $(BUILD)/%/scan_stitch.stamp
 	@$(call run_layout,$*,scan_stitch)
 
 $(BUILD)/%/detail_place.stamp: $(BUILD)/%/5_stitch.odb FORCE
-	@scripts/content_stamp.sh $@ $< flow/detail_place.tcl constraints/$*.func.sdc $(call layout_inputs,$*)
+	@scripts/content_stamp.sh $@ $< flow/detail_place.tcl flow/spare_cells.tcl flow/spare_areas.tcl constraints/$*.func.sdc $(call layout_inputs,$*)
 $(BUILD)/%/6_place.odb $(BUILD)/%/place.def: $(BUILD)/%/detail_place.stamp
 	@$(call run_layout,$*,detail_place)
 

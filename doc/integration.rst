@@ -330,6 +330,32 @@ scan flops stay in the functional mode and are timed there, and the top
 declares no false path on them, because none has been proven. Holding
 ``scan_in`` at a static level during functional operation meets the budget.
 
+Spare cells and metal changes
+-----------------------------
+
+Every level carries spare gates and flops for a metal-only change, in small
+clusters with their own tie cells (see the specification, Spare cells). Each
+spare is named ``spare_<cluster>_<kind>_<number>``, and each tie cell
+``spare_<cluster>_tie_high_<number>`` or ``spare_<cluster>_tie_low_<number>``
+with its net named after it plus ``_net``. To use a spare, you disconnect its
+inputs from the tie nets, connect them and its output to the changed logic,
+and route the touched nets. A spare flop's clock pin must be moved from the
+low tie to the nearest clock leaf net. Spares are dont_touch in the
+databases, so you must lift that mark on the spares that you use.
+
+A metal-only change may alter only the layers that the level owns. Inside a
+partition that is M1 to M6, and it must keep the M5 and M6 straps and the M6
+supply pins. At the top it is M1 to M7 outside the partitions and M7 over
+them, keeping the M7 joins to the partitions' supply pins. M8 and M9 carry
+only the top's power mesh and never change. A change that crosses a
+partition boundary touches both levels and their views.
+
+The inventory below is generated from the final database of every level. It
+gives the kinds and counts, each cluster's position and tie cells, and the
+largest distance from a logic cell to a spare.
+
+.. include:: spare_cells.rst
+
 Power
 -----
 

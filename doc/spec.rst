@@ -563,6 +563,56 @@ under about 1,000 flops, so one load takes 10 us at the 100 MHz shift clock.
 ``scan_en`` drives the test enable of every clock gate and gets its own buffer
 tree.
 
+Spare cells
+-----------
+
+Every level carries spare cells for metal-only changes after tape-out. They
+are added in the detailed placement stage, once the logic is legal, so that no
+logic cell moves for them. The count is 1% of the level's placed logic cells
+at that point. Half of the spares are shared evenly among eight kinds (NAND2,
+NOR2, inverter, AOI, OAI, XOR or XNOR, buffer and flop), and the other half in
+proportion to each kind's count in the level's own logic. Each kind takes the
+master that the logic uses most, at the standard threshold (``_R``). Spare
+flops are plain DFFHQNx1, so the scan swap and stitch never see them.
+
+The spares stand in small clusters, one on each tile of 27 um that holds
+logic. A partition is tiled over its whole core. At the top the tiles cover
+only the spine and the west column, where the top's logic stands. Within a
+tile the cluster's anchor is the free bin of 1.08 um, on the rows and clear of
+every macro halo and blockage, that lies nearest to all of the tile's logic,
+with a penalty on crowded bins. A logic cell that lies more than 20 um from
+every anchor, such as one in the narrow channel between two macros, gets a
+cluster of its own, and the 5 um left to the limit serve the buffers that the
+clock tree and the repairs add later. Each spare then takes the free site
+nearest its anchor. Every logic cell must have a spare within 25 um, measured
+between cell centres. The floorplan check measures that on each partition's
+placed layout, and the spare inventory on the final layout of every level. At
+the top the port buffers in the margins and the cells in the channels lie
+outside the spine and the west column and are not held to that distance.
+
+Every spare input is tied. The first input of each gate goes to a TIEHIx1 and
+every other input to a TIELOx1 of the same cluster, so that both constants
+are at hand for a change. A tie cell drives at most twelve inputs. Outputs are
+left open. Spares, their tie cells and tie nets are dont_touch, so no repair,
+clock tree, hold repair or fill sizes, buffers or removes them. Later
+legalization can still move a spare by a few sites.
+
+A spare flop takes its clock from the cluster's low tie rather than from the
+clock tree. On the tree each spare flop would be a sink that the tree builder
+must balance and a clock pin of 0.45 fF switching at 1.125 GHz, although it
+stores nothing. A dont_touch flop on a clock net also stops the tree builder.
+Tied, the flop is no sink, so it stays dont_touch, and a change that uses it
+joins its clock pin to the nearest clock leaf net, which the same metal change
+routes. The timing run of that change must then check the new sink's skew.
+
+Spares are never counted as function. Spare flops are not functional flops
+and stay out of the scan chains and the flop counts. Spare cells and their
+ties are named ``spare_`` and counted apart from the logic cells in the placed
+cell table and in the cell mix, so they never count towards the cell estimate
+and never dilute the hold-buffer or SLVT share. Utilization at the floorplan
+is measured before they exist. The floorplan check holds the logic alone to
+the 56% floor and everything placed, spares included, to its ceiling.
+
 Floorplan
 ---------
 

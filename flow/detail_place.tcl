@@ -54,6 +54,9 @@ puts "place: $removed tie cells of macro pins merged"
 # Legalize
 detailed_placement
 optimize_mirroring
+
+# Add the spare cells
+source flow/spare_cells.tcl
 check_placement -verbose
 
 # Report timing
@@ -68,17 +71,22 @@ write_def $build/place.def
 write_verilog $build/place.v
 
 # Measure utilization
+# Spare cells and their ties count here, and are named apart.
 set cell_area 0.0
 set cell_count 0
+set spare_count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} continue
   set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
   incr cell_count
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_count
+  }
 }
 set row_area [row_area $block]
 set utilization [expr {100.0 * $cell_area / $row_area}]
-puts "place: $cell_count cells, [format %.1f $cell_area] um2, [format %.1f%% $utilization] of the rows"
+puts "place: $cell_count cells with $spare_count spares and their ties, [format %.1f $cell_area] um2, [format %.1f%% $utilization] of the rows"
 
 # Count SLVT cells
 set slvt_count 0

@@ -63,7 +63,7 @@ $(BUILD)/pb_top/5_stitch.odb: $(BUILD)/pb_top/scan_stitch.stamp
 	@$(call run_layout,pb_top,top_scan_stitch)
 
 $(BUILD)/pb_top/detail_place.stamp: $(BUILD)/pb_top/5_stitch.odb FORCE
-	@scripts/content_stamp.sh $@ $< flow/top_detail_place.tcl constraints/pb_top.func.sdc $(top_inputs)
+	@scripts/content_stamp.sh $@ $< flow/top_detail_place.tcl flow/spare_cells.tcl flow/spare_areas.tcl constraints/pb_top.func.sdc $(top_inputs)
 $(BUILD)/pb_top/6_place.odb $(BUILD)/pb_top/place.def: $(BUILD)/pb_top/detail_place.stamp
 	@$(call run_layout,pb_top,top_detail_place)
 

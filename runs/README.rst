@@ -83,6 +83,13 @@ pb_group    guard 30     GDS                  +12.1   0         +0.9   0        
 pb_group    release 1.1  GDS                  +13.0   0         +1.4   0         0      2,880.0  ``release_1.1.rst``
 pb_reorder  release 1.1  GDS                  +34.9   0         +12.5  0         0      3,679.4  ``release_1.1.rst``
 pb_top      release 1.1  GDS                  +55.9   0         +8.2   0         0      3,357.3  ``release_1.1.rst``
+pb_group    spares 1     GDS                  +1.0    0         -3.3   0         0      2,899.0  ``spare_cells.rst``
+pb_group    spares 2     GDS                  +20.4   0         +3.3   0         0      2,931.4  ``spare_cells.rst``
+pb_reorder  spares 2     GDS                  +29.4   0         +12.6  0         0      3,689.6  ``spare_cells.rst``
+pb_top      spares 2     GDS                  +27.7   0         +8.4   0         0      3,391.5  ``spare_cells.rst``
+pb_group    spares 3     GDS                  +19.5   0         +1.9   0         0      2,902.8  ``spare_cells.rst``
+pb_reorder  spares 3     GDS                  +29.4   0         +12.6  0         0      3,689.6  ``spare_cells.rst``
+pb_top      spares 3     GDS                  +35.3   0         +8.2   0         0      3,661.0  ``spare_cells.rst``
 ==========  ===========  ===================  ======  ========  =====  ========  =====  =======  =======================
 
 The synthesis slack comes from the synthesis timer, without wires. The

@@ -18,13 +18,19 @@ proc physical_only {master} {
 
 # Count the logic cells of the loaded layout
 # Macros, taps and fill stay out of every count, which leaves the
-# smallest base for both shares.
+# smallest base for both shares. Spare cells and their ties are counted
+# apart, because as standard threshold cells of no function they would
+# only dilute both shares.
 proc count_cells {} {
   global hold_pattern
-  set counts [dict create cells 0 area 0.0 slvt 0 hold 0 hold_area 0.0]
+  set counts [dict create cells 0 area 0.0 slvt 0 hold 0 hold_area 0.0 spares 0]
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [physical_only $master]} continue
+    if {[string match spare_* [$inst getName]]} {
+      dict incr counts spares
+      continue
+    }
     set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
     dict incr counts cells
     dict set counts area [expr {[dict get $counts area] + $area}]
@@ -94,10 +100,11 @@ puts $report "Layout                $source"
 puts $report "Logic cells           [dict get $counts cells], [format %.1f [dict get $counts area]] um2"
 puts $report "SLVT cells            [dict get $counts slvt], [format %.2f%% $slvt_share] of the cells, limit $slvt_limit%"
 puts $report "Hold buffers          $hold_text, limit $hold_limit% of the area"
+puts $report "Spare cells           [dict get $counts spares] with their ties, outside both shares"
 puts $report "Verdict               [expr {[llength $failures] ? "FAIL: [join $failures {; }]" : "pass"}]"
 close $report
 
-puts "cell mix: $level SLVT [format %.2f%% $slvt_share] of [dict get $counts cells] cells (limit $slvt_limit%), hold buffers $hold_text (limit $hold_limit%)"
+puts "cell mix: $level SLVT [format %.2f%% $slvt_share] of [dict get $counts cells] cells (limit $slvt_limit%), hold buffers $hold_text (limit $hold_limit%), [dict get $counts spares] spare cells apart"
 if {[llength $failures]} {
   error "cell mix: $level: [join $failures {; }]"
 }

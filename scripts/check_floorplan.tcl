@@ -4,6 +4,7 @@ set level $::env(LEVEL)
 set build $::env(BUILD_DIR)
 set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "$build/6_place.odb"}]
 source flow/$level/settings.tcl
+source flow/spare_areas.tcl
 read_db $database
 
 # Read the routing limits of the specification
@@ -35,10 +36,19 @@ foreach inst [$block getInsts] {
 }
 
 # Check utilization
+# Spare cells and their ties are summed apart. The floor holds the logic
+# alone, so that spares never lift a short floorplan over it, and the
+# ceiling holds everything placed.
 set cell_area 0.0
+set spare_area 0.0
 foreach inst $cells {
   set master [$inst getMaster]
-  set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
 }
 set row_area 0.0
 foreach row [$block getRows] {
@@ -46,10 +56,22 @@ foreach row [$block getRows] {
   set row_area [expr {$row_area + [microns [$box dx]] * [microns [$box dy]]}]
 }
 set utilization [expr {$cell_area / $row_area}]
-puts [format "check: utilization %.1f%% of the rows, target %.0f%%, ceiling %.0f%%" \
-  [expr {100 * $utilization}] [expr {100 * $target_utilization}] [expr {100 * $placed_utilization_ceiling}]]
-if {$utilization < $target_utilization || $utilization > $placed_utilization_ceiling} {
-  fail "utilization [format %.1f%% [expr {100 * $utilization}]] is out of range"
+set placed_utilization [expr {($cell_area + $spare_area) / $row_area}]
+puts [format "check: utilization %.1f%% of the rows without spares, %.1f%% with them, target %.0f%%, ceiling %.0f%%" \
+  [expr {100 * $utilization}] [expr {100 * $placed_utilization}] [expr {100 * $target_utilization}] [expr {100 * $placed_utilization_ceiling}]]
+if {$utilization < $target_utilization} {
+  fail "utilization [format %.1f%% [expr {100 * $utilization}]] without spares is below the target"
+}
+if {$placed_utilization > $placed_utilization_ceiling} {
+  fail "utilization [format %.1f%% [expr {100 * $placed_utilization}]] with spares is above the ceiling"
+}
+
+# Check the reach of the spare cells
+set reach [spare_reach $block]
+puts [format "check: spare cells in %d clusters, every logic cell within %.1f um of one (%s), limit %.0f um" \
+  [dict get $reach clusters] [dict get $reach worst_inside] [dict get $reach worst_inside_cell] $spare_reach_limit]
+if {!([dict get $reach worst_inside] <= $spare_reach_limit)} {
+  fail "a logic cell lies [dict get $reach worst_inside] um from the nearest spare cell"
 }
 
 # Check macros

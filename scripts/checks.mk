@@ -206,6 +206,8 @@ bad_bank_gate = $(call simulate_rtl,pb_gate_tb,$(bad_bank_gate_sources) $(rtl_mo
   tests/bench/pb_macro_clock_check.sv tests/bench/pb_gate_tb.sv +test=banks +seed=1)
 bad_utilization = LEVEL=pb_group DEF=tests/cases/bad_block.def LEFS="$(bad_lefs)" REPORT=$(CHECKS)/bad/utilization.rpt \
   TARGET_PCT=$(utilization_target_pct) TOLERANCE_PCT=$(utilization_tolerance_pct) $(layout) scripts/utilization.tcl
+bad_spares = LEVEL=pb_group DEF=tests/cases/spare_far.def LEFS="$(bad_lefs)" OUT=$(CHECKS)/bad/spares.txt \
+  $(layout) scripts/spare_inventory.tcl
 bad_cell_mix = LEVEL=pb_group DEF=tests/cases/bad_block.def LEFS="$(bad_lefs)" REPORT=$(CHECKS)/bad/cell_mix.rpt \
   HOLD_REPAIRED=1 HOLD_LIMIT_PCT=$(hold_buffer_limit_pct) SLVT_LIMIT_PCT=$(slvt_limit_pct) $(layout) scripts/cell_mix.tcl
 return_hold_case = tests/cases/return_hold
@@ -238,6 +240,8 @@ checks-bad-inputs: $(cell_models) FORCE
 	@echo "bad input: block with a nearly empty core, SLVT cells and hold buffers"
 	@$(call expect_failure,$(CHECKS)/bad/utilization.log,misses its target,$(bad_utilization))
 	@$(call expect_failure,$(CHECKS)/bad/cell_mix.log,exceeds,$(bad_cell_mix))
+	@echo "bad input: spare cluster far from the logic, without dont_touch"
+	@$(call expect_failure,$(CHECKS)/bad/spares.log,um from the nearest spare,$(bad_spares))
 	@echo "bad input: clock figures over their limits"
 	@$(call expect_failure,$(CHECKS)/bad/clock_limits.log,exceeds the limit,$(bad_clock_limits))
 	@echo "bad input: clock measurement of one corner only"
@@ -273,3 +277,24 @@ checks-bad-inputs: $(cell_models) FORCE
 	@echo "bad input: power breakdown on a partition report cut short"
 	@$(call expect_failure,$(CHECKS)/bad/power_unparsed.log,cannot be parsed,$(bad_power_unparsed))
 	@echo "bad input: every check failed as it must"
+
+# Spare cell inventory
+# Each level's final database gives its spares, their clusters and reach,
+# and the table for the integration notes is written from all three.
+spare_inventory_dir := $(CHECKS)/spares
+
+$(spare_inventory_dir)/%.txt: FORCE
+	@echo "spare inventory: $*"
+	@$(call require,$(BUILD)/$*/final.odb,spare inventory)
+	@mkdir -p $(@D)
+	@LEVEL=$* DATABASE=$(BUILD)/$*/final.odb OUT=$@ \
+	  $(layout) -log $(spare_inventory_dir)/$*.log scripts/spare_inventory.tcl > /dev/null \
+	  || { grep -E '^(spare|Error)' $(spare_inventory_dir)/$*.log; exit 1; }
+	@grep '^spare' $(spare_inventory_dir)/$*.log
+
+doc/spare_cells.rst: $(foreach level,$(LEVELS),$(spare_inventory_dir)/$(level).txt) scripts/spare_inventory_table.tcl
+	@tclsh scripts/spare_inventory_table.tcl $(spare_inventory_dir) $@
+
+spare-inventory: doc/spare_cells.rst
+
+.PHONY: spare-inventory

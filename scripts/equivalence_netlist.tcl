@@ -12,6 +12,26 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# Remove the spare cells and their tie nets
+# They have no function, and their flops would stand unmatched. Their
+# dont_touch mark is lifted first, in this session only.
+set spares 0
+set spare_nets [lsearch -all -inline -glob [lmap net [$block getNets] {$net getName}] spare_*]
+foreach name $spare_nets {
+  [$block findNet $name] setDoNotTouch 0
+}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 0
+    odb::dbInst_destroy $inst
+    incr spares
+  }
+}
+foreach name $spare_nets {
+  odb::dbNet_destroy [$block findNet $name]
+}
+puts "equivalence: $spares spare cells left out"
+
 # Write without taps, which have no function
 write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $::env(OUT)
 puts "equivalence: netlist written without scan outputs"

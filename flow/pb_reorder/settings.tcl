@@ -62,6 +62,25 @@ set macro_strap_width 0.216
 set place_density 0.65
 set placed_utilization_ceiling 0.64
 
+# Spare cells
+# About one cell in a hundred is a spare, in clusters of at least four on
+# tiles of 27 um, so that every logic cell has a cluster within 25 um. A
+# tie cell drives at most twelve spare inputs. Spares take free sites up
+# to 40 rows from their anchor. Logic that no tile's cluster reaches
+# within 20 um gets a cluster of its own, which leaves 5 um for the
+# buffers of later repairs.
+set spare_areas {core}
+set spare_share 0.01
+set spare_cluster_minimum 4
+set spare_tile_pitch 27.0
+set spare_bin 1.08
+set spare_bin_density 0.9
+set spare_density_penalty 4.0
+set spare_tie_fanout 12
+set spare_search_rows 40
+set spare_cover_distance 20.0
+set spare_reach_limit 25.0
+
 # Scan
 set scan_chains 5
 set max_chain_length 1100

@@ -54,6 +54,25 @@ set port_buffer BUFx4_ASAP7_75t_R
 set bare_net_span 150.0
 set return_buffer BUFx4f_ASAP7_75t_L
 
+# Spare cells
+# About one cell in a hundred is a spare, in clusters of at least four on
+# tiles of 27 um, so that every logic cell has a cluster within 25 um. A
+# tie cell drives at most twelve spare inputs. Spares take free sites up
+# to 40 rows from their anchor. Logic that no tile's cluster reaches
+# within 20 um gets a cluster of its own, which leaves 5 um for the
+# buffers of later repairs.
+set spare_areas {spine west_column}
+set spare_share 0.01
+set spare_cluster_minimum 4
+set spare_tile_pitch 27.0
+set spare_bin 1.08
+set spare_bin_density 0.9
+set spare_density_penalty 4.0
+set spare_tie_fanout 12
+set spare_search_rows 40
+set spare_cover_distance 20.0
+set spare_reach_limit 25.0
+
 # Scan
 # The top's own chains take the last five scan ports, after the chains of
 # the four groups and of pb_reorder.

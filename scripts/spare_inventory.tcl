@@ -1,0 +1,112 @@
+# Spare cell inventory of a level
+
+set level $::env(LEVEL)
+source flow/$level/settings.tcl
+source flow/spare_areas.tcl
+# Read the layout
+# A DEF comes with the kit's LEFs, and a database stands alone.
+if {[info exists ::env(DEF)]} {
+  foreach lef $::env(LEFS) {
+    read_lef $lef
+  }
+  read_def $::env(DEF)
+  set source $::env(DEF)
+} else {
+  read_db $::env(DATABASE)
+  set source $::env(DATABASE)
+}
+set block [ord::get_db_block]
+if {$block eq "NULL"} {
+  error "spare inventory: $source holds no design"
+}
+
+proc microns {dbu} {
+  ord::dbu_to_microns $dbu
+}
+
+# Collect the spares by cluster
+# Every spare must still be dont_touch and at standard threshold, with its
+# output free and its inputs on a spare tie net.
+set kinds {}
+set clusters {}
+set faults {}
+foreach inst [lsort -dictionary [lmap inst [$block getInsts] {$inst getName}]] {
+  if {![regexp {^spare_(\d+)_(.+)$} $inst -> cluster role]} continue
+  set inst [$block findInst $inst]
+  set master [[$inst getMaster] getName]
+  set box [$inst getBBox]
+  dict lappend clusters $cluster [list [$inst getName] $master [$box xCenter] [$box yCenter]]
+  if {[string match tie_* $role]} {
+    dict incr kinds "tie $master"
+  } else {
+    dict incr kinds $master
+  }
+  if {![$inst isDoNotTouch]} {
+    lappend faults "[$inst getName] is not dont_touch"
+  }
+  if {![string match *_ASAP7_75t_R $master]} {
+    lappend faults "[$inst getName] is $master, not a standard threshold cell"
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && ($net eq "NULL" || ![string match spare_*_tie_* [$net getName]])} {
+      lappend faults "[$inst getName]/[[$iterm getMTerm] getName] is not tied"
+    }
+    if {[$iterm isOutputSignal] && ![string match tie_* $role] && $net ne "NULL"} {
+      lappend faults "[$inst getName]/[[$iterm getMTerm] getName] drives [$net getName]"
+    }
+  }
+}
+if {![dict size $clusters]} {
+  error "spare inventory: $source has no spare cells"
+}
+
+# Measure the reach
+set reach [spare_reach $block]
+if {!([dict get $reach worst_inside] <= $spare_reach_limit)} {
+  lappend faults "[dict get $reach worst_inside_cell] lies [format %.1f [dict get $reach worst_inside]] um from the nearest spare, over the limit of $spare_reach_limit um"
+}
+
+# Write the inventory
+set out [open $::env(OUT) w]
+puts $out "level $level"
+puts $out "layers M1-$top_routing_layer"
+puts $out "reach [format %.1f [dict get $reach worst_inside]] [dict get $reach inside]"
+puts $out "reach_outside [format %.1f [dict get $reach worst_outside]] [dict get $reach outside]"
+dict for {kind count} $kinds {
+  puts $out "kind $kind\t$count"
+}
+dict for {cluster members} $clusters {
+  set x 0.0
+  set y 0.0
+  set ties {}
+  set cells {}
+  foreach member $members {
+    lassign $member name master cx cy
+    set x [expr {$x + [microns $cx]}]
+    set y [expr {$y + [microns $cy]}]
+    if {[string match *_tie_* $name]} {
+      lappend ties $name
+    } else {
+      lappend cells $master
+    }
+  }
+  set count [llength $members]
+  puts $out "cluster $cluster\t[format %.1f [expr {$x / $count}]]\t[format %.1f [expr {$y / $count}]]\t[llength $cells]\t[join $ties { }]"
+}
+close $out
+
+set tie_count 0
+dict for {kind count} $kinds {
+  if {[string match "tie *" $kind]} {
+    incr tie_count $count
+  }
+}
+puts "spare inventory: $level [expr {[tcl::mathop::+ {*}[dict values $kinds]] - $tie_count}] spares and $tie_count tie cells in [dict size $clusters] clusters, every logic cell of the spare areas within [format %.1f [dict get $reach worst_inside]] um, [dict get $reach outside] logic cells outside them within [format %.1f [dict get $reach worst_outside]] um"
+foreach fault [lrange $faults 0 9] {
+  puts "spare inventory: FAIL $fault"
+}
+if {[llength $faults]} {
+  error "spare inventory: $level has [llength $faults] faults in its spares"
+}
