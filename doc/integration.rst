@@ -70,6 +70,14 @@ and count twice in the chip. The top's models read the partitions' models of
 the same corner. The partitions' models come from the same script as the ones
 that the top is built on, and match them by content.
 
+The models carry the 5% derate of the level's constraints in their setup,
+hold, pulse width and period checks, and the 10% derate of the macros in the
+checks that reach a macro. Their delay arcs (clock to output and the clock
+tree arcs) carry no derate, because the writer leaves it out of them. Derate
+the cell's delay arcs in your own constraints with ``set_timing_derate
+-cell_delay``, as the top does for the partitions, and set no ``-cell_check``
+derate on the cell, which would count the derate of its checks twice.
+
 The constraints of each mode are read on the final layout at the slow corner
 and written out by the router. Every port budget therefore names the register
 clock pin that stands at the mean clock arrival, and the files need no script
@@ -109,42 +117,47 @@ Cells as placed
 Reading back the views
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``make handoff-readback`` reads the top's views as chip integration reads
-them and times the slice's ports against the specification's budgets. It
-takes nothing but the hand-off folder that ``READBACK_VIEWS`` names
-(``build/handoff`` by default) and compares the result with the sign-off
-run that ``READBACK_SIGNOFF`` names. Every view must match the SHA-256 in
-its manifest. The LEF's pins must match each corner's Liberty by name and
+``make handoff-readback`` reads the views of every level as chip integration
+reads them and times each level's ports against the specification's budgets.
+It takes nothing but the hand-off folder that ``READBACK_VIEWS`` names
+(``build/handoff`` by default). Every view must match the SHA-256 in its
+manifest. The LEF's pins must match each corner's Liberty by name and
 direction, and the GDS by metal, rectangle and label, and the GDS die area
 must equal the LEF's size.
 
 Each corner's timing view is read as a cell in a small wrapper, one corner
-and mode a session. The clock reaches the cell's ``clk`` pin without delay,
-so the view's own arcs carry the slice's tree. Each port's budget comes from
-the specification's limits, must equal the delay in the mode's constraints,
-and is placed at the clock arrival of the register that those constraints
-name as the mean. A session of its own finds that arrival at each corner on
-the slice's netlist and parasitics with the partitions' views. Inputs are
-driven by ``BUFx2_ASAP7_75t_R`` and outputs carry 5 fF. The AXI ports are
-timed at the AXI period in a session of their own, because the view gives
-their arcs against ``clk``. Setup and hold are reported for every port at
-all three corners.
+and mode a session. The clock port has the driving cell of the level's
+constraints, and the cell's delay arcs take the global derates of those
+constraints. Each port's budget comes from the specification's limits, must
+equal the delay in the mode's constraints, and is placed at the clock
+arrival of the register nearest the mean at that corner, as sign-off places
+it. A session of its own finds that register on the level's netlist and
+parasitics, with the partitions' views at the top. Inputs are driven by
+``BUFx2_ASAP7_75t_R`` and outputs carry 5 fF. The AXI ports are timed at the
+AXI period in a session of their own, because the view gives their arcs
+against ``clk``. Setup and hold are reported for every port at all three
+corners.
+
+A partition's views are held against its own sign-off run in
+``READBACK_SIGNOFF``. The top's views are held against flat timing of the
+slice in ``READBACK_FLAT`` at the slow and fast corners of the functional
+mode, and against its sign-off elsewhere. Flat timing counts each budget
+from the mean over every register of the slice, so each flat figure is
+first moved to the register that the views count from.
 
 The read-back fails when a view is missing or differs from its manifest,
 when a line of the LEF, of the constraints or of a timing report has no
-known form, when a budgeted pin has no arc, and when a port misses its
-budget. ``make checks-bad-readback`` runs it on a hand-off without its fast
-timing view, on an abstract with one pin moved and on a timing report with a
-malformed line, and each must fail.
+known form, when a budgeted pin has no arc, when a port of the top misses
+its budget, and when a port group reads more than 2 ps more slack in the
+view than its reference. ``make checks-bad-readback`` runs it on a hand-off
+without its fast timing view, on an abstract with one pin moved, on a timing
+report with a malformed line and on a ``pb_reorder`` report with 5 ps more
+hold on ``rd*``, and each must fail.
 
-Release 1.1 was read back by ``make handoff-readback`` on the hand-off
-folder and the ``pb_top`` sign-off run of the release build (release 1.0's
-views had passed the same read-back). Every
-view was read and the read-back passed. The table gives each port group's
-worst slack in ps, setup at the slow corner and hold at the fast corner.
-The sign-off figure of an input group is the worst endpoint whose worst
-path starts at one of its ports, and that of an output group the worst of
-its ports.
+The table gives each port group's worst slack in ps, setup at the slow
+corner and hold at the fast corner. The sign-off figure of an input group is
+the worst endpoint whose worst path starts at one of its ports, and that of
+an output group the worst of its ports.
 
 .. include:: handoff_readback.rst
 
@@ -155,20 +168,41 @@ The 18 pins without arcs are those that sign-off lists as unread inputs
 and 22 to 30) and constant outputs (``s_axi_bresp``, ``s_axi_rresp``).
 ``scan_en`` is held by case analysis in both modes and has no budget.
 
-In the read-back of release 1.0 the view read more slack than sign-off in
-two places. Hold on the inputs
-that enter ``pb_reorder`` (``rd*`` and ``eg*_ready``) and on ``scan_in`` is
-up to 19 ps better at the slow corner and 7.7 ps better at the fast corner,
-where hold is least. Setup on ``scan_in`` is up to 11.5 ps better at the
-fast corner. Every output and the AXI inputs read less slack in the view.
-Leave that much hold margin on those inputs when you time the chip on
-these views. The cause of the difference was not traced.
+Where the views read less
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The read-back does not time ``pb_group`` and ``pb_reorder`` on their own
-views, it uses the netlist and parasitics only to find the reference
-arrivals, and it compares the GDS only at the pins and the outline. The
-shift mode is timed on the functional arcs, because the view has one set of
-arcs for both modes.
+A view knows no clock path that its arcs share with the register that a
+budget counts from, so it gets no credit for clock reconvergence and reads
+less slack than its reference. The difference grows with the clock path that
+the two share. This is taken as the cause, and was not measured path by
+path. It is over 20 ps in these groups:
+
+- the outputs of ``pb_group``, by 27 to 33 ps, so its ``rt_*`` outputs read
+  -2.8 ps of hold at the fast corner where sign-off reads +11.2 ps;
+- the outputs of ``pb_reorder``, by 41 to 51 ps;
+- the outputs of ``pb_top``, by 51 to 69 ps against flat timing or sign-off;
+- the ``s_axi_*`` inputs of ``pb_top``, by up to 42 ps of setup and 36 ps of
+  hold, because the view gives their arcs against ``clk`` and the wrapper
+  clocks them at the AXI period from ``clk``'s pin.
+
+Every figure is from the read-back in the run record Timing views against
+the timing they stand for.
+
+Where the views read more
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's views read up to 9 ps more hold on the inputs and up to 15 ps
+more setup on the ``scan_*`` outputs than flat timing, and ``pb_reorder``'s views
+2.3 ps more hold on its ``g*_rt_*`` inputs at the slow corner than its
+sign-off, so the read-back fails on them. The causes found are the register
+that the read-back takes as nearest the mean (2.6 ps from sign-off's at the
+fast corner) and the top's extraction, on which its models are written and
+whose clock feed nets carry about 5% less capacitance than sign-off's. Time
+the chip against flat timing of the slice where these groups are close to
+their budgets.
+
+The shift mode is timed on the functional arcs, because the view has one
+set of arcs for both modes.
 
 Outline and pins
 ----------------

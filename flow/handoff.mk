@@ -97,36 +97,54 @@ doc/placed_cells.rst: $(foreach level,$(LEVELS),$(HANDOFF)/cells/$(level).txt) s
 
 placed-cells: doc/placed_cells.rst
 
-# Read back the top's views
-# The top's abstract, timing views and constraints are read as chip
+# Read back the views of every level
+# Each level's abstract, timing views and constraints are read as chip
 # integration would read them, from the hand-off folder alone, and its
-# ports are timed against the specification's budgets. Point
-# READBACK_VIEWS at another hand-off, such as a release's, and
-# READBACK_SIGNOFF at the sign-off run of the same databases.
+# ports are timed against the specification's budgets. A partition's
+# views are held against its own sign-off, and the top's against flat
+# timing of the slice, with its sign-off beside it. Point READBACK_VIEWS
+# at another hand-off, such as a release's, READBACK_SIGNOFF at the
+# sign-off runs of the same databases and READBACK_FLAT at their flat
+# timing.
 READBACK_VIEWS ?= $(HANDOFF)
-READBACK_SIGNOFF ?= $(BUILD)/signoff/pb_top
+READBACK_SIGNOFF ?= $(BUILD)/signoff
+READBACK_FLAT ?= $(CHECKS)/flat
 READBACK_DIR ?= $(CHECKS)/readback
 readback_corners := slow typical fast
 
-run_readback = STEP=$(1) MODE=$(2) CONTEXT=$(3) CORNER=$(4) VIEWS=$(READBACK_VIEWS) OUT_DIR=$(READBACK_DIR) \
-  PLATFORM_DIR=$(PLATFORM_DIR) $(layout) -log $(READBACK_DIR)/logs/$(1)_$(2)_$(3)_$(4).log \
+run_readback = LEVEL=$(5) STEP=$(1) MODE=$(2) CONTEXT=$(3) CORNER=$(4) VIEWS=$(READBACK_VIEWS) OUT_DIR=$(READBACK_DIR)/$(5) \
+  PLATFORM_DIR=$(PLATFORM_DIR) $(layout) -log $(READBACK_DIR)/$(5)/logs/$(1)_$(2)_$(3)_$(4).log \
   scripts/readback_timing.tcl > /dev/null \
-  || { grep -E '^(readback|Error)' $(READBACK_DIR)/logs/$(1)_$(2)_$(3)_$(4).log; exit 1; }; \
-  grep '^readback' $(READBACK_DIR)/logs/$(1)_$(2)_$(3)_$(4).log; \
-  if grep -E '$(flow_refused_messages)' $(READBACK_DIR)/logs/$(1)_$(2)_$(3)_$(4).log; then exit 1; fi
+  || { grep -E '^(readback|Error)' $(READBACK_DIR)/$(5)/logs/$(1)_$(2)_$(3)_$(4).log; exit 1; }; \
+  grep '^readback' $(READBACK_DIR)/$(5)/logs/$(1)_$(2)_$(3)_$(4).log; \
+  if grep -E '$(flow_refused_messages)' $(READBACK_DIR)/$(5)/logs/$(1)_$(2)_$(3)_$(4).log; then exit 1; fi
 
-handoff-readback: FORCE
-	@echo "readback: pb_top views in $(READBACK_VIEWS), sign-off run $(READBACK_SIGNOFF)"
-	@rm -rf $(READBACK_DIR)
-	@mkdir -p $(READBACK_DIR)/logs
-	@python3 scripts/readback_prepare.py $(READBACK_VIEWS) $(READBACK_DIR)
+readback_contexts = $(if $(filter pb_top,$(1)),func:clk func:axi shift:clk,func:clk shift:clk)
+
+define readback_rules
+readback-$(1): FORCE
+	@echo "readback: $(1) views in $(READBACK_VIEWS), sign-off run $(READBACK_SIGNOFF)/$(1)"
+	@rm -rf $(READBACK_DIR)/$(1)
+	@mkdir -p $(READBACK_DIR)/$(1)/logs
+	@python3 scripts/readback_prepare.py $(READBACK_VIEWS) $(READBACK_DIR)/$(1) $(1)
 	@for corner in $(readback_corners); do for mode in func shift; do \
-	  $(call run_readback,reference,$$mode,netlist,$$corner); done; done
-	@for corner in $(readback_corners); do for context in func:clk func:axi shift:clk; do \
-	  $(call run_readback,wrapper,$${context%:*},$${context#*:},$$corner); done; done
-	@PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/readback_layout.py $(READBACK_VIEWS)/pb_top/pb_top.lef $(READBACK_VIEWS)/pb_top/pb_top.gds \
-	  $(READBACK_DIR)/layout.rpt
-	@python3 scripts/readback_report.py $(READBACK_DIR) $(READBACK_SIGNOFF) $(READBACK_DIR)/pb_top.rpt $(READBACK_DIR)/readback.rst
+	  $$(call run_readback,reference,$$$${mode},netlist,$$$${corner},$(1)); done; done
+	@for corner in $(readback_corners); do for context in $(call readback_contexts,$(1)); do \
+	  $$(call run_readback,wrapper,$$$${context%:*},$$$${context#*:},$$$${corner},$(1)); done; done
+	@PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/readback_layout.py $(READBACK_VIEWS)/$(1)/$(1).lef $(READBACK_VIEWS)/$(1)/$(1).gds \
+	  $(READBACK_DIR)/$(1)/layout.rpt
+	@python3 scripts/readback_report.py $(READBACK_DIR)/$(1) $(1) $(READBACK_SIGNOFF)/$(1) $(READBACK_FLAT) \
+	  $(READBACK_DIR)/$(1)/$(1).rpt $(READBACK_DIR)/$(1)/table.tsv
+endef
+$(foreach level,$(LEVELS),$(eval $(call readback_rules,$(level))))
+
+# The make runs every level, and fails after the table when any failed.
+handoff-readback: FORCE
+	@rm -rf $(READBACK_DIR)
+	@failed=; for level in $(LEVELS); do $(MAKE) --no-print-directory readback-$$level || failed="$$failed $$level"; done; \
+	  python3 scripts/readback_table.py $(foreach level,$(LEVELS),$(READBACK_DIR)/$(level)/table.tsv) $(READBACK_DIR)/readback.rst \
+	  || exit 1; \
+	  if [ -n "$$failed" ]; then echo "readback: failed at$$failed"; exit 1; fi
 
 # Write the read-back table of the documents
 handoff-readback-table: FORCE
@@ -136,27 +154,34 @@ handoff-readback-table: FORCE
 
 # Read-back on bad views
 # A hand-off without its fast timing view, an abstract with one pin
-# moved and a timing report with a line of no known form must each stop
-# the read-back. The last two take the views and reports of a finished
+# moved, a timing report with a line of no known form and a partition
+# view that reads more hold than its sign-off must each stop the
+# read-back. The last three take the views and reports of a finished
 # read-back.
 bad_readback = $(CHECKS)/bad/readback
 
 checks-bad-readback: FORCE
-	@$(call require,$(READBACK_VIEWS)/pb_top/pb_top.lef $(READBACK_VIEWS)/pb_top/pb_top.gds $(READBACK_DIR)/ports.tsv,bad input)
+	@$(call require,$(READBACK_VIEWS)/pb_top/pb_top.lef $(READBACK_VIEWS)/pb_top/pb_top.gds $(READBACK_DIR)/pb_top/ports.tsv,bad input)
 	@rm -rf $(bad_readback)
 	@mkdir -p $(bad_readback)/views $(bad_readback)/reports
 	@for level in $(LEVELS); do mkdir -p $(bad_readback)/views/$$level; \
 	  ln -s $(abspath $(READBACK_VIEWS))/$$level/* $(bad_readback)/views/$$level/; done
 	@rm $(bad_readback)/views/pb_top/pb_top_fast.lib
 	@echo "bad input: hand-off without pb_top_fast.lib"
-	@$(call expect_failure,$(bad_readback)/missing.log,pb_top_fast.lib is missing,python3 scripts/readback_prepare.py $(bad_readback)/views $(bad_readback)/missing)
+	@$(call expect_failure,$(bad_readback)/missing.log,pb_top_fast.lib is missing,python3 scripts/readback_prepare.py $(bad_readback)/views $(bad_readback)/missing pb_top)
 	@awk -v pin=wr0_valid -v dy=0.144 -f tests/cases/readback_pin_moved.awk $(READBACK_VIEWS)/pb_top/pb_top.lef > $(bad_readback)/moved.lef
 	@echo "bad input: abstract with wr0_valid moved"
 	@$(call expect_failure,$(bad_readback)/moved.log,pin wr0_valid differs,PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/readback_layout.py $(bad_readback)/moved.lef $(READBACK_VIEWS)/pb_top/pb_top.gds $(bad_readback)/moved.rpt)
-	@cp $(READBACK_DIR)/*.tsv $(READBACK_DIR)/*.rpt $(bad_readback)/reports/
+	@cp $(READBACK_DIR)/pb_top/*.tsv $(READBACK_DIR)/pb_top/*.rpt $(bad_readback)/reports/
 	@cat tests/cases/readback_unparsed_line.rpt >> $(bad_readback)/reports/func_clk_slow.setup.rpt
 	@echo "bad input: timing report with a line of no known form"
-	@$(call expect_failure,$(bad_readback)/unparsed.log,cannot be parsed,python3 scripts/readback_report.py $(bad_readback)/reports $(READBACK_SIGNOFF) $(bad_readback)/unparsed.rpt $(bad_readback)/unparsed.rst)
+	@$(call expect_failure,$(bad_readback)/unparsed.log,cannot be parsed,python3 scripts/readback_report.py $(bad_readback)/reports pb_top $(READBACK_SIGNOFF)/pb_top $(READBACK_FLAT) $(bad_readback)/unparsed.rpt $(bad_readback)/unparsed.tsv)
+	@mkdir -p $(bad_readback)/optimistic
+	@cp $(READBACK_DIR)/pb_reorder/*.tsv $(READBACK_DIR)/pb_reorder/*.rpt $(bad_readback)/optimistic/
+	@awk -v prefix=rd -v shift=5.0 -f tests/cases/readback_optimistic.awk $(READBACK_DIR)/pb_reorder/func_clk_fast.hold.rpt \
+	  > $(bad_readback)/optimistic/func_clk_fast.hold.rpt
+	@echo "bad input: pb_reorder view with 5 ps more hold on rd* than its sign-off"
+	@$(call expect_failure,$(bad_readback)/optimistic.log,rd\* inputs read [0-9.]* ps more hold slack in the view than the reference at the fast corner,python3 scripts/readback_report.py $(bad_readback)/optimistic pb_reorder $(READBACK_SIGNOFF)/pb_reorder $(READBACK_FLAT) $(bad_readback)/optimistic.rpt $(bad_readback)/optimistic.tsv)
 
 checks-bad-inputs: checks-bad-readback
 
@@ -185,4 +210,5 @@ checks-bad-handoff: FORCE
 
 checks-bad-inputs: checks-bad-handoff
 
-.PHONY: handoff placed-cells checks-bad-handoff handoff-readback handoff-readback-table checks-bad-readback
+.PHONY: handoff placed-cells checks-bad-handoff handoff-readback handoff-readback-table checks-bad-readback \
+  $(foreach level,$(LEVELS),readback-$(level))

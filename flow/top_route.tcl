@@ -44,7 +44,24 @@ report_partition_clocks route_before_repair
 # cells that the repair adds are routed in a second, incremental pass.
 global_route -start_incremental
 repair_timing -setup -setup_margin 10
+
 repair_timing -hold -hold_margin $hold_margin
+
+# Pad the read requests for hold
+# With both corners loaded, this session places the rd* budgets at another
+# register than sign-off does at the fast corner, and reads about 5 ps more
+# hold on them. Their early budget is lowered by 13 ps for this repair
+# alone, so that sign-off keeps at least 8 ps. rd0_valid and rd1_valid also
+# carry the worst setup, so the pad is made of SLVT buffers, whose delay
+# grows least from the fast to the slow corner.
+set read_requests [get_ports {rd0_valid rd0_addr* rd1_valid rd1_addr*}]
+set slower_buffers [get_lib_cells {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L HB*_ASAP7_75t_R HB*_ASAP7_75t_L}]
+set_input_delay {*}[at_mean_arrival clk] -min -13 $read_requests
+set_dont_use $slower_buffers
+repair_timing -hold -hold_margin $hold_margin
+unset_dont_use $slower_buffers
+read_constraints
+read_spef $build/route.spef
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $build/reports/route.drc -bottom_routing_layer M2 -top_routing_layer $top_routing_layer \

@@ -93,6 +93,32 @@ foreach {corner extraction} $corners {
       record "$kind, u_group$g returns to u_reorder" $corner $worst [expr {min($worst, 0)}]
     }
   }
+
+  # Record each port's worst slack
+  # The read-back of the hand-off views takes these as the reference of
+  # the top's views, with the register clock arrival that each budget
+  # counts from here.
+  set arrivals [open $report_dir/reference_$corner.tsv w]
+  foreach clock {clk axi_clk} {
+    set pin [lindex [at_mean_arrival $clock] end]
+    with_output_to_variable text [list report_arrival -digits 4 $pin]
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+      error "flat: no rising $clock arrives at [get_full_name $pin]"
+    }
+    puts $arrivals [join [list $clock [get_full_name $pin] $early $late] \t]
+  }
+  close $arrivals
+  set ports [open $report_dir/ports_$corner.tsv w]
+  foreach port [get_ports *] {
+    set side [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+    foreach {check delay} {setup max hold min} {
+      with_output_to_variable text [list report_checks -path_delay $delay -corner $corner $side $port -format end -digits 3]
+      if {[regexp {\s(-?\d+\.\d+) \((?:MET|VIOLATED)\)} $text -> slack]} {
+        puts $ports [join [list [get_full_name $port] $check $slack] \t]
+      }
+    }
+  }
+  close $ports
 }
 puts $report ""
 puts $report "Verdict: [expr {[llength $failures] ? "FAIL\n  [join $failures "\n  "]" : "pass"}]"

@@ -7,12 +7,11 @@ import re
 import sys
 import tomllib
 
-views, out = sys.argv[1], sys.argv[2]
-level = "pb_top"
-partitions = ("pb_group", "pb_reorder")
+views, out, level = sys.argv[1], sys.argv[2], sys.argv[3]
+partitions = ("pb_group", "pb_reorder") if level == "pb_top" else ()
 corners = ("slow", "typical", "fast")
 modes = ("func", "shift")
-spec_files = ("signoff/pb_top.limits.toml", "constraints/pb_top.ports.toml")
+spec_files = (f"signoff/{level}.limits.toml", f"constraints/{level}.ports.toml")
 os.makedirs(out, exist_ok=True)
 failures = []
 
@@ -143,7 +142,9 @@ for mode in modes:
     delays, held = {}, set()
     with open(f"{views}/{level}/{level}.{mode}.sdc") as file:
         for number, line in enumerate(file, 1):
-            if line.startswith(("set_input_delay", "set_output_delay")):
+            if line.startswith("create_clock"):
+                held.update(re.findall(r"get_ports \{(\S+)\}", line))
+            elif line.startswith(("set_input_delay", "set_output_delay")):
                 match = delay_form.fullmatch(line.strip())
                 if not match:
                     fail(f"{level}.{mode}.sdc line {number} cannot be parsed: {line.strip()}")
@@ -174,7 +175,7 @@ for mode in modes:
         if "clock" in row:
             port_rows.append(row)
             timed += 1
-    print(f"readback: {level}.{mode}.sdc: {timed} ports with a budget, {len(held)} held by case analysis")
+    print(f"readback: {level}.{mode}.sdc: {timed} ports with a budget, {len(held)} clock ports or held by case analysis")
 stop()
 
 # Write the ports, clocks and wrapper

@@ -6,10 +6,12 @@ import re
 import sys
 import tomllib
 
-out, signoff_dir, report_path, table_path = sys.argv[1:5]
+out, level, signoff_dir, flat_dir, report_path, table_path = sys.argv[1:7]
 corners = {"slow": "SS", "typical": "TT", "fast": "FF"}
-contexts = {"func": ("clk", "axi"), "shift": ("clk",)}
+contexts = {"func": ("clk", "axi") if level == "pb_top" else ("clk",), "shift": ("clk",)}
+optimism_limit = 2.0
 failures = []
+notes = []
 
 
 def fail(text):
@@ -81,8 +83,43 @@ for mode in contexts:
                     key = (mode, corner, check, ports[(mode, port)][1], ports[(mode, port)][0])
                     signoff[key] = min(signoff.get(key, float("inf")), 1000 * float(slack))
 
+# Read the flat figures
+# The top's views stand for the slice as flat timing sees it, at the
+# corners and in the mode that flat timing covers. Each port's row gives
+# the worst path that starts or ends there.
+# Flat timing counts each budget from the mean over every register of
+# the slice, the views from the mean over the top's own registers. Each
+# flat figure is moved to the views' arrival before the two are compared.
+flat = {}
+if level == "pb_top":
+    for corner in ("slow", "fast"):
+        path = f"{flat_dir}/ports_{corner}.tsv"
+        arrivals_path = f"{flat_dir}/reference_{corner}.tsv"
+        if not os.path.isfile(path) or not os.path.isfile(arrivals_path):
+            fail(f"flat timing facts {path} or {arrivals_path} are missing")
+            continue
+        with open(arrivals_path) as file:
+            flat_arrival = {clock: (float(early), float(late)) for clock, pin, early, late in csv.reader(file, delimiter="\t")}
+        with open(f"{out}/reference_func_{corner}.tsv") as file:
+            view_arrival = {clock: (float(early), float(late)) for pin, clock, early, late in csv.reader(file, delimiter="\t")}
+        with open(path) as file:
+            for port, check, slack in csv.reader(file, delimiter="\t"):
+                if ("func", port) in ports:
+                    direction, group, clock = ports[("func", port)]
+                    early = view_arrival[clock][0] - flat_arrival[clock][0]
+                    late = view_arrival[clock][1] - flat_arrival[clock][1]
+                    shift = {("input", "hold"): early, ("input", "setup"): -late,
+                             ("output", "setup"): early, ("output", "hold"): -late}[(direction, check)]
+                    key = ("func", corner, check, group, direction)
+                    flat[key] = min(flat.get(key, float("inf")), float(slack) + shift)
+
+
+def reference(key):
+    return flat.get(key, signoff.get(key))
+
+
 # Read the pins that sign-off knows to carry no path
-with open("signoff/pb_top.toml", "rb") as file:
+with open(f"signoff/{level}.toml", "rb") as file:
     allowed = {name for entry in tomllib.load(file).get("allow", [])
                if entry["what"] in ("unread_input", "constant_output") for name in entry["names"]}
 
@@ -91,11 +128,12 @@ def exempt_pin(port):
     return port in allowed or re.sub(r"\[\d+\]$", "", port) in allowed
 
 # Judge each group at each corner
-lines = ["Read-back of the pb_top hand-off views against the specification's port budgets, in ps", "",
-         f"Views: {os.path.realpath(out)} (wrapper timing of pb_top_CORNER.lib)",
-         f"Sign-off: {os.path.realpath(signoff_dir)}", "",
+lines = [f"Read-back of the {level} hand-off views against the specification's port budgets, in ps", "",
+         f"Views: {os.path.realpath(out)} (wrapper timing of {level}_CORNER.lib)",
+         f"Sign-off: {os.path.realpath(signoff_dir)}",
+         f"Flat timing: {os.path.realpath(flat_dir) if level == 'pb_top' else 'none, the level is its own reference'}", "",
          f"{'Mode':6} {'Group':10} {'Dir':7} {'Budget':>7} {'Corner':8} {'Timed':>9} "
-         f"{'Setup view':>11} {'sign-off':>9} {'Hold view':>10} {'sign-off':>9}"]
+         f"{'Setup view':>11} {'flat':>7} {'sign-off':>9} {'Hold view':>10} {'flat':>7} {'sign-off':>9}"]
 table = []
 untimed_seen = set()
 for (mode, group, direction), entry in sorted(groups.items()):
@@ -107,38 +145,52 @@ for (mode, group, direction), entry in sorted(groups.items()):
             untimed = sorted(entry["ports"] - set(slacks))
             for port in untimed:
                 if not exempt_pin(port) and (mode, port, check) not in untimed_seen:
-                    fail(f"{port} has no {check} arc in pb_top_{corner}.lib ({mode} mode, budget {entry['budget']:.0f} ps)")
+                    fail(f"{port} has no {check} arc in {level}_{corner}.lib ({mode} mode, budget {entry['budget']:.0f} ps)")
                 untimed_seen.add((mode, port, check))
             worst[check] = min(slacks.values()) if slacks else None
             if worst[check] is None:
-                fail(f"{group} {direction}s have no {check} arc at all in pb_top_{corner}.lib")
-            elif worst[check] < 0:
+                fail(f"{group} {direction}s have no {check} arc at all in {level}_{corner}.lib")
+            elif worst[check] < 0 and (level == "pb_top" or (reference((mode, corner, check, group, direction)) or 0) < 0):
                 fail(f"{group} {direction}s miss {check} by {-worst[check]:.1f} ps at the {corner} corner, {mode} mode")
+            elif worst[check] < 0:
+                # A partition's view knows no clock path that its arcs share
+                # with the register that a budget counts from, so it can read
+                # below a budget that its sign-off meets.
+                notes.append(f"{group} {direction}s read {worst[check]:.1f} ps of {check} slack in the view at the "
+                             f"{corner} corner, {mode} mode, against {reference((mode, corner, check, group, direction)):.1f} ps")
             if (mode, corner, check, group, direction) not in signoff:
                 fail(f"sign-off gives no {check} figure for {group} {direction}s ({mode}, {corners[corner]})")
+            bound = reference((mode, corner, check, group, direction))
+            if worst[check] is not None and bound is not None and worst[check] - bound > optimism_limit:
+                fail(f"{group} {direction}s read {worst[check] - bound:.1f} ps more {check} slack in the view than "
+                     f"the reference at the {corner} corner, {mode} mode")
         timed = len([port for port in entry["ports"] if (mode, corner, "setup", port) in view])
 
         def figure(value):
             return "-" if value is None else f"{value:.1f}"
         setup_signoff = signoff.get((mode, corner, "setup", group, direction))
         hold_signoff = signoff.get((mode, corner, "hold", group, direction))
+        setup_flat = flat.get((mode, corner, "setup", group, direction))
+        hold_flat = flat.get((mode, corner, "hold", group, direction))
         lines.append(f"{mode:6} {group:10} {direction:7} {entry['budget']:7.0f} {corner:8} "
-                     f"{timed:>4}/{len(entry['ports']):<4} {figure(worst['setup']):>11} {figure(setup_signoff):>9} "
-                     f"{figure(worst['hold']):>10} {figure(hold_signoff):>9}")
-        table.append((mode, group, direction, entry["budget"], corner, worst, setup_signoff, hold_signoff,
-                      timed, len(entry["ports"])))
+                     f"{timed:>4}/{len(entry['ports']):<4} {figure(worst['setup']):>11} {figure(setup_flat):>7} "
+                     f"{figure(setup_signoff):>9} {figure(worst['hold']):>10} {figure(hold_flat):>7} {figure(hold_signoff):>9}")
+        table.append((mode, group, direction, entry["budget"], corner, worst, (setup_flat, setup_signoff),
+                      (hold_flat, hold_signoff), timed, len(entry["ports"])))
 
 exempt = sorted({port for mode, port, check in untimed_seen if exempt_pin(port)})
 lines += ["", f"Pins without arcs that sign-off lists as unread or constant: {', '.join(exempt) or 'none'}", ""]
+lines += [f"Pessimistic below budget: {note}" for note in notes] + [""]
 lines.append("Verdict: " + ("FAIL\n  " + "\n  ".join(failures) if failures else "pass"))
 with open(report_path, "w") as file:
     file.write("\n".join(lines) + "\n")
 
 # Write the table of the documents
 # The functional groups are shown at the slow corner for setup and the
-# fast corner for hold, and the scan ports in the shift mode.
+# fast corner for hold, and the scan ports in the shift mode. Each level's
+# rows are written alone, and the documents join the three.
 rows = []
-for mode, group, direction, budget, corner, worst, setup_signoff, hold_signoff, timed, total in table:
+for mode, group, direction, budget, corner, worst, setup_reference, hold_reference, timed, total in table:
     if (mode == "func" and group != "scan_*") or (mode == "shift" and group == "scan_*"):
         key = (mode, group, direction)
         row = next((row for row in rows if row["key"] == key), None)
@@ -146,32 +198,23 @@ for mode, group, direction, budget, corner, worst, setup_signoff, hold_signoff, 
             row = {"key": key, "budget": budget, "timed": f"{timed} of {total}"}
             rows.append(row)
         if corner == "slow":
-            row["setup"] = (worst["setup"], setup_signoff)
+            row["setup"] = (worst["setup"], *setup_reference)
         if corner == "fast":
-            row["hold"] = (worst["hold"], hold_signoff)
+            row["hold"] = (worst["hold"], *hold_reference)
 
 
 def cell(value):
     return "none" if value is None else f"{value:.1f}"
 
 
-header = ("Ports", "Mode", "Budget", "Timed pins", "Setup, view", "Setup, sign-off", "Hold, view", "Hold, sign-off")
-body = []
-for row in rows:
-    mode, group, direction = row["key"]
-    body.append((f"``{group}`` {direction}s", mode, f"{row['budget']:.0f}", row["timed"],
-                 cell(row["setup"][0]), cell(row["setup"][1]), cell(row["hold"][0]), cell(row["hold"][1])))
-widths = [max(len(item[index]) for item in [header] + body) for index in range(len(header))]
-rule = "  ".join("=" * width for width in widths)
 with open(table_path, "w") as file:
-    file.write(".. This table is generated by scripts/readback_report.py through make handoff-readback\n"
-               ".. and copied here by make handoff-readback-table.\n\n")
-    file.write(rule + "\n" + "  ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip() + "\n" + rule + "\n")
-    for item in body:
-        file.write("  ".join(text.ljust(width) for text, width in zip(item, widths)).rstrip() + "\n")
-    file.write(rule + "\n")
+    for row in rows:
+        mode, group, direction = row["key"]
+        print(level, f"``{group}`` {direction}s", mode, f"{row['budget']:.0f}", row["timed"],
+              *[cell(value) for value in row["setup"] + row["hold"]], sep="\t", file=file)
 
 print(f"readback: report in {report_path}")
 if failures:
     raise SystemExit(f"readback: {len(failures)} faults")
-print("readback: every budgeted port of the views meets its budget")
+print(f"readback: every budgeted port of the {level} views meets its budget and reads no more than "
+      f"{optimism_limit:.0f} ps over its reference")

@@ -7,7 +7,7 @@ set corner $::env(CORNER)
 set mode $::env(MODE)
 set platform $::env(PLATFORM_DIR)
 set library_dir $platform/lib/NLDM
-set level pb_top
+set level $::env(LEVEL)
 set process [dict get {slow SS typical TT fast FF} $corner]
 
 proc read_rows {path} {
@@ -18,10 +18,11 @@ proc read_rows {path} {
 }
 
 # Find the register clock arrival behind each reference pin
-# The slice's netlist is timed on its own parasitics with the
-# partitions' views of the corner. The clock port's driving cell is left
-# out, as it was when the timing view was written, so that the arrival
-# matches the view's arcs.
+# The level's netlist is timed on its own parasitics, the top with the
+# partitions' views of the corner. Sign-off finds the mean arrival at
+# each corner, while the hand-off constraints name the register of the
+# slow corner, so the register nearest the mean is found again here and
+# its arrival stands for the budget.
 if {$step eq "reference"} {
   foreach vt {RVT LVT SLVT} {
     read_liberty $library_dir/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
@@ -30,7 +31,11 @@ if {$step eq "reference"} {
     read_liberty $library_dir/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz
     read_liberty $library_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
   }
-  foreach partition {pb_group pb_reorder} {
+  source flow/$level/settings.tcl
+  foreach macro $macros {
+    read_liberty $library_dir/$macro.lib
+  }
+  foreach partition $blackboxes {
     read_liberty $views/$partition/${partition}_$corner.lib
   }
   read_verilog $views/$level/$level.v
@@ -41,20 +46,15 @@ if {$step eq "reference"} {
   set text [read $sdc_in]
   close $sdc_in
   set sdc_out [open $out/$level.$mode.$corner.sdc w]
-  set dropped 0
-  foreach line [split $text \n] {
-    if {[regexp {^set_driving_cell .*\[get_ports \{clk\}\]$} $line]} {
-      incr dropped
-      continue
-    }
-    puts $sdc_out $line
-  }
+  puts -nonewline $sdc_out $text
   close $sdc_out
-  if {$dropped != 1} {
-    error "readback: $level.$mode.sdc sets $dropped driving cells on clk, where one was expected"
+  if {![regexp {set_driving_cell [^\n]*\[get_ports \{clk\}\]} $text]} {
+    error "readback: $level.$mode.sdc sets no driving cell on clk"
   }
   read_sdc $out/$level.$mode.$corner.sdc
 
+  set ::clock_tree_built 1
+  source /opt/signoff/sdc.tcl
   set references [lsort -unique [regexp -all -inline {reference_pin \[get_pins \{[^\}]+\}\]} $text]]
   set arrivals [open $out/reference_${mode}_$corner.tsv w]
   foreach reference $references {
@@ -63,8 +63,13 @@ if {$step eq "reference"} {
     if {![regexp {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $report -> clock early late]} {
       error "readback: no rising clock arrives at $pin in the $mode mode"
     }
+    set nearest [lindex [at_mean_arrival $clock] end]
+    with_output_to_variable report [list report_arrival -digits 4 $nearest]
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $report -> early late]} {
+      error "readback: no rising $clock arrives at [get_full_name $nearest] in the $mode mode"
+    }
     puts $arrivals [join [list $pin $clock $early $late] \t]
-    puts "readback: $mode $corner reference $pin ($clock) early $early ps, late $late ps"
+    puts "readback: $mode $corner reference $pin ($clock) stands at [get_full_name $nearest], early $early ps, late $late ps"
   }
   close $arrivals
   exit
@@ -81,8 +86,8 @@ link_design ${level}_context
 # Clock the wrapper
 # The AXI ports are timed in a context of their own at the AXI period,
 # because the view gives their arcs against clk and every AXI edge is a
-# clk edge at the pin. The clock reaches the cell's pin without delay,
-# and the view adds the slice's own tree.
+# clk edge at the pin. The clock port has the driving cell of the
+# constraints, as in sign-off, and the view adds the level's own tree.
 set context $::env(CONTEXT)
 set clock_name [expr {$context eq "axi" ? "axi_clk" : "clk"}]
 foreach row [read_rows $out/clocks.tsv] {
@@ -97,6 +102,7 @@ if {[llength [all_clocks]] != 1} {
   error "readback: clocks.tsv gives no $clock_name in the $mode mode"
 }
 set_propagated_clock [all_clocks]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports clk]
 
 # Place each budget at the reference arrival
 # A late input arrives the budget after the reference pin's late clock,
@@ -107,6 +113,23 @@ set references {}
 foreach row [read_rows $out/reference_${mode}_$corner.tsv] {
   lassign $row pin clock early late
   dict set references $pin [list $early $late]
+}
+
+# Derate the cell's delay arcs
+# The view's checks carry the level's derates, and its delay arcs none, so
+# the cell gets the global derates of the level's constraints on its
+# delays alone, as a chip would give it.
+set sdc_in [open $views/$level/$level.$mode.sdc]
+set derates 0
+foreach line [split [read $sdc_in] \n] {
+  if {[regexp {^set_timing_derate (?:-cell_delay )?-(early|late) ([0-9.]+)$} $line -> side value]} {
+    set_timing_derate -cell_delay -$side $value
+    incr derates
+  }
+}
+close $sdc_in
+if {$derates != 2} {
+  error "readback: $level.$mode.sdc gives $derates global derates, where an early and a late one were expected"
 }
 set constrained 0
 foreach row [read_rows $out/ports.tsv] {
