@@ -59,9 +59,19 @@ set_timing_derate -late -cell_delay 1.10 $macro_cells
 # insertion limit. Registers take their clock pins, macros every clock
 # pin (both ports of a regfile).
 set macros [get_cells -hierarchical -filter "ref_name =~ fake*" *]
-set sinks [lmap pin [all_registers -clock_pins] {
-  expr {[string match fake* [get_property [get_cells -of_objects $pin] ref_name]] ? [continue] : $pin}
-}]
+# Spare flops have their clock tied low, so they are counted apart and
+# are no sinks.
+set spare_flops 0
+set sinks {}
+foreach pin [all_registers -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {[string match fake* [get_property $cell ref_name]]} continue
+  if {[regexp {(^|/)spare_\d+_flop_\d+$} [get_full_name $cell]]} {
+    incr spare_flops
+    continue
+  }
+  lappend sinks $pin
+}
 foreach macro $macros {
   foreach pin [get_pins -of_objects $macro] {
     if {[get_property $pin is_clock]} {
@@ -79,7 +89,7 @@ foreach pin $sinks {
   }
   dict set arrival $name [list $clock [expr {($early + $late) / 2}] $late]
 }
-puts "clock: [dict size $arrival] sinks, [llength $macros] macros among them"
+puts "clock: [dict size $arrival] sinks, [llength $macros] macros among them, $spare_flops spare flops left out"
 
 # Sort the sinks by level and kind
 # A sink belongs to the partition instance whose name it starts with,
