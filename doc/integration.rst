@@ -175,31 +175,36 @@ A view knows no clock path that its arcs share with the register that a
 budget counts from, so it gets no credit for clock reconvergence and reads
 less slack than its reference. The difference grows with the clock path that
 the two share. This is taken as the cause, and was not measured path by
-path. It is over 20 ps in these groups:
+path. In the table it is over 20 ps in these groups:
 
-- the outputs of ``pb_group``, by 27 to 33 ps, so its ``rt_*`` outputs read
-  -2.8 ps of hold at the fast corner where sign-off reads +11.2 ps;
-- the outputs of ``pb_reorder``, by 41 to 51 ps;
-- the outputs of ``pb_top``, by 51 to 69 ps against flat timing or sign-off;
-- the ``s_axi_*`` inputs of ``pb_top``, by up to 42 ps of setup and 36 ps of
-  hold, because the view gives their arcs against ``clk`` and the wrapper
-  clocks them at the AXI period from ``clk``'s pin.
-
-Every figure is from the read-back in the run record Timing views against
-the timing they stand for.
+- every output group of ``pb_group``, by 31 to 32 ps of setup, so its
+  ``rt_*`` outputs read -0.6 ps of hold at the fast corner where sign-off
+  reads +13.6 ps;
+- every output group of ``pb_reorder``, by 41 to 48 ps of setup and 21 to
+  25 ps of hold;
+- the ``s_axi_*`` outputs of ``pb_top``, by 60.7 ps of setup and 35.6 ps of
+  hold against flat timing, because the view gives their arcs against
+  ``clk`` and the wrapper clocks them at the AXI period from ``clk``'s pin;
+- the ``scan_*`` outputs of ``pb_top`` in the shift mode, by 64.0 ps of
+  setup and 39.6 ps of hold against sign-off.
 
 Where the views read more
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The top's views read up to 9 ps more hold on the inputs and up to 15 ps
-more setup on the ``scan_*`` outputs than flat timing, and ``pb_reorder``'s views
-2.3 ps more hold on its ``g*_rt_*`` inputs at the slow corner than its
-sign-off, so the read-back fails on them. The causes found are the register
-that the read-back takes as nearest the mean (2.6 ps from sign-off's at the
-fast corner) and the top's extraction, on which its models are written and
-whose clock feed nets carry about 5% less capacitance than sign-off's. Time
-the chip against flat timing of the slice where these groups are close to
-their budgets.
+The read-back of release 1.2 fails at two levels. ``pb_reorder``'s views
+read up to 7.4 ps more hold than its sign-off at the slow corner (the
+ungrouped inputs 7.4 ps, ``rd_hold`` 4.2 ps and ``rd*`` 3.5 ps) and
+2.7 ps more setup on ``scan_*`` inputs, and its sign-off gives no setup
+figure for ``rd_hold``. ``pb_top``'s views read up to 6.7 ps more hold on
+``rd*``, 5.8 ps on ``eg*`` and 6.3 ps on ``s_axi_*`` inputs than flat
+timing at the fast corner, and 10.6 ps more setup on the ``scan_*``
+outputs. The causes found are the register that the read-back takes as
+nearest the mean (2.6 ps from sign-off's at the fast corner in the run
+record Timing views against the timing they stand for) and the top's
+extraction, on which its models are written and whose clock feed nets carry
+about 5% less capacitance than sign-off's. Until these are closed, take
+6.7 ps less hold on those inputs than the views give, or time the chip
+against flat timing of the slice.
 
 The shift mode is timed on the functional arcs, because the view has one
 set of arcs for both modes.
@@ -398,8 +403,8 @@ on M9. The specification's static drop of 2% per rail is shared between the
 levels, because their drops add: 0.6% inside each partition and 1.4% across
 the top, with the partitions' power drawn through it.
 
-Power comes from the whole sign-off runs of release 1.1 (commit
-``46a0846``, run record Release 1.1), at the typical corner on the activity
+Power comes from the whole sign-off runs of release 1.2 (commit
+``7aab3d9``, run record Release 1.2), at the typical corner on the activity
 of the testbench's workload over its 1500 measured cycles (326.819 to
 1660.319 ns), where the slice accepts 1.997 writes and 1.747 reads a cycle.
 Macro power, and with it every drop, is an estimate (see Estimates). Each
@@ -409,14 +414,15 @@ each return buffer clocks its regfiles through a write gate and a read gate.
 =====================  ==========  ==============  ===========  =====================  ==========
 Level                  Total       Standard cells  Macros       Static drop            Limit
 =====================  ==========  ==============  ===========  =====================  ==========
-``pb_group``, each     35.55 mW    11.27 mW        24.27 mW     0.38%                  0.6%
-``pb_reorder``         94.19 mW    17.58 mW        76.61 mW     0.26%                  0.6%
-``pb_top``, own cells  17.50 mW    17.50 mW                     0.78%                  1.4%
-Slice                  253.87 mW   80.16 mW        173.71 mW
+``pb_group``, each     35.53 mW    11.25 mW        24.27 mW     0.35%                  0.6%
+``pb_reorder``         94.04 mW    17.44 mW        76.60 mW     0.26%                  0.6%
+``pb_top``, own cells  18.66 mW    18.66 mW                     0.86%                  1.4%
+Slice                  254.80 mW   81.12 mW        173.69 mW
 =====================  ==========  ==============  ===========  =====================  ==========
 
 On the same window release 1.0 drew 45.56, 123.32 and 17.66 mW, 323.24 mW
-for the slice (run record Power baseline of release 1.0).
+for the slice (run record Power baseline of release 1.0), and release 1.1
+35.55, 94.19 and 17.50 mW, 253.87 mW for the slice.
 
 The top's grid joins each partition's M6 supply pins from M7 straps of the
 two supplies that alternate every 2.7 um, because sign-off feeds a
@@ -439,14 +445,16 @@ return with that lead.
 What is open
 ------------
 
-Every level gives ``SIGNOFF PASS`` in the release run of release 1.1, the
+Every level gives ``SIGNOFF PASS`` in the release run of release 1.2, the
 project's own checks pass on its build, and the views are built from that
-run's databases. The read request inputs (``rd*``) keep only 3.0 ps of hold
-at the fast corner at sign-off, against 7.4 ps in release 1.0, and
-``pb_group``'s setup is 1.0 ps below release 1.0's. The return-buffer lead
-is 33.6 to 65.6 ps at the slow corner and 12.9 to 50.3 ps at the fast
-corner, outside its aim of 30 to 40 ps. It is an aim of the clock build and
-not a bar, and the returns keep at least 71.4 ps of hold at the fast corner.
+run's databases. ``pb_top``'s setup is +19.3 ps at sign-off, 45.1 ps below
+release 1.1's, on the read request inputs (``rd*``) into ``pb_reorder``,
+whose hold is now +14.4 ps. The read-back finds the views of ``pb_reorder``
+and ``pb_top`` more optimistic than their reference by up to 7.4 and
+10.6 ps (see Where the views read more). The return-buffer lead is 46.5 to
+64.5 ps at the slow corner and 18.2 to 51.5 ps at the fast corner, outside
+its aim of 30 to 40 ps. It is an aim of the clock build and not a bar, and
+the returns keep at least 81.3 ps of hold at the fast corner.
 
 Macro timing and power remain estimates until the memories' own views are
 available.

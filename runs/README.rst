@@ -91,6 +91,9 @@ pb_group    spares 3     GDS                  +19.5   0         +1.9   0        
 pb_reorder  spares 3     GDS                  +29.4   0         +12.6  0         0      3,689.6  ``spare_cells.rst``
 pb_top      spares 3     GDS                  +35.3   0         +8.2   0         0      3,661.0  ``spare_cells.rst``
 pb_top      rd* padding  GDS                  +38.8   0         +10.4  0         0      3,357.7  ``handoff_views_1.2.rst``
+pb_group    release 1.2  GDS                  +19.5   0         +1.9   0         0      2,902.8  ``release_1.2.rst``
+pb_reorder  release 1.2  GDS                  +29.4   0         +12.6  0         0      3,689.6  ``release_1.2.rst``
+pb_top      release 1.2  GDS                  +17.9   0         +9.6   0         0      3,661.3  ``release_1.2.rst``
 ==========  ===========  ===================  ======  ========  =====  ========  =====  =======  =======================
 
 The synthesis slack comes from the synthesis timer, without wires. The
