@@ -17,6 +17,14 @@ layout = $(ROUTER) -exit -no_splash -threads $(THREADS)
 # Pictures come from OpenROAD, because the router draws none
 picture = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -gui
 
+# Extraction of routed levels comes from OpenROAD, as in sign-off
+# On the same DEF and rules the router's extractor gives 5 to 7% more
+# wire capacitance than sign-off's (tools/logs/timing_against_signoff.txt).
+extractor = openroad -exit -no_splash -threads $(THREADS)
+
+# Timing settings that make the router's timer read as sign-off's
+export TIMING_HOOK := tools/timing.tcl
+
 # Equivalence
 equivalence = $(EQUIVALENCE) --config
 
