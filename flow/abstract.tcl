@@ -51,19 +51,22 @@ foreach line [split [read $sdc_in] \n] {
 }
 close $sdc_in
 close $sdc_out
+
+# Read the extracted wires around the constraints
+# The wires are the level's extraction from its final DEF, the one that
+# sign-off also times (flow/extract.tcl). The constraints place budgets at
+# the mean register clock arrival, which needs the wires, and loads that
+# they set are timed rightly only once the wires are read again.
+source $::env(TIMING_HOOK)
+read_spef $::env(SPEF)
 set ::clock_tree_built 1
 read_sdc $build/abstract/$level.$view.sdc
 set_propagated_clock [all_clocks]
-
-# Extract the routed wires
-# A short left by the router only warns here, so that a partition that is
-# not yet clean still gives the top its views.
-source $platform/setRC.tcl
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+read_spef $::env(SPEF)
 
 # Write the timing view
 write_timing_model -library_name ${level}_$view $build/${level}_$view.lib
-puts "abstract: ${level}_$view.lib from [file tail $::env(DATABASE)], extracted wires, propagated clocks"
+puts "abstract: ${level}_$view.lib from [file tail $::env(DATABASE)] and [file tail $::env(SPEF)], propagated clocks"
 
 # Record the clock latencies behind the clk pin
 # The top tree balances each partition against these: the registers'

@@ -11,8 +11,8 @@ handoff_modes := func shift
 # manifest is removed, so that its older views are not taken as current.
 $(HANDOFF)/%/database.stamp: FORCE
 	@scripts/check_database.sh $(BUILD) $* || { rm -f $(@D)/manifest.toml; exit 1; }
-	@scripts/content_stamp.sh $@ $(BUILD)/$*/final.odb $(BUILD)/$*/final.gds \
-	  flow/handoff_views.tcl flow/abstract.tcl constraints/$*.func.sdc constraints/$*.shift.sdc
+	@scripts/content_stamp.sh $@ $(BUILD)/$*/final.odb $(BUILD)/$*/final.def $(BUILD)/$*/final.gds \
+	  flow/handoff_views.tcl flow/abstract.tcl flow/extract.tcl $(TIMING_HOOK) constraints/$*.func.sdc constraints/$*.shift.sdc
 
 run_handoff = echo "handoff: $(1) $(2)"; \
   mkdir -p $(HANDOFF)/$(1) $(HANDOFF)/logs; \
@@ -27,8 +27,8 @@ run_handoff = echo "handoff: $(1) $(2)"; \
 # the ones that the top is built on, each corner in a session of its own.
 run_partition_abstract = echo "handoff: $(1) $(2)"; \
   mkdir -p $(HANDOFF)/$(1) $(HANDOFF)/logs; \
-  LEVEL=$(1) VIEW=$(2) BUILD_DIR=$(HANDOFF)/$(1) DATABASE=$(BUILD)/$(1)/final.odb PLATFORM_DIR=$(PLATFORM_DIR) \
-  $(layout) -log $(HANDOFF)/logs/$(1)_$(2).log flow/abstract.tcl > /dev/null \
+  LEVEL=$(1) VIEW=$(2) BUILD_DIR=$(HANDOFF)/$(1) DATABASE=$(BUILD)/$(1)/final.odb SPEF=$(HANDOFF)/extraction/$(1).spef \
+  PLATFORM_DIR=$(PLATFORM_DIR) $(layout) -log $(HANDOFF)/logs/$(1)_$(2).log flow/abstract.tcl > /dev/null \
   || { tail -20 $(HANDOFF)/logs/$(1)_$(2).log; exit 1; }; \
   grep -E '^abstract: ' $(HANDOFF)/logs/$(1)_$(2).log | sed 's/^abstract:/handoff:/'; \
   if grep -E '$(flow_refused_messages)' $(HANDOFF)/logs/$(1)_$(2).log; then exit 1; fi
@@ -37,7 +37,7 @@ define partition_handoff_rules
 $(HANDOFF)/$(1)/$(1).lef: $(HANDOFF)/$(1)/database.stamp
 	@$$(call run_partition_abstract,$(1),lef)
 
-$(HANDOFF)/$(1)/$(1)_%.lib: $(HANDOFF)/$(1)/database.stamp
+$(HANDOFF)/$(1)/$(1)_%.lib: $(HANDOFF)/$(1)/database.stamp $(HANDOFF)/extraction/$(1).spef
 	@$$(call run_partition_abstract,$(1),$$*)
 endef
 $(foreach level,$(PARTITIONS),$(eval $(call partition_handoff_rules,$(level))))
@@ -53,8 +53,13 @@ $(HANDOFF)/pb_top/pb_top_%.lib: $(HANDOFF)/pb_top/database.stamp $(HANDOFF)/pb_t
 	@$(call run_handoff,pb_top,lib_$*,VIEW=$*)
 
 # Netlists, parasitics and constraints of every level
-# Each corner is extracted in a session of its own. The constraints of a
-# mode are read on the final layout and written out resolved.
+# Each level is extracted once from its final DEF, as sign-off extracts
+# it, and the kit's one set of rules gives every corner the same wires.
+# The constraints of a mode are read on the final layout and written out
+# resolved.
+$(HANDOFF)/extraction/%.spef: $(HANDOFF)/%/database.stamp
+	@$(call run_extract,$*,$@,$(HANDOFF)/logs/$*_extract.log)
+
 define level_handoff_rules
 $(HANDOFF)/$(1)/$(1).gds: $(HANDOFF)/$(1)/database.stamp
 	@echo "handoff: $(1).gds from $(BUILD)/$(1)/final.gds"
@@ -63,8 +68,9 @@ $(HANDOFF)/$(1)/$(1).gds: $(HANDOFF)/$(1)/database.stamp
 $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).physical.v &: $(HANDOFF)/$(1)/database.stamp
 	@$$(call run_handoff,$(1),netlist,VIEW=netlist)
 
-$(HANDOFF)/$(1)/$(1)_%.spef: $(HANDOFF)/$(1)/database.stamp $(if $(filter pb_top,$(1)),$(foreach level,$(PARTITIONS),$(HANDOFF)/$(level)/$(level)_%.lib))
-	@$$(call run_handoff,$(1),spef_$$*,VIEW=spef CORNER=$$*)
+$(HANDOFF)/$(1)/$(1)_%.spef: $(HANDOFF)/extraction/$(1).spef
+	@echo "handoff: $(1)_$$*.spef from the extraction of $(BUILD)/$(1)/final.def"
+	@cp $$< $$@
 
 $(HANDOFF)/$(1)/$(1).%.sdc: $(HANDOFF)/$(1)/database.stamp $(HANDOFF)/$(1)/$(1)_slow.spef
 	@$$(call run_handoff,$(1),sdc_$$*,VIEW=sdc MODE=$$*)
@@ -113,6 +119,7 @@ READBACK_DIR ?= $(CHECKS)/readback
 readback_corners := slow typical fast
 
 run_readback = LEVEL=$(5) STEP=$(1) MODE=$(2) CONTEXT=$(3) CORNER=$(4) VIEWS=$(READBACK_VIEWS) OUT_DIR=$(READBACK_DIR)/$(5) \
+  SIGNOFF_RUN=$(READBACK_SIGNOFF)/$(5) \
   PLATFORM_DIR=$(PLATFORM_DIR) $(layout) -log $(READBACK_DIR)/$(5)/logs/$(1)_$(2)_$(3)_$(4).log \
   scripts/readback_timing.tcl > /dev/null \
   || { grep -E '^(readback|Error)' $(READBACK_DIR)/$(5)/logs/$(1)_$(2)_$(3)_$(4).log; exit 1; }; \

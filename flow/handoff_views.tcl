@@ -40,21 +40,6 @@ if {$view eq "netlist"} {
   exit
 }
 
-# Extract the routed wires of one corner
-# The kit gives one set of extraction rules, so the wire values are the same
-# at every corner. The corner's cells are read first, because without them
-# the extraction leaves out the via resistance.
-if {$view eq "spef"} {
-  set corner $::env(CORNER)
-  read_corner $corner
-  read_db $::env(DATABASE)
-  source $platform/setRC.tcl
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $out/${level}_$corner.spef
-  puts "handoff: ${level}_$corner.spef"
-  exit
-}
-
 # Write the constraints of one mode
 # The port budgets refer to the mean register clock arrival, which the
 # block's constraints find on the built tree. Reading them on the final
@@ -64,6 +49,7 @@ if {$view eq "sdc"} {
   set mode $::env(MODE)
   read_corner slow
   read_db $::env(DATABASE)
+  source $::env(TIMING_HOOK)
   read_spef $out/${level}_slow.spef
   set ::clock_tree_built 1
   read_sdc constraints/$level.$mode.sdc
@@ -88,6 +74,7 @@ if {$view eq "lef"} {
 set corner $view
 read_corner $corner
 read_db $::env(DATABASE)
+source $::env(TIMING_HOOK)
 read_spef $out/${level}_$corner.spef
 file mkdir $out/abstract
 set sdc_in [open constraints/$level.func.sdc]
@@ -102,5 +89,6 @@ close $sdc_out
 set ::clock_tree_built 1
 read_sdc $out/abstract/$level.$corner.sdc
 set_propagated_clock [all_clocks]
+read_spef $out/${level}_$corner.spef
 write_timing_model -library_name ${level}_$corner $out/${level}_$corner.lib
-puts "handoff: ${level}_$corner.lib from [file tail $::env(DATABASE)], extracted wires, propagated clocks"
+puts "handoff: ${level}_$corner.lib from [file tail $::env(DATABASE)] and ${level}_$corner.spef, propagated clocks"

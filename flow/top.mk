@@ -9,17 +9,36 @@ abstract_corners := slow typical fast
 
 run_abstract = echo "abstract: $(1) $(2)"; \
   mkdir -p $(BUILD)/$(1)/abstract $(BUILD)/$(1)/logs; \
-  LEVEL=$(1) VIEW=$(2) BUILD_DIR=$(BUILD)/$(1) DATABASE=$(BUILD)/$(1)/final.odb PLATFORM_DIR=$(PLATFORM_DIR) \
+  LEVEL=$(1) VIEW=$(2) BUILD_DIR=$(BUILD)/$(1) DATABASE=$(BUILD)/$(1)/final.odb SPEF=$(BUILD)/$(1)/extracted.spef \
+  PLATFORM_DIR=$(PLATFORM_DIR) \
   $(layout) -log $(BUILD)/$(1)/logs/abstract_$(2).log flow/abstract.tcl > /dev/null \
   || { tail -20 $(BUILD)/$(1)/logs/abstract_$(2).log; exit 1; }; \
   grep -E '^abstract: ' $(BUILD)/$(1)/logs/abstract_$(2).log; \
   if grep -E '$(flow_refused_messages)' $(BUILD)/$(1)/logs/abstract_$(2).log; then exit 1; fi
 
+# Extraction
+# Each routed level is extracted once from its final DEF, in the session
+# that sign-off's extraction also runs in, and the timing views read the
+# result (tools/README.rst).
+run_extract = echo "extract: $(1)"; \
+  mkdir -p $(dir $(2)) $(dir $(3)); \
+  LEVEL=$(1) BUILD_DIR=$(BUILD) DEF=$(BUILD)/$(1)/final.def SPEF=$(2) PLATFORM_DIR=$(PLATFORM_DIR) \
+  $(extractor) flow/extract.tcl > $(3) 2>&1 || { tail -20 $(3); exit 1; }; \
+  grep -E '^extract: ' $(3); \
+  if grep -E '^\[ERROR|$(flow_refused_messages)' $(3); then exit 1; fi
+
+$(BUILD)/pb_top/extracted.spef: $(BUILD)/pb_top/final.def flow/extract.tcl $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/$(level).lef)
+	@$(call run_extract,pb_top,$@,$(BUILD)/pb_top/logs/extract.log)
+
 define abstract_rules
+$(BUILD)/$(1)/extracted.spef: $(BUILD)/$(1)/final.def flow/extract.tcl
+	@$$(call run_extract,$(1),$$@,$(BUILD)/$(1)/logs/extract.log)
+
 $(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/final.def flow/abstract.tcl
 	@$$(call run_abstract,$(1),lef)
 
-$(BUILD)/$(1)/$(1)_%.lib $(BUILD)/$(1)/$(1)_%.clock: $(BUILD)/$(1)/final.def flow/abstract.tcl constraints/$(1).func.sdc
+$(BUILD)/$(1)/$(1)_%.lib $(BUILD)/$(1)/$(1)_%.clock: $(BUILD)/$(1)/final.def $(BUILD)/$(1)/extracted.spef flow/abstract.tcl \
+  constraints/$(1).func.sdc $(TIMING_HOOK)
 	@$$(call run_abstract,$(1),$$*)
 endef
 $(foreach level,$(PARTITIONS),$(eval $(call abstract_rules,$(level))))

@@ -32,6 +32,7 @@ foreach level {pb_group pb_reorder pb_top} {
   read_verilog [level_file $level layout/final.v]
 }
 link_design pb_top
+source $::env(TIMING_HOOK)
 puts "flat: linked pb_top with its partitions"
 
 proc read_parasitics {} {

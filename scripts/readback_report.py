@@ -114,8 +114,35 @@ if level == "pb_top":
                     flat[key] = min(flat.get(key, float("inf")), float(slack) + shift)
 
 
+# Read each partition's own port timing
+# Sign-off records the worst path of each endpoint only, so a port group
+# whose paths are never the worst at their ends has no sign-off figure,
+# and another's figure can miss a path that is not its end's worst. The
+# read-back times the partition's netlist on its hand-off wires, which are
+# sign-off's extraction, port by port, and the reference of a group is the
+# worse of that and the sign-off figure.
+if level != "pb_top":
+    for mode in contexts:
+        for corner in corners:
+            path = f"{out}/level_ports_{mode}_{corner}.tsv"
+            if not os.path.isfile(path):
+                fail(f"the level's own port timing {path} is missing")
+                continue
+            with open(path) as file:
+                for port, check, slack in csv.reader(file, delimiter="\t"):
+                    if (mode, port) not in ports:
+                        fail(f"{path} times {port}, which has no budget")
+                        continue
+                    direction, group, clock = ports[(mode, port)]
+                    key = (mode, corner, check, group, direction)
+                    flat[key] = min(flat.get(key, float("inf")), float(slack))
+
+
 def reference(key):
-    return flat.get(key, signoff.get(key))
+    if level == "pb_top":
+        return flat.get(key, signoff.get(key))
+    known = [figures[key] for figures in (flat, signoff) if key in figures]
+    return min(known) if known else None
 
 
 # Read the pins that sign-off knows to carry no path
@@ -131,7 +158,7 @@ def exempt_pin(port):
 lines = [f"Read-back of the {level} hand-off views against the specification's port budgets, in ps", "",
          f"Views: {os.path.realpath(out)} (wrapper timing of {level}_CORNER.lib)",
          f"Sign-off: {os.path.realpath(signoff_dir)}",
-         f"Flat timing: {os.path.realpath(flat_dir) if level == 'pb_top' else 'none, the level is its own reference'}", "",
+         f"Flat timing: {os.path.realpath(flat_dir) if level == 'pb_top' else 'the level netlist on its hand-off wires, port by port'}", "",
          f"{'Mode':6} {'Group':10} {'Dir':7} {'Budget':>7} {'Corner':8} {'Timed':>9} "
          f"{'Setup view':>11} {'flat':>7} {'sign-off':>9} {'Hold view':>10} {'flat':>7} {'sign-off':>9}"]
 table = []
@@ -156,10 +183,14 @@ for (mode, group, direction), entry in sorted(groups.items()):
                 # A partition's view knows no clock path that its arcs share
                 # with the register that a budget counts from, so it can read
                 # below a budget that its sign-off meets.
-                notes.append(f"{group} {direction}s read {worst[check]:.1f} ps of {check} slack in the view at the "
+                notes.append(f"pessimistic below budget: {group} {direction}s read {worst[check]:.1f} ps of {check} slack in the view at the "
                              f"{corner} corner, {mode} mode, against {reference((mode, corner, check, group, direction)):.1f} ps")
             if (mode, corner, check, group, direction) not in signoff:
-                fail(f"sign-off gives no {check} figure for {group} {direction}s ({mode}, {corners[corner]})")
+                if level == "pb_top" or (mode, corner, check, group, direction) not in flat:
+                    fail(f"sign-off gives no {check} figure for {group} {direction}s ({mode}, {corners[corner]})")
+                else:
+                    notes.append(f"sign-off gives no {check} figure for {group} {direction}s ({mode}, {corners[corner]}), "
+                                 f"so the level's own timing stands")
             bound = reference((mode, corner, check, group, direction))
             if worst[check] is not None and bound is not None and worst[check] - bound > optimism_limit:
                 fail(f"{group} {direction}s read {worst[check] - bound:.1f} ps more {check} slack in the view than "
@@ -180,7 +211,7 @@ for (mode, group, direction), entry in sorted(groups.items()):
 
 exempt = sorted({port for mode, port, check in untimed_seen if exempt_pin(port)})
 lines += ["", f"Pins without arcs that sign-off lists as unread or constant: {', '.join(exempt) or 'none'}", ""]
-lines += [f"Pessimistic below budget: {note}" for note in notes] + [""]
+lines += [f"Note: {note}" for note in notes] + [""]
 lines.append("Verdict: " + ("FAIL\n  " + "\n  ".join(failures) if failures else "pass"))
 with open(report_path, "w") as file:
     file.write("\n".join(lines) + "\n")

@@ -19,10 +19,10 @@ proc read_rows {path} {
 
 # Find the register clock arrival behind each reference pin
 # The level's netlist is timed on its own parasitics, the top with the
-# partitions' views of the corner. Sign-off finds the mean arrival at
-# each corner, while the hand-off constraints name the register of the
-# slow corner, so the register nearest the mean is found again here and
-# its arrival stands for the budget.
+# partitions' views of the corner. The hand-off constraints name the
+# register of the slow corner, while sign-off finds the register nearest
+# the mean at each corner and records it, so that register is timed here
+# and its arrival stands for the budget.
 if {$step eq "reference"} {
   foreach vt {RVT LVT SLVT} {
     read_liberty $library_dir/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
@@ -40,6 +40,7 @@ if {$step eq "reference"} {
   }
   read_verilog $views/$level/$level.v
   link_design $level
+  source $::env(TIMING_HOOK)
   read_spef $views/$level/${level}_$corner.spef
 
   set sdc_in [open $views/$level/$level.$mode.sdc]
@@ -52,26 +53,78 @@ if {$step eq "reference"} {
     error "readback: $level.$mode.sdc sets no driving cell on clk"
   }
   read_sdc $out/$level.$mode.$corner.sdc
+  read_spef $views/$level/${level}_$corner.spef
 
-  set ::clock_tree_built 1
-  source /opt/signoff/sdc.tcl
+  set facts $::env(SIGNOFF_RUN)/timing/$mode/$process/sta.tsv
+  if {![file exists $facts]} {
+    error "readback: sign-off timing facts $facts are missing"
+  }
+  set file [open $facts]
+  set registers {}
+  foreach line [split [read $file] \n] {
+    set fields [split $line \t]
+    if {[lindex $fields 0] ne "nearest"} continue
+    foreach entry [lrange $fields 1 end] {
+      if {![regexp {^([^,]+),(.+)$} $entry -> clock pin]} {
+        error "readback: cannot parse the nearest register '$entry' in $facts"
+      }
+      dict set registers $clock $pin
+    }
+  }
+  close $file
+
   set references [lsort -unique [regexp -all -inline {reference_pin \[get_pins \{[^\}]+\}\]} $text]]
   set arrivals [open $out/reference_${mode}_$corner.tsv w]
   foreach reference $references {
     regexp {\{([^\}]+)\}} $reference -> pin
     with_output_to_variable report [list report_arrival -digits 4 [get_pins $pin]]
-    if {![regexp {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $report -> clock early late]} {
+    if {![regexp {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $report -> clock pin_early pin_late]} {
       error "readback: no rising clock arrives at $pin in the $mode mode"
     }
-    set nearest [lindex [at_mean_arrival $clock] end]
+    if {![dict exists $registers $clock]} {
+      error "readback: $facts names no register nearest the mean of $clock"
+    }
+    set nearest [get_pins [dict get $registers $clock]]
     with_output_to_variable report [list report_arrival -digits 4 $nearest]
     if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $report -> early late]} {
       error "readback: no rising $clock arrives at [get_full_name $nearest] in the $mode mode"
     }
     puts $arrivals [join [list $pin $clock $early $late] \t]
     puts "readback: $mode $corner reference $pin ($clock) stands at [get_full_name $nearest], early $early ps, late $late ps"
+    dict set shifts $pin [list [expr {$early - $pin_early}] [expr {$late - $pin_late}]]
   }
   close $arrivals
+
+  # Time each port of a partition on its own wires
+  # Sign-off records the worst path of each endpoint only, so a port whose
+  # paths are never the worst at their ends gets no sign-off figure. The
+  # partition's netlist on its hand-off wires, which are sign-off's
+  # extraction, gives each port's worst path here, moved from the
+  # constraints' reference pin to the register that sign-off counts from.
+  if {![llength $blackboxes]} {
+    set level_ports [open $out/level_ports_${mode}_$corner.tsv w]
+    set timed 0
+    foreach row [read_rows $out/ports.tsv] {
+      lassign $row port direction port_mode group min max clock reference
+      if {$port_mode ne $mode} continue
+      if {![dict exists $shifts $reference]} {
+        error "readback: $port counts from $reference, which the $mode constraints do not name"
+      }
+      lassign [dict get $shifts $reference] early late
+      set side [expr {$direction eq "input" ? "-from" : "-to"}]
+      foreach {check delay} {setup max hold min} {
+        with_output_to_variable text [list report_checks -path_delay $delay $side [get_ports $port] -format end -digits 3]
+        if {[regexp {\s(-?\d+\.\d+) \((?:MET|VIOLATED)\)} $text -> slack]} {
+          set shift [dict get [list input,hold $early input,setup [expr {-$late}] \
+            output,setup $early output,hold [expr {-$late}]] $direction,$check]
+          puts $level_ports [join [list $port $check [format %.3f [expr {$slack + $shift}]]] \t]
+          incr timed
+        }
+      }
+    }
+    close $level_ports
+    puts "readback: $mode $corner: $timed port figures of the level's own timing"
+  }
   exit
 }
 
@@ -82,6 +135,7 @@ read_liberty $library_dir/asap7sc7p5t_INVBUF_RVT_${process}_nldm_220122.lib.gz
 read_liberty $views/$level/${level}_$corner.lib
 read_verilog $out/wrapper.v
 link_design ${level}_context
+source $::env(TIMING_HOOK)
 
 # Clock the wrapper
 # The AXI ports are timed in a context of their own at the AXI period,
