@@ -43,7 +43,10 @@ set dont_use_cells {DFFHQx4_* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
 # Read constraints and wire values
 # Clock trunks keep to M4 and above, and clock wires are estimated on M5,
 # rather than on the platform's average layer, which is nearly three
-# times as resistive.
+# times as resistive. Each port keeps its own buffer at its pin: a port
+# whose net runs far into the block carries that wire as one lumped pin
+# load in the block's timing view, which then reads up to 12 ps more hold
+# than the block's own timing of the same wire.
 proc read_constraints {} {
   global level platform dont_use_cells top_routing_layer
   read_sdc constraints/$level.func.sdc
@@ -51,6 +54,7 @@ proc read_constraints {} {
   set_wire_rc -clock -layer M5
   set_dont_use $dont_use_cells
   set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+  set_opt_config -keep_port_buffers 1
 }
 
 # Area of the standard cells in um2, without fill
