@@ -16,7 +16,7 @@ $(BUILD)/%/8_global_route.odb: $(BUILD)/%/global_route.stamp
 
 # Detailed route
 $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/route.stamp): $(BUILD)/%/route.stamp: $(BUILD)/%/8_global_route.odb FORCE
-	@scripts/content_stamp.sh $@ $< flow/route.tcl $(call backend_inputs,$*)
+	@scripts/content_stamp.sh $@ $< flow/route.tcl flow/port_buffers.tcl $(call backend_inputs,$*)
 $(BUILD)/%/9_route.odb: $(BUILD)/%/route.stamp
 	@$(call run_layout,$*,route)
 

@@ -38,6 +38,8 @@ if {[llength [aim_corners]] < 2} {
   }
 }
 
+source flow/port_buffers.tcl
+
 # Repair setup and hold on the extracted wires
 # The estimates of global routing leave some ends short, most of all on
 # long wires through the crowded strip beside pb_reorder's west column,
@@ -59,6 +61,7 @@ if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} mes
   repair_design -slew_margin 10
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -hold -hold_margin $hold_margin {*}$hold_guard_routed
+  puts "route: [buffers_to_pins 5.0] input buffers moved to their pins"
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $build/reports/route.drc -bottom_routing_layer M2 -top_routing_layer $top_routing_layer \

@@ -118,7 +118,7 @@ $(BUILD)/pb_top/8_global_route.odb: $(BUILD)/pb_top/global_route.stamp
 	@$(call run_layout,pb_top,top_global_route)
 
 $(BUILD)/pb_top/route.stamp: $(BUILD)/pb_top/8_global_route.odb FORCE
-	@scripts/content_stamp.sh $@ $< flow/top_route.tcl $(top_backend_inputs)
+	@scripts/content_stamp.sh $@ $< flow/top_route.tcl flow/port_buffers.tcl $(top_backend_inputs)
 $(BUILD)/pb_top/9_route.odb: $(BUILD)/pb_top/route.stamp
 	@$(call run_layout,pb_top,top_route)
 
