@@ -91,9 +91,19 @@ pb_group    spares 3     GDS                  +19.5   0         +1.9   0        
 pb_reorder  spares 3     GDS                  +29.4   0         +12.6  0         0      3,689.6  ``spare_cells.rst``
 pb_top      spares 3     GDS                  +35.3   0         +8.2   0         0      3,661.0  ``spare_cells.rst``
 pb_top      rd* padding  GDS                  +38.8   0         +10.4  0         0      3,357.7  ``handoff_views_1.2.rst``
-pb_group    release 1.2  GDS                  +19.5   0         +1.9   0         0      2,902.8  ``release_1.2.rst``
-pb_reorder  release 1.2  GDS                  +29.4   0         +12.6  0         0      3,689.6  ``release_1.2.rst``
-pb_top      release 1.2  GDS                  +17.9   0         +9.6   0         0      3,661.3  ``release_1.2.rst``
+pb_group    release 1.2  GDS                  +19.5   0         +1.9   0         0      2,902.8  ``release_1.2_first_run.rst``
+pb_reorder  release 1.2  GDS                  +29.4   0         +12.6  0         0      3,689.6  ``release_1.2_first_run.rst``
+pb_top      release 1.2  GDS                  +17.9   0         +9.6   0         0      3,661.3  ``release_1.2_first_run.rst``
+pb_group    views 1      GDS                  +18.5   0         +1.6   0         0      2,904.7  ``views_on_signoff_wires.rst``
+pb_reorder  views 1      GDS                  +33.7   0         +12.5  0         0      3,689.2  ``views_on_signoff_wires.rst``
+pb_top      views 1      GDS                  +28.6   0         +8.1   0         0      3,425.8  ``views_on_signoff_wires.rst``
+pb_group    views 2      GDS                  +18.6   0         +1.6   0         0      2,904.7  ``views_on_signoff_wires.rst``
+pb_reorder  views 2      GDS                  +33.4   0         +12.5  0         0      3,689.2  ``views_on_signoff_wires.rst``
+pb_top      views 2      GDS                  +46.7   0         +5.5   0         0      3,472.2  ``views_on_signoff_wires.rst``
+pb_top      views 3      GDS                  +46.6   0         +8.4   0         0      3,472.2  ``views_on_signoff_wires.rst``
+pb_group    release 1.2  GDS                  +18.6   0         +1.6   0         0      2,904.7  ``release_1.2.rst``
+pb_reorder  release 1.2  GDS                  +33.4   0         +12.5  0         0      3,689.2  ``release_1.2.rst``
+pb_top      release 1.2  GDS                  +46.6   0         +8.4   0         0      3,472.2  ``release_1.2.rst``
 ==========  ===========  ===================  ======  ========  =====  ========  =====  =======  =======================
 
 The synthesis slack comes from the synthesis timer, without wires. The
