@@ -85,8 +85,13 @@ of the project. The sign-off configurations read the source constraints of
 each mode, from which these are written.
 
 The kit has one set of extraction rules, so the three SPEF files of a level
-carry the same wire values. Each is extracted in a session of its own with the
-cells of its corner loaded.
+are one extraction of its final DEF, made in the extractor that sign-off runs
+and with the via resistances it uses; they are equal files. Every input's
+first cell stands beside its pin, within 5.2 um at the partitions and
+12.2 um at the top (``s_axi_wdata``, where detailed placement put its
+buffers), measured from the cell's corner on the final layouts of commit
+``8934a62``. Each input pin's capacitance in the timing views is therefore
+that cell and a short wire.
 
 The SRAM and regfile cells in the GDS are empty, because the kit has no layout
 for fakeram_256x128, fakeram7_256x32 and fakeregfile_64x64. Replace them with
@@ -125,25 +130,38 @@ manifest. The LEF's pins must match each corner's Liberty by name and
 direction, and the GDS by metal, rectangle and label, and the GDS die area
 must equal the LEF's size.
 
+Every view is written on the extraction that sign-off also makes: each
+routed level's final DEF is extracted once in sign-off's extractor, and the
+hand-off SPEF files, the partitions' timing views, the top's view and the
+resolved constraints all rest on it. Each session that writes or reads a
+view times every gate input on its own, as sign-off's timer does
+(``tools/README.rst`` says why and with which figures).
+
 Each corner's timing view is read as a cell in a small wrapper, one corner
 and mode a session. The clock port has the driving cell of the level's
 constraints, and the cell's delay arcs take the global derates of those
 constraints. Each port's budget comes from the specification's limits, must
 equal the delay in the mode's constraints, and is placed at the clock
-arrival of the register nearest the mean at that corner, as sign-off places
-it. A session of its own finds that register on the level's netlist and
-parasitics, with the partitions' views at the top. Inputs are driven by
-``BUFx2_ASAP7_75t_R`` and outputs carry 5 fF. The AXI ports are timed at the
-AXI period in a session of their own, because the view gives their arcs
-against ``clk``. Setup and hold are reported for every port at all three
-corners.
+arrival of the register that sign-off's run names as nearest the mean at
+that corner. A session of its own times that register on the level's
+netlist and hand-off parasitics, with the partitions' views at the top.
+Inputs are driven by ``BUFx2_ASAP7_75t_R`` and outputs carry 5 fF. The AXI
+ports are timed at the AXI period in a session of their own, because the
+view gives their arcs against ``clk``. Setup and hold are reported for every
+port at all three corners.
 
 A partition's views are held against its own sign-off run in
-``READBACK_SIGNOFF``. The top's views are held against flat timing of the
-slice in ``READBACK_FLAT`` at the slow and fast corners of the functional
-mode, and against its sign-off elsewhere. Flat timing counts each budget
-from the mean over every register of the slice, so each flat figure is
-first moved to the register that the views count from.
+``READBACK_SIGNOFF`` and against its netlist timed port by port on its
+hand-off parasitics, and the worse of the two is the reference. Sign-off
+keeps only the worst path of each endpoint, so a group whose paths are
+never the worst at their ends (``pb_reorder``'s ``rd_hold``) has no sign-off
+figure, and another's can miss a path that is not its end's worst. In the
+table the partitions' flat column is this port timing. The top's views are
+held against flat timing of the slice in ``READBACK_FLAT`` at the slow and
+fast corners of the functional mode, and against its sign-off elsewhere.
+Flat timing counts each budget from the mean over every register of the
+slice, so each flat figure is first moved to the register that the views
+count from.
 
 The read-back fails when a view is missing or differs from its manifest,
 when a line of the LEF, of the constraints or of a timing report has no
@@ -171,40 +189,42 @@ and 22 to 30) and constant outputs (``s_axi_bresp``, ``s_axi_rresp``).
 Where the views read less
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A view knows no clock path that its arcs share with the register that a
-budget counts from, so it gets no credit for clock reconvergence and reads
-less slack than its reference. The difference grows with the clock path that
-the two share. This is taken as the cause, and was not measured path by
-path. In the table it is over 20 ps in these groups:
+On output groups every view reads less slack than its reference. A view
+knows no clock path that its arcs share with the register that a budget
+counts from, so it gets no credit for clock reconvergence, and the
+difference grows with the clock path that the two share. This is taken as
+the cause; it was not measured path by path. At the partitions a second
+gap, also untraced, lies between sign-off's output figures and the
+partition's own port timing, which reads 5 to 23 ps less. In the table the
+view reads over 20 ps less than its reference in these groups:
 
-- every output group of ``pb_group``, by 31 to 32 ps of setup, so its
-  ``rt_*`` outputs read -0.6 ps of hold at the fast corner where sign-off
-  reads +13.6 ps;
-- every output group of ``pb_reorder``, by 41 to 48 ps of setup and 21 to
-  25 ps of hold;
-- the ``s_axi_*`` outputs of ``pb_top``, by 60.7 ps of setup and 35.6 ps of
+- the ungrouped outputs of ``pb_reorder``, by 31.6 ps of setup, and its
+  ``scan_*`` outputs in the shift mode, by 31.8 ps of setup;
+- the ``eg*``, ``fr*`` and ``rd*`` outputs of ``pb_top``, by 23.1 to
+  23.6 ps of setup against flat timing, and its ``axi_phase`` and ``wr*``
+  outputs by 22.0 ps of hold;
+- the ``s_axi_*`` outputs of ``pb_top``, by 65.6 ps of setup and 37.7 ps of
   hold against flat timing, because the view gives their arcs against
   ``clk`` and the wrapper clocks them at the AXI period from ``clk``'s pin;
-- the ``scan_*`` outputs of ``pb_top`` in the shift mode, by 64.0 ps of
-  setup and 39.6 ps of hold against sign-off.
+- the ``scan_*`` outputs of ``pb_top`` in the shift mode, by 66.3 ps of
+  setup and 38.5 ps of hold against sign-off.
+
+``pb_group``'s ``rt_*`` outputs read -1.7 ps of hold at the fast corner in
+the view, where its port timing reads +3.3 ps and sign-off +13.9 ps.
 
 Where the views read more
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The read-back of release 1.2 fails at two levels. ``pb_reorder``'s views
-read up to 7.4 ps more hold than its sign-off at the slow corner (the
-ungrouped inputs 7.4 ps, ``rd_hold`` 4.2 ps and ``rd*`` 3.5 ps) and
-2.7 ps more setup on ``scan_*`` inputs, and its sign-off gives no setup
-figure for ``rd_hold``. ``pb_top``'s views read up to 6.7 ps more hold on
-``rd*``, 5.8 ps on ``eg*`` and 6.3 ps on ``s_axi_*`` inputs than flat
-timing at the fast corner, and 10.6 ps more setup on the ``scan_*``
-outputs. The causes found are the register that the read-back takes as
-nearest the mean (2.6 ps from sign-off's at the fast corner in the run
-record Timing views against the timing they stand for) and the top's
-extraction, on which its models are written and whose clock feed nets carry
-about 5% less capacitance than sign-off's. Until these are closed, take
-6.7 ps less hold on those inputs than the views give, or time the chip
-against flat timing of the slice.
+In release 1.2 no port group of any level, at any corner and mode, reads
+more than 1.2 ps more slack in a view than its reference (``pb_top``'s
+``s_axi_*`` inputs, hold, shift mode, slow corner); ``pb_group`` and
+``pb_reorder`` read at most 0.7 and 0.8 ps more. The views need no margin
+beyond the timing they give. The views of release 1.2's first run had read
+up to 18.6 ps more hold on single ports, for three causes traced in run
+record Views on sign-off's wires: the router's extraction read 5 to 7% more
+wire capacitance than sign-off's, its timer shortened the early delay of
+gates whose inputs carry one signal, and long port wires inside a level
+were lumped into one pin load.
 
 The shift mode is timed on the functional arcs, because the view has one
 set of arcs for both modes.
@@ -404,7 +424,7 @@ levels, because their drops add: 0.6% inside each partition and 1.4% across
 the top, with the partitions' power drawn through it.
 
 Power comes from the whole sign-off runs of release 1.2 (commit
-``7aab3d9``, run record Release 1.2), at the typical corner on the activity
+``8934a62``, run record Release 1.2), at the typical corner on the activity
 of the testbench's workload over its 1500 measured cycles (326.819 to
 1660.319 ns), where the slice accepts 1.997 writes and 1.747 reads a cycle.
 Macro power, and with it every drop, is an estimate (see Estimates). Each
@@ -415,9 +435,9 @@ each return buffer clocks its regfiles through a write gate and a read gate.
 Level                  Total       Standard cells  Macros       Static drop            Limit
 =====================  ==========  ==============  ===========  =====================  ==========
 ``pb_group``, each     35.53 mW    11.25 mW        24.27 mW     0.35%                  0.6%
-``pb_reorder``         94.04 mW    17.44 mW        76.60 mW     0.26%                  0.6%
-``pb_top``, own cells  18.66 mW    18.66 mW                     0.86%                  1.4%
-Slice                  254.80 mW   81.12 mW        173.69 mW
+``pb_reorder``         94.03 mW    17.44 mW        76.59 mW     0.26%                  0.6%
+``pb_top``, own cells  17.95 mW    17.95 mW                     0.82%                  1.4%
+Slice                  254.08 mW   80.40 mW        173.68 mW
 =====================  ==========  ==============  ===========  =====================  ==========
 
 On the same window release 1.0 drew 45.56, 123.32 and 17.66 mW, 323.24 mW
@@ -446,15 +466,15 @@ What is open
 ------------
 
 Every level gives ``SIGNOFF PASS`` in the release run of release 1.2, the
-project's own checks pass on its build, and the views are built from that
-run's databases. ``pb_top``'s setup is +19.3 ps at sign-off, 45.1 ps below
-release 1.1's, on the read request inputs (``rd*``) into ``pb_reorder``,
-whose hold is now +14.4 ps. The read-back finds the views of ``pb_reorder``
-and ``pb_top`` more optimistic than their reference by up to 7.4 and
-10.6 ps (see Where the views read more). The return-buffer lead is 46.5 to
-64.5 ps at the slow corner and 18.2 to 51.5 ps at the fast corner, outside
-its aim of 30 to 40 ps. It is an aim of the clock build and not a bar, and
-the returns keep at least 81.3 ps of hold at the fast corner.
+project's own checks pass on its build, the views are built from that run's
+databases, and their read-back passes at every level. ``pb_top``'s setup is
++54.0 ps at sign-off, 10.4 ps below release 1.1's, on the read request
+inputs (``rd*``) into ``pb_reorder``, whose hold is now +13.6 ps; outside
+them it is +63.8 ps. The return-buffer lead is 39.0 to 54.5 ps at the slow
+corner and 13.0 to 46.3 ps at the fast corner, outside its aim of 30 to
+40 ps. It is an aim of the clock build and not a bar, and the returns keep
+at least 74.3 ps of hold at the fast corner. At the top 1,699 logic cells in
+the margins and channels lie up to 110.7 um from a spare.
 
 Macro timing and power remain estimates until the memories' own views are
 available.

@@ -1,7 +1,12 @@
-Release 1.2
-===========
+Release 1.2, first run
+======================
 
-Release 1.2 is commit ``7aab3d9``. Against release 1.1 it adds spare cells
+This is the record of release 1.2's first release run, of commit
+``7aab3d9``. Its read-back failed, and its ``pb_top`` lost setup against
+release 1.1. The release was made again from commit ``8934a62`` (run record
+Release 1.2), and this record stays as that run's account.
+
+The first run's commit was ``7aab3d9``. Against release 1.1 it adds spare cells
 at every level for a metal-only change (run record Spare cells), reads back
 every level's views against their reference, pads the read request inputs
 of the top for hold (run record Timing views against the timing they stand
@@ -46,7 +51,7 @@ pb_top      SIGNOFF PASS, 29 passed                         SIGNOFF PASS, 30 pas
 ==========  ==============================================  ==========================
 
 The check lines and verdicts of the release runs stand in
-``release_1.2_signoff.txt``. Frozen, antenna, rebuilt, faults and, at the
+``release_1.2_first_run_signoff.txt``. Frozen, antenna, rebuilt, faults and, at the
 partitions, levels had nothing to judge, as in release 1.1. Every other
 check ran, the lock check among them.
 
@@ -105,20 +110,20 @@ more, for the cells that its repair kept.
 Own checks
 ----------
 
-=====================  ==========================================================  =======
-Check                  Result                                                      Verdict
-=====================  ==========================================================  =======
-Scan shift             all 4, 5 and 26 chains, and the slice's 26 chains linked    pass
-Reset, four-state      no control output unknown in 94 cycles after reset          pass
-Utilization            56.3% and 56.3%, target 56% within 0.5 points              pass
-Cell mix               SLVT 2.67%, 7.81%, 4.58%; hold buffers 5.91%, 2.63%, 2.93%  pass
-Flat timing, SS        setup +23.1 ps, hold +30.7 ps                               pass
-Flat timing, FF        setup +217.2 ps, hold +6.2 ps                               pass
-Clock insertion, skew  496.5 and 484.2 ps latest, ``clk`` spread 73.6 and 63.5 ps  pass
-Return hold (DR-8)     at least 81.3 ps at FF, hold buffers 2.63%, spread 73.6 ps  pass
-Return lead (aim)      46.5 to 64.5 ps (SS), 18.2 to 51.5 ps (FF), aim 30 to 40    reported
-Spare inventory        every spare tied and dont_touch, reach within 25 um         pass
-=====================  ==========================================================  =======
+=====================  ============================================================  =======
+Check                  Result                                                        Verdict
+=====================  ============================================================  =======
+Scan shift             all 4, 5 and 26 chains, and the slice's 26 chains linked      pass
+Reset, four-state      no control output unknown in 94 cycles after reset            pass
+Utilization            56.3% and 56.3%, target 56% within 0.5 points                 pass
+Cell mix               SLVT 2.67%, 7.81%, 4.58%; hold buffers 5.91%, 2.63%, 2.93%    pass
+Flat timing, SS        setup +23.1 ps, hold +30.7 ps                                 pass
+Flat timing, FF        setup +217.2 ps, hold +6.2 ps                                 pass
+Clock insertion, skew  496.5 and 484.2 ps latest, ``clk`` spread 73.6 and 63.5 ps    pass
+Return hold (DR-8)     at least 81.3 ps at FF, hold buffers 2.63%, spread 73.6 ps    pass
+Return lead (aim)      46.5 to 64.5 ps (SS), 18.2 to 51.5 ps (FF), aim 30 to 40      reported
+Spare inventory        every spare tied and dont_touch, reach within 25 um           pass
+=====================  ============================================================  =======
 
 The cell mix leaves out the spares (181, 250 and 345 with their ties) and
 the clock check the 254 spare flops. The figures of the README,
