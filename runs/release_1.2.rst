@@ -69,8 +69,8 @@ in release 1.1 and +7.4 ps in release 1.0.
 ``pb_group`` and ``pb_reorder`` gain setup against release 1.1, and every
 level's hold is at or above release 1.1's. ``pb_top``'s setup is 10.4 ps
 below release 1.1's, on the ``rd*`` inputs into ``pb_reorder`` alone: the
-route stage repairs their hold against a budget 8 ps earlier, as section 2
-of the release's task asks (at least +7.4 ps), and on ``rd1_valid`` that
+route stage repairs their hold against a budget 8 ps earlier, so that they
+keep at least release 1.0's +7.4 ps, and on ``rd1_valid`` that
 adds one hold buffer of 24.7 ps at the slow corner. Outside ``rd*`` the
 top's worst setup is +63.8 ps (``eg1_ready``), 0.6 ps below release 1.1.
 
