@@ -66,8 +66,9 @@ request inputs (``rd*``) keep +13.6 ps of hold at sign-off and +13.5 ps in
 flat timing counted from the views' register, against +3.0 ps at sign-off
 in release 1.1 and +7.4 ps in release 1.0.
 
-``pb_group`` and ``pb_reorder`` gain setup against release 1.1, and every
-level's hold is at or above release 1.1's. ``pb_top``'s setup is 10.4 ps
+``pb_group`` and ``pb_reorder`` gain setup against release 1.1. Hold is
+above release 1.1's at ``pb_group`` and ``pb_top``, and 0.1 ps below it at
+``pb_reorder``, within the budget of 5 ps. ``pb_top``'s setup is 10.4 ps
 below release 1.1's, on the ``rd*`` inputs into ``pb_reorder`` alone: the
 route stage repairs their hold against a budget 8 ps earlier, so that they
 keep at least release 1.0's +7.4 ps, and on ``rd1_valid`` that
