@@ -189,28 +189,71 @@ and 22 to 30) and constant outputs (``s_axi_bresp``, ``s_axi_rresp``).
 Where the views read less
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-On output groups every view reads less slack than its reference. A view
-knows no clock path that its arcs share with the register that a budget
-counts from, so it gets no credit for clock reconvergence, and the
-difference grows with the clock path that the two share. This is taken as
-the cause; it was not measured path by path. At the partitions a second
-gap, also untraced, lies between sign-off's output figures and the
-partition's own port timing, which reads 5 to 23 ps less. In the table the
-view reads over 20 ps less than its reference in these groups:
+On output groups every view reads less slack than its reference, because
+the read-back places each output budget at the early clock arrival of the
+budget's register for setup and at its late arrival for hold, and a view
+gets no reconvergence credit for a clock path that its registers share
+with that register. Each output path of a view reads what the router's
+timer reads on the level's netlist with its credit turned off, within
+-0.2 to +0.5 ps (run record Output views against sign-off).
 
-- the ungrouped outputs of ``pb_reorder``, by 31.6 ps of setup, and its
-  ``scan_*`` outputs in the shift mode, by 31.8 ps of setup;
-- the ``eg*``, ``fr*`` and ``rd*`` outputs of ``pb_top``, by 23.1 to
-  23.6 ps of setup against flat timing, and its ``axi_phase`` and ``wr*``
-  outputs by 22.0 ps of hold;
-- the ``s_axi_*`` outputs of ``pb_top``, by 65.6 ps of setup and 37.7 ps of
-  hold against flat timing, because the view gives their arcs against
-  ``clk`` and the wrapper clocks them at the AXI period from ``clk``'s pin;
-- the ``scan_*`` outputs of ``pb_top`` in the shift mode, by 66.3 ps of
-  setup and 38.5 ps of hold against sign-off.
+Sign-off's timer reads a ``clk`` budget from the other side of the
+register, from its late arrival for setup and its early arrival for hold,
+and gives no credit there. Every ``clk`` output therefore reads more at
+sign-off than in the view by the spread between late and early arrival at
+that register:
+
+==============  =============  =============
+Level           Slow corner    Fast corner
+==============  =============  =============
+``pb_group``    30.0 ps        15.8 ps
+``pb_reorder``  40.8 ps        24.1 ps
+``pb_top``      65.5 ps        38.6 ps
+==============  =============  =============
+
+The read-back's references sit between the two, because the router's
+timer, which gives the partitions' port timing and flat timing, reads
+budgets as the view does but credits the clock path that each output's
+register shares with the budget's register. Path by path, in the worst
+port of each group:
+
+- ``pb_group``'s outputs get 11.1 ps of credit at the slow corner and
+  5.2 ps at the fast corner, the whole gap of 11.0 and 5.0 ps.
+- ``pb_reorder``'s ungrouped and ``scan_*`` outputs get 31.6 ps at the
+  slow corner, against the register that the hand-off constraints name
+  (``g_group[0].u_slots.lane_open[0]``). Against sign-off's own register
+  they would get 18.2 ps. The gaps are 31.6 and 31.8 ps.
+- ``pb_top``'s ``eg*``, ``fr*`` and ``rd*`` outputs get 23.2 ps in flat
+  timing, which counts from a register inside ``u_group1`` whose clock
+  branches off the feed of ``pb_reorder``'s clock. The views' register
+  hangs on the top's own tree and shares no clock path with
+  ``pb_reorder``, and counted from it flat timing reads what the views
+  read. The gaps are 23.1 to 23.6 ps.
+- ``pb_top``'s ``axi_phase`` and ``wr*`` outputs get 22.2 ps of hold
+  credit at the fast corner, against a gap of 22.0 ps.
+- ``pb_top``'s ``s_axi_*`` outputs get 65.9 ps of setup credit and
+  37.8 ps of hold credit, because their registers and the budget's
+  register share the AXI clock's tree down to its last buffer. The gaps
+  are 65.6 and 37.7 ps. Sign-off's timer reads these budgets on
+  ``axi_clk`` the router's way, with 56.0 and 32.7 ps of credit.
+- ``pb_top``'s ``scan_*`` outputs in the shift mode are held against
+  sign-off, which reads 66.3 ps more setup and 38.5 ps more hold than the
+  view, the spread at its register.
+
+The same two readings make the partitions' port timing read 5 to 23 ps
+less than sign-off on outputs: the spread less the port timing's credit,
+which is 19.0 ps at the slow corner and 10.5 ps at the fast corner in
+``pb_group``, and 9.2 to 22.6 ps and 4.7 to 12.7 ps in ``pb_reorder``,
+where the credit depends on the group's registers.
 
 ``pb_group``'s ``rt_*`` outputs read -1.7 ps of hold at the fast corner in
-the view, where its port timing reads +3.3 ps and sign-off +13.9 ps.
+the view, +3.3 ps in the port timing and +13.9 ps at sign-off. The view
+counts the 35 ps by which the returns must trail the budget's register
+from that register's late arrival, 15.9 ps after the early one that
+sign-off counts from, and its arc arrives 0.3 ps later than the netlist's
+path. The port timing takes 5.2 ps of that back as credit. In the flat
+slice the returns keep at least 74.3 ps of hold at the fast corner, so
+these ports need no repair.
 
 Where the views read more
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -298,3 +298,56 @@ doc/spare_cells.rst: $(foreach level,$(LEVELS),$(spare_inventory_dir)/$(level).t
 spare-inventory: doc/spare_cells.rst
 
 .PHONY: spare-inventory
+
+# Output paths of the views
+# The worst port in the view of each output group is timed on the level's
+# netlist in sign-off's timer and in the router's, each with and without
+# reconvergence credit, once more in the router from the register that
+# the hand-off constraints name, as the read-back's port timing counts,
+# and on the view in the read-back's wrapper. The top is also timed flat.
+# The views, sign-off runs and read-back are those that READBACK_VIEWS,
+# READBACK_SIGNOFF and READBACK_DIR name, and the read-back must have run.
+VIEW_PATHS_DIR := $(CHECKS)/view_paths
+signoff_timer = openroad -exit -no_splash -threads $(THREADS)
+view_paths := pb_group:func:slow:busy:setup pb_group:func:fast:ecc_uncorrectable:hold \
+  pb_group:func:slow:rt_data[28]:setup pb_group:func:fast:rt_data[13]:hold \
+  pb_group:func:slow:wr_credit:setup pb_group:func:fast:wr_credit:hold \
+  pb_group:shift:slow:scan_out[3]:setup pb_group:shift:fast:scan_out[1]:hold \
+  pb_reorder:func:slow:tracker_level0[3]:setup pb_reorder:func:fast:retbuf_level1[5]:hold \
+  pb_reorder:func:slow:eg1_data[53]:setup pb_reorder:func:fast:eg0_data[107]:hold \
+  pb_reorder:func:slow:fr0_valid:setup pb_reorder:func:fast:fr0_addr[4]:hold \
+  pb_reorder:func:slow:g1_rq_addr[7]:setup pb_reorder:func:fast:g3_rq_addr[4]:hold \
+  pb_reorder:func:slow:rd0_ready:setup pb_reorder:func:fast:rd1_ready:hold \
+  pb_reorder:shift:slow:scan_out[3]:setup pb_reorder:shift:fast:scan_out[4]:hold \
+  pb_top:func:slow:eg1_err:setup pb_top:func:slow:fr0_valid:setup pb_top:func:slow:rd0_ready:setup \
+  pb_top:func:fast:axi_phase:hold pb_top:func:fast:wr0_ready:hold \
+  pb_top:func:slow:s_axi_wready:setup pb_top:func:fast:s_axi_rdata[27]:hold \
+  pb_top:shift:slow:scan_out[25]:setup pb_top:shift:fast:scan_out[22]:hold
+view_path_fields = $(word $(2),$(subst :, ,$(1)))
+view_path_sessions := $(sort $(foreach path,$(view_paths),$(call view_path_fields,$(path),1):$(call view_path_fields,$(path),2):$(call view_path_fields,$(path),3)))
+
+run_view_path = LEVEL=$(1) MODE=$(2) CORNER=$(3) STEP=$(4) TIMER=$(5) CONTEXT=$(6) PATHS='$(view_paths)' \
+  VIEWS=$(READBACK_VIEWS) SIGNOFF_DIR=$(READBACK_SIGNOFF) READBACK_DIR=$(VIEW_PATHS_DIR)/readback/$(1) \
+  OUT_DIR=$(VIEW_PATHS_DIR)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) $(7) \
+  -log $(VIEW_PATHS_DIR)/logs/$(4)_$(5)_$(1)_$(2)_$(3)_$(6).log scripts/view_paths.tcl > /dev/null \
+  || { grep -E '^(paths|readback|Error)' $(VIEW_PATHS_DIR)/logs/$(4)_$(5)_$(1)_$(2)_$(3)_$(6).log; exit 1; }; \
+  grep '^paths' $(VIEW_PATHS_DIR)/logs/$(4)_$(5)_$(1)_$(2)_$(3)_$(6).log
+
+view-paths: FORCE
+	@rm -rf $(VIEW_PATHS_DIR)
+	@mkdir -p $(VIEW_PATHS_DIR)/logs
+	@for level in $(LEVELS); do $(call require,$(READBACK_DIR)/$$level/wrapper.v,paths); \
+	  mkdir -p $(VIEW_PATHS_DIR)/readback/$$level; \
+	  cp $(READBACK_DIR)/$$level/wrapper.v $(READBACK_DIR)/$$level/*.tsv $(VIEW_PATHS_DIR)/readback/$$level/; done
+	@for session in $(view_path_sessions); do set -- $$(echo $$session | tr : ' '); \
+	  $(call run_view_path,$$1,$$2,$$3,level,sta,clk,TIMING_HOOK= \
+	    SEQUENTIAL_LIBRARY_DIR=$(READBACK_SIGNOFF)/$$1/liberty$(PLATFORM_DIR)/lib/NLDM $(signoff_timer)); \
+	  $(call run_view_path,$$1,$$2,$$3,level,router,clk,$(layout)); \
+	  $(call run_view_path,$$1,$$2,$$3,port,router,clk,$(layout)); \
+	  $(call run_view_path,$$1,$$2,$$3,view,router,clk,$(layout)); \
+	  if [ $$1 = pb_top ] && [ $$2 = func ]; then \
+	    $(call run_view_path,$$1,$$2,$$3,view,router,axi,$(layout)); \
+	    $(call run_view_path,$$1,$$2,$$3,flat,router,clk,$(layout)); fi; done
+	@python3 scripts/view_paths_table.py $(VIEW_PATHS_DIR) $(READBACK_SIGNOFF) $(VIEW_PATHS_DIR)/paths.rst
+
+.PHONY: view-paths
