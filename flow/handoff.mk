@@ -10,13 +10,13 @@ handoff_modes := func shift
 # database stops the hand-off before any view is written, and the level's
 # manifest is removed, so that its older views are not taken as current.
 $(HANDOFF)/%/database.stamp: FORCE
-	@scripts/check_database.sh $(BUILD) $* || { rm -f $(@D)/manifest.toml; exit 1; }
-	@scripts/content_stamp.sh $@ $(BUILD)/$*/final.odb $(BUILD)/$*/final.def $(BUILD)/$*/final.gds \
+	@scripts/check_database.sh $(BUILD) $* $(call final_dir,$*) || { rm -f $(@D)/manifest.toml; exit 1; }
+	@scripts/content_stamp.sh $@ $(call final_dir,$*)/final.odb $(call final_dir,$*)/final.def $(call final_dir,$*)/final.gds \
 	  flow/handoff_views.tcl flow/abstract.tcl flow/extract.tcl $(TIMING_HOOK) constraints/$*.func.sdc constraints/$*.shift.sdc
 
 run_handoff = echo "handoff: $(1) $(2)"; \
   mkdir -p $(HANDOFF)/$(1) $(HANDOFF)/logs; \
-  LEVEL=$(1) OUT_DIR=$(HANDOFF)/$(1) DATABASE=$(BUILD)/$(1)/final.odb PLATFORM_DIR=$(PLATFORM_DIR) $(3) \
+  LEVEL=$(1) OUT_DIR=$(HANDOFF)/$(1) DATABASE=$(call final_dir,$(1))/final.odb PLATFORM_DIR=$(PLATFORM_DIR) $(3) \
   $(layout) -log $(HANDOFF)/logs/$(1)_$(2).log flow/handoff_views.tcl > /dev/null \
   || { tail -20 $(HANDOFF)/logs/$(1)_$(2).log; exit 1; }; \
   grep -E '^handoff: ' $(HANDOFF)/logs/$(1)_$(2).log; \
@@ -57,19 +57,28 @@ $(HANDOFF)/pb_top/pb_top_%.lib: $(HANDOFF)/pb_top/database.stamp $(HANDOFF)/pb_t
 # it, and the kit's one set of rules gives every corner the same wires.
 # The constraints of a mode are read on the final layout and written out
 # resolved.
+# The top is extracted from the ECO's DEF, so the extraction names the
+# level's final folder.
+run_handoff_extract = echo "extract: $(1)"; \
+  mkdir -p $(dir $(2)) $(dir $(3)); \
+  LEVEL=$(1) BUILD_DIR=$(BUILD) DEF=$(call final_dir,$(1))/final.def SPEF=$(2) PLATFORM_DIR=$(PLATFORM_DIR) \
+  $(extractor) flow/extract.tcl > $(3) 2>&1 || { tail -20 $(3); exit 1; }; \
+  grep -E '^extract: ' $(3); \
+  if grep -E '^\[ERROR|$(flow_refused_messages)' $(3); then exit 1; fi
+
 $(HANDOFF)/extraction/%.spef: $(HANDOFF)/%/database.stamp
-	@$(call run_extract,$*,$@,$(HANDOFF)/logs/$*_extract.log)
+	@$(call run_handoff_extract,$*,$@,$(HANDOFF)/logs/$*_extract.log)
 
 define level_handoff_rules
 $(HANDOFF)/$(1)/$(1).gds: $(HANDOFF)/$(1)/database.stamp
-	@echo "handoff: $(1).gds from $(BUILD)/$(1)/final.gds"
-	@cp $(BUILD)/$(1)/final.gds $$@
+	@echo "handoff: $(1).gds from $(call final_dir,$(1))/final.gds"
+	@cp $(call final_dir,$(1))/final.gds $$@
 
 $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).physical.v &: $(HANDOFF)/$(1)/database.stamp
 	@$$(call run_handoff,$(1),netlist,VIEW=netlist)
 
 $(HANDOFF)/$(1)/$(1)_%.spef: $(HANDOFF)/extraction/$(1).spef
-	@echo "handoff: $(1)_$$*.spef from the extraction of $(BUILD)/$(1)/final.def"
+	@echo "handoff: $(1)_$$*.spef from the extraction of $(call final_dir,$(1))/final.def"
 	@cp $$< $$@
 
 $(HANDOFF)/$(1)/$(1).%.sdc: $(HANDOFF)/$(1)/database.stamp $(HANDOFF)/$(1)/$(1)_slow.spef
@@ -81,7 +90,7 @@ handoff_views_$(1) := $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).lef \
   $(foreach mode,$(handoff_modes),$(HANDOFF)/$(1)/$(1).$(mode).sdc)
 
 $(HANDOFF)/$(1)/manifest.toml: $$(handoff_views_$(1)) scripts/handoff_manifest.tcl
-	@tclsh scripts/handoff_manifest.tcl $(BUILD) $(1) $$@
+	@tclsh scripts/handoff_manifest.tcl $(BUILD) $(1) $$@ $(call final_dir,$(1))
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_handoff_rules,$(level))))
 
@@ -93,7 +102,7 @@ handoff: $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/manifest.toml)
 # committed with these rules and their scripts.
 $(HANDOFF)/cells/%.txt: $(HANDOFF)/%/database.stamp scripts/placed_cells.tcl
 	@mkdir -p $(@D) $(HANDOFF)/logs
-	@LEVEL=$* DATABASE=$(BUILD)/$*/final.odb COUNTS=$@ \
+	@LEVEL=$* DATABASE=$(call final_dir,$*)/final.odb COUNTS=$@ \
 	  $(layout) -log $(HANDOFF)/logs/$*_cells.log scripts/placed_cells.tcl > /dev/null \
 	  || { tail -20 $(HANDOFF)/logs/$*_cells.log; exit 1; }
 	@grep '^cells: ' $(HANDOFF)/logs/$*_cells.log

@@ -7,6 +7,8 @@
 root=$1
 level=$2
 dir=$root/$level
+# The final views may lie in a folder of their own, after an ECO
+final=${3:-$dir}
 status=0
 
 fail() {
@@ -15,9 +17,9 @@ fail() {
 }
 
 # Require the final views of the layout
-echo "handoff: checking the final database of $level in $dir"
+echo "handoff: checking the final database of $level in $final"
 for file in final.odb final.def final.v final.gds; do
-  [ -f "$dir/$file" ] || fail "$file is missing"
+  [ -f "$final/$file" ] || fail "$file is missing"
 done
 if [ $status -ne 0 ]; then
   echo "handoff: $level: the final database is missing, so no view is written"
@@ -25,13 +27,21 @@ if [ $status -ne 0 ]; then
 fi
 
 # Compare every stage stamp with its inputs
-for stage in synth:synth.v floorplan:1_floorplan.odb scan_swap:2_scan.odb \
+stages="synth:synth.v floorplan:1_floorplan.odb scan_swap:2_scan.odb \
   power_grid:3_power.odb global_place:4_global.odb scan_stitch:5_stitch.odb \
   detail_place:6_place.odb cts:7_cts.odb global_route:8_global_route.odb \
-  route:9_route.odb finish:final.odb; do
+  route:9_route.odb finish:final.odb"
+if [ "$final" != "$dir" ]; then
+  stages="$stages eco/cells:eco_connected.odb eco/route:eco_routed.def eco/finish:final.odb"
+fi
+for stage in $stages; do
   name=${stage%%:*}
-  output=$dir/${stage#*:}
-  stamp=$dir/$name.stamp
+  folder=$dir
+  case $name in
+    eco/*) folder=$final; name=${name#eco/} ;;
+  esac
+  output=$folder/${stage#*:}
+  stamp=$folder/$name.stamp
   if [ ! -f "$stamp" ]; then
     fail "stage $name has no stamp, so its inputs are unknown"
     continue
@@ -54,10 +64,10 @@ done
 
 # Compare the merged GDS with the final DEF
 # The top's GDS also holds each partition's own GDS.
-[ "$dir/final.def" -nt "$dir/final.gds" ] && fail "final.gds is older than final.def"
+[ "$final/final.def" -nt "$final/final.gds" ] && fail "final.gds is older than final.def"
 if [ "$level" = pb_top ]; then
   for partition in pb_group pb_reorder; do
-    [ "$root/$partition/final.gds" -nt "$dir/final.gds" ] && fail "final.gds is older than the GDS of $partition"
+    [ "$root/$partition/final.gds" -nt "$final/final.gds" ] && fail "final.gds is older than the GDS of $partition"
     for view in $partition.lef ${partition}_slow.lib ${partition}_fast.lib; do
       [ "$root/$partition/final.def" -nt "$root/$partition/$view" ] && fail "the top was built on a $view that is older than the layout of $partition"
     done
@@ -68,4 +78,4 @@ if [ $status -ne 0 ]; then
   echo "handoff: $level: the final database is missing or stale, so no view is written"
   exit 1
 fi
-echo "handoff: $level: final.odb is current with every stage"
+echo "handoff: $level: $final/final.odb is current with every stage"

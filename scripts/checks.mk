@@ -19,9 +19,9 @@ skew_limit_ps := 100
 # Layouts and netlists of a level
 # A check takes the latest netlist or database that the flow has
 # written, and never starts the flow itself.
-level_netlist = $(firstword $(wildcard $(BUILD)/$(1)/final.v) $(BUILD)/$(1)/place.v)
-latest_database = $(firstword $(wildcard $(addprefix $(BUILD)/$(1)/,final.odb 9_route.odb 8_global_route.odb 7_cts.odb 6_place.odb)))
-tree_database = $(firstword $(wildcard $(addprefix $(BUILD)/$(1)/,final.odb 9_route.odb 8_global_route.odb 7_cts.odb)))
+level_netlist = $(firstword $(wildcard $(call final_dir,$(1))/final.v) $(BUILD)/$(1)/place.v)
+latest_database = $(firstword $(wildcard $(call final_dir,$(1))/final.odb $(addprefix $(BUILD)/$(1)/,9_route.odb 8_global_route.odb 7_cts.odb 6_place.odb)))
+tree_database = $(firstword $(wildcard $(call final_dir,$(1))/final.odb $(addprefix $(BUILD)/$(1)/,9_route.odb 8_global_route.odb 7_cts.odb)))
 require = for file in $(1); do test -f $$file || { echo "$(2): $$file is missing"; exit 1; }; done
 
 # Run a check on a bad input
@@ -69,9 +69,9 @@ scan-slice: $(cell_models) FORCE
 
 # Control outputs after reset
 reset-unknowns: FORCE
-	@echo "reset: four-state simulation of the RTL from unknown registers"
+	@echo "reset: four-state simulation of the RTL from unknown registers, with the ECO's change"
 	@mkdir -p $(CHECKS)/reset
-	@$(call simulate_rtl,reset_unknowns_tb,$(pb_top_sources) $(rtl_models) scripts/reset_unknowns_tb.sv) \
+	@$(call simulate_rtl,reset_unknowns_tb,$(eco_sources) $(rtl_models) scripts/reset_unknowns_tb.sv) \
 	  2>&1 | tee $(CHECKS)/reset/sim.log | grep --line-buffered -E '^(reset|ERROR|FATAL)'
 
 # Utilization of the partitions at floorplan
@@ -186,7 +186,7 @@ run_power_report = LEVEL=$(1) DEF=$(2) LEVEL_DIR=$(subst LEVEL,$(1),$(3)) LEVEL_
 power-report-%: FORCE
 	@echo "power: $* from $(subst LEVEL,$*,$(POWER_LEVEL_DIR))"
 	@mkdir -p $(CHECKS)/power
-	@$(call run_power_report,$*,$(BUILD)/$*/final.def,$(POWER_LEVEL_DIR),$(CHECKS)/power) > /dev/null \
+	@$(call run_power_report,$*,$(call final_dir,$*)/final.def,$(POWER_LEVEL_DIR),$(CHECKS)/power) > /dev/null \
 	  || { grep -E '^(power|Error)' $(CHECKS)/power/$*.log; exit 1; }
 	@grep '^power' $(CHECKS)/power/$*.log
 	@cat $(CHECKS)/power/$*.rpt
@@ -224,8 +224,8 @@ bad_return_unrepaired = $(call return_hold,unrepaired,$(good_flat),$(return_hold
 bad_return_missing = $(call return_hold,missing,$(good_flat),$(CHECKS)/bad/clock/pb_reorder.rpt)
 bad_clock_parasitics = $(call measure_clock,slow,$(CHECKS)/bad/flat/LEVEL,$(CHECKS)/bad/clock)
 bad_clock_unknown_corner = $(call measure_clock,typical,$(FLAT_LEVEL_DIR),$(CHECKS)/bad/clock)
-bad_power_missing = $(call run_power_report,pb_top,$(BUILD)/pb_top/final.def,$(CHECKS)/bad/power/LEVEL,$(CHECKS)/bad/power)
-bad_power_unparsed = $(call run_power_report,pb_top,$(BUILD)/pb_top/final.def,tests/cases/power_unparsed/LEVEL,$(CHECKS)/bad/power)
+bad_power_missing = $(call run_power_report,pb_top,$(call final_dir,pb_top)/final.def,$(CHECKS)/bad/power/LEVEL,$(CHECKS)/bad/power)
+bad_power_unparsed = $(call run_power_report,pb_top,$(call final_dir,pb_top)/final.def,tests/cases/power_unparsed/LEVEL,$(CHECKS)/bad/power)
 bad_flat = FLAT_CORNER=slow LEVEL_DIR=$(CHECKS)/bad/flat/LEVEL REPORT_DIR=$(CHECKS)/bad/flat PLATFORM_DIR=$(PLATFORM_DIR) \
   $(layout) scripts/flat_timing.tcl
 
@@ -285,9 +285,9 @@ spare_inventory_dir := $(CHECKS)/spares
 
 $(spare_inventory_dir)/%.txt: FORCE
 	@echo "spare inventory: $*"
-	@$(call require,$(BUILD)/$*/final.odb,spare inventory)
+	@$(call require,$(call final_dir,$*)/final.odb,spare inventory)
 	@mkdir -p $(@D)
-	@LEVEL=$* DATABASE=$(BUILD)/$*/final.odb OUT=$@ \
+	@LEVEL=$* DATABASE=$(call final_dir,$*)/final.odb OUT=$@ \
 	  $(layout) -log $(spare_inventory_dir)/$*.log scripts/spare_inventory.tcl > /dev/null \
 	  || { grep -E '^(spare|Error)' $(spare_inventory_dir)/$*.log; exit 1; }
 	@grep '^spare' $(spare_inventory_dir)/$*.log

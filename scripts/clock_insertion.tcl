@@ -59,16 +59,21 @@ set_timing_derate -late -cell_delay 1.10 $macro_cells
 # insertion limit. Registers take their clock pins, macros every clock
 # pin (both ports of a regfile).
 set macros [get_cells -hierarchical -filter "ref_name =~ fake*" *]
-# Spare flops have their clock tied low, so they are counted apart and
-# are no sinks.
+# A free spare flop has its clock tied low, so it is counted apart and is
+# no sink. A spare flop that a metal-only change put on a clock net is a
+# functional sink like any other.
 set spare_flops 0
+set taken_flops {}
 set sinks {}
 foreach pin [all_registers -clock_pins] {
   set cell [get_cells -of_objects $pin]
   if {[string match fake* [get_property $cell ref_name]]} continue
   if {[regexp {(^|/)spare_\d+_flop_\d+$} [get_full_name $cell]]} {
-    incr spare_flops
-    continue
+    if {[string match *spare_*_tie_* [get_full_name [get_nets -of_objects $pin]]]} {
+      incr spare_flops
+      continue
+    }
+    lappend taken_flops $pin
   }
   lappend sinks $pin
 }
@@ -89,7 +94,42 @@ foreach pin $sinks {
   }
   dict set arrival $name [list $clock [expr {($early + $late) / 2}] $late]
 }
-puts "clock: [dict size $arrival] sinks, [llength $macros] macros among them, $spare_flops spare flops left out"
+puts "clock: [dict size $arrival] sinks, [llength $macros] macros among them, [llength $taken_flops] spare flops in use, $spare_flops free spare flops left out"
+
+# Compare each spare flop in use with the other sinks of its leaf net and
+# with the registers of the register block
+set taken_report [open $out_dir/spare_sinks_$corner.tsv w]
+puts $taken_report "sink\tnet\tarrival_ps\tleaf_min_ps\tleaf_max_ps\tleaf_sinks\tblock_min_ps\tblock_max_ps\tskew_to_leaf_ps"
+foreach pin $taken_flops {
+  set name [get_full_name $pin]
+  set net [get_nets -of_objects $pin]
+  set leaf {}
+  foreach other [get_pins -of_objects $net -filter "direction == input"] {
+    set other_name [get_full_name $other]
+    if {$other_name ne $name && [dict exists $arrival $other_name]} {
+      lappend leaf [lindex [dict get $arrival $other_name] 1]
+    }
+  }
+  set block {}
+  dict for {other value} $arrival {
+    if {[string match u_register_block.* $other]} {
+      lappend block [lindex $value 1]
+    }
+  }
+  if {![llength $leaf] || ![llength $block]} {
+    error "clock: spare flop $name has no other sink on its net or in the register block"
+  }
+  set own [lindex [dict get $arrival $name] 1]
+  set leaf_min [tcl::mathfunc::min {*}$leaf]
+  set leaf_max [tcl::mathfunc::max {*}$leaf]
+  set skew [expr {max(abs($own - $leaf_min), abs($own - $leaf_max))}]
+  puts $taken_report [join [list $name [get_full_name $net] [format %.1f [expr {$own}]] \
+    [format %.1f [expr {$leaf_min}]] [format %.1f [expr {$leaf_max}]] [llength $leaf] \
+    [format %.1f [expr {[tcl::mathfunc::min {*}$block]}]] [format %.1f [expr {[tcl::mathfunc::max {*}$block]}]] \
+    [format %.1f [expr {$skew}]]] \t]
+  puts "clock: spare flop $name on [get_full_name $net] at [format %.1f [expr {$own}]] ps, its leaf's [llength $leaf] other sinks [format %.1f [expr {$leaf_min}]] to [format %.1f [expr {$leaf_max}]] ps"
+}
+close $taken_report
 
 # Sort the sinks by level and kind
 # A sink belongs to the partition instance whose name it starts with,

@@ -2,8 +2,11 @@
 
 package require json
 
-lassign $argv build level manifest
+lassign $argv build level manifest final
 set dir [file dirname $manifest]
+if {$final eq ""} {
+  set final $build/$level
+}
 
 proc sha256 {path} {
   lindex [exec sha256sum $path] 0
@@ -15,6 +18,9 @@ proc sha256 {path} {
 # change in any of them.
 set commit [exec git rev-parse HEAD]
 set stamps [glob $build/$level/*.stamp]
+if {$final ne "$build/$level"} {
+  lappend stamps {*}[glob $final/*.stamp]
+}
 if {$level eq "pb_top"} {
   lappend stamps {*}[glob $build/pb_group/*.stamp $build/pb_reorder/*.stamp]
 }
@@ -37,8 +43,9 @@ if {$changed ne ""} {
 
 # Find the sign-off run of this database
 # A run counts when it read the same final DEF.
-set database $build/$level/final.odb
-set def_sha [sha256 $build/$level/final.def]
+set database $final/final.odb
+set def_sha [sha256 $final/final.def]
+set def_key [string map [list $build build] $final]/final.def
 set run "none"
 set verdict "none"
 set report $build/signoff/$level/report.json
@@ -47,7 +54,7 @@ if {[file exists $report]} {
   set result [json::json2dict [read $file]]
   close $file
   set inputs [dict get $result inputs]
-  if {[dict exists $inputs build/$level/final.def] && [dict get $inputs build/$level/final.def] eq $def_sha} {
+  if {[dict exists $inputs $def_key] && [dict get $inputs $def_key] eq $def_sha} {
     set run $build/signoff/$level
     set verdict [dict get $result verdict]
   }
@@ -58,9 +65,9 @@ if {$run eq "none"} {
 
 # Name the step that wrote each view
 proc origin {name} {
-  global build level
+  global build level final
   switch -glob -- $name {
-    *.gds { return "$build/$level/final.gds, merged after the finish stage" }
+    *.gds { return "$final/final.gds, merged after the finish stage" }
     abstract/* - *.lef - *.clock - *_slow.lib - *_typical.lib - *_fast.lib {
       if {$level eq "pb_top"} { return "flow/handoff_views.tcl" }
       return "flow/abstract.tcl"
@@ -80,7 +87,7 @@ puts $out "commit = \"$commit\""
 puts $out "sources_match_commit = $clean"
 puts $out "database = \"$database\""
 puts $out "database_sha256 = \"$database_sha\""
-puts $out "stage = \"finish\""
+puts $out "stage = \"[expr {$final eq "$build/$level" ? "finish" : "eco"}]\""
 puts $out "signoff_run = \"$run\""
 puts $out "signoff_verdict = \"$verdict\""
 set names {}
@@ -97,7 +104,7 @@ foreach name [lsort $names] {
   puts $out "written_by = \"[origin $name]\""
   puts $out "database = \"$database\""
   puts $out "database_sha256 = \"$database_sha\""
-  puts $out "stage = \"finish\""
+  puts $out "stage = \"[expr {$final eq "$build/$level" ? "finish" : "eco"}]\""
   puts $out "commit = \"$commit\""
 }
 close $out

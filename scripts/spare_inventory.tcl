@@ -25,9 +25,13 @@ proc microns {dbu} {
 }
 
 # Collect the spares by cluster
-# Every spare must still be dont_touch and at standard threshold, with its
-# output free and its inputs on a spare tie net.
+# Every spare must still be dont_touch and at standard threshold. A free
+# spare has its output free and its inputs on a spare tie net. A spare
+# that drives a net has been taken by a metal-only change, and its
+# function is the net that it drives.
 set kinds {}
+set left {}
+set used {}
 set clusters {}
 set faults {}
 foreach inst [lsort -dictionary [lmap inst [$block getInsts] {$inst getName}]] {
@@ -47,16 +51,33 @@ foreach inst [lsort -dictionary [lmap inst [$block getInsts] {$inst getName}]] {
   if {![string match *_ASAP7_75t_R $master]} {
     lappend faults "[$inst getName] is $master, not a standard threshold cell"
   }
+  set function ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && ![string match tie_* $role] && [$iterm getNet] ne "NULL"} {
+      set function [[$iterm getNet] getName]
+    }
+  }
+  if {$function ne ""} {
+    lappend used [list [$inst getName] $master $cluster $function]
+    continue
+  }
+  if {![string match tie_* $role]} {
+    dict incr left $master
+  }
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] in {POWER GROUND}} continue
     set net [$iterm getNet]
     if {[$iterm isInputSignal] && ($net eq "NULL" || ![string match spare_*_tie_* [$net getName]])} {
       lappend faults "[$inst getName]/[[$iterm getMTerm] getName] is not tied"
     }
-    if {[$iterm isOutputSignal] && ![string match tie_* $role] && $net ne "NULL"} {
-      lappend faults "[$inst getName]/[[$iterm getMTerm] getName] drives [$net getName]"
-    }
   }
+}
+
+# Count the used spares as logic for the reach
+# They are renamed in this session only, so that the reach is measured to
+# the spares that are left.
+foreach entry $used {
+  [$block findInst [lindex $entry 0]] rename "used_[lindex $entry 0]"
 }
 if {![dict size $clusters]} {
   error "spare inventory: $source has no spare cells"
@@ -76,6 +97,12 @@ puts $out "reach [format %.1f [dict get $reach worst_inside]] [dict get $reach i
 puts $out "reach_outside [format %.1f [dict get $reach worst_outside]] [dict get $reach outside]"
 dict for {kind count} $kinds {
   puts $out "kind $kind\t$count"
+}
+dict for {kind count} $left {
+  puts $out "left $kind\t$count"
+}
+foreach entry $used {
+  puts $out "used [lindex $entry 0]\t[join [lrange $entry 1 end] \t]"
 }
 dict for {cluster members} $clusters {
   set x 0.0
@@ -103,7 +130,7 @@ dict for {kind count} $kinds {
     incr tie_count $count
   }
 }
-puts "spare inventory: $level [expr {[tcl::mathop::+ {*}[dict values $kinds]] - $tie_count}] spares and $tie_count tie cells in [dict size $clusters] clusters, every logic cell of the spare areas within [format %.1f [dict get $reach worst_inside]] um, [dict get $reach outside] logic cells outside them within [format %.1f [dict get $reach worst_outside]] um"
+puts "spare inventory: $level [llength $used] spares used, [expr {[tcl::mathop::+ {*}[dict values $kinds]] - $tie_count}] spares and $tie_count tie cells in [dict size $clusters] clusters, every logic cell of the spare areas within [format %.1f [dict get $reach worst_inside]] um, [dict get $reach outside] logic cells outside them within [format %.1f [dict get $reach worst_outside]] um"
 foreach fault [lrange $faults 0 9] {
   puts "spare inventory: FAIL $fault"
 }

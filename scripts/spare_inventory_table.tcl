@@ -5,7 +5,9 @@ set levels {pb_group pb_reorder pb_top}
 
 # Read each level's inventory
 set clusters {}
+set used {}
 foreach level $levels {
+  dict set data $level left {}
   set file [open $inventory_dir/$level.txt]
   foreach line [split [string trim [read $file]] \n] {
     set fields [split $line \t]
@@ -15,6 +17,8 @@ foreach level $levels {
       "reach *" { dict set data $level reach [lrange $head 1 end] }
       "reach_outside *" { dict set data $level outside [lrange $head 1 end] }
       "kind *" { dict set data $level kinds [string range $head 5 end] [lindex $fields 1] }
+      "left *" { dict set data $level left [string range $head 5 end] [lindex $fields 1] }
+      "used *" { dict lappend used $level [list [lindex $head 1] {*}[lrange $fields 1 end]] }
       "cluster *" { dict lappend clusters $level [list [lindex $head 1] {*}[lrange $fields 1 end]] }
     }
   }
@@ -91,14 +95,35 @@ if {[lindex $outside 1] > 0} {
 puts $out "Kinds"
 puts $out "-----"
 puts $out ""
-set rows [list [list Level Cell Count]]
+set rows [list [list Level Cell Count Free]]
 foreach level $levels {
   set kinds [dict get $data $level kinds]
+  set left [dict get $data $level left]
   foreach kind [lsort [dict keys $kinds]] {
-    lappend rows [list $level [regsub {^tie } $kind {}] [dict get $kinds $kind]]
+    set free [expr {[string match "tie *" $kind] ? "" : ([dict exists $left $kind] ? [dict get $left $kind] : 0)}]
+    lappend rows [list $level [regsub {^tie } $kind {}] [dict get $kinds $kind] $free]
   }
 }
 write_table $out $rows
+
+# Spares in use
+if {[dict size $used]} {
+  puts $out "Spares in use"
+  puts $out "-------------"
+  puts $out ""
+  puts $out "A spare that drives a net has been taken by a metal-only change. Its"
+  puts $out "function is named by the net that it drives, and the reach above is"
+  puts $out "measured to the spares that are left."
+  puts $out ""
+  set rows [list [list Level Spare Cell Cluster Function]]
+  dict for {level entries} $used {
+    foreach entry $entries {
+      lassign $entry name master cluster function
+      lappend rows [list $level $name $master $cluster $function]
+    }
+  }
+  write_table $out $rows
+}
 
 # Clusters
 # Positions are the mean centre of the cluster's cells.
