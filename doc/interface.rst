@@ -218,7 +218,8 @@ writes and answers OKAY.
      - STATUS
      - RO, W1C
      - [0] idle (RO), [1] commit busy (RO), [2] refused_busy (W1C),
-       [3] singular (W1C), [4] commit_done (W1C)
+       [3] singular (W1C), [4] commit_done (W1C),
+       [5] ecc_corrected_seen (W1C), [6] ecc_uncorrectable_seen (W1C)
      - 0x0000_0001
    * - 0x08
      - HASH_KEY
@@ -291,7 +292,8 @@ read address handshake and ``s_axi_rvalid``.
 
 CTRL.commit starts a commit (see `Address hash and commit`_) and is ignored
 while STATUS.commit busy is 1. CTRL.clear sets all eight ECC counters to 0. An
-error counted in the same ``clk`` cycle as a clear is lost with the clear.
+error counted in the same ``clk`` cycle as a clear is lost with the clear, but
+it still sets its summary bit in STATUS (see `ECC counters`_).
 
 A W1C bit is cleared by writing 1 to it. When the event that sets the bit and
 the clear fall in the same ``clk`` cycle, the bit stays set. Every event that
@@ -326,6 +328,17 @@ that holds it, and each read with an uncorrectable error adds one to
 ECC_UNCORR. A corrupted cell that is read twice is counted twice. A counter
 includes a cell's error by the time that cell's ``egL_valid`` rises. Counters
 stop at 0xFFFF_FFFF.
+
+STATUS summarizes the eight counters in two sticky bits, so that you can poll
+one register after traffic and read the counters only when a bit is set.
+STATUS.ecc_corrected_seen is set at every ``clk`` edge at which an ECC_CORR
+counter of any group counts an error, and also at an edge where the counter
+would count one but is held at 0xFFFF_FFFF or is being cleared by CTRL.clear.
+STATUS.ecc_uncorrectable_seen does the same for ECC_UNCORR. No error is
+therefore missed by the bits. Both are 0 after a reset of the ``clk`` domain
+and are cleared only by writing 1 to them, with the same-cycle rule of the other
+W1C bits. CTRL.clear leaves them unchanged. Like the counters, a bit is set by
+the time the cell's ``egL_valid`` rises.
 
 Address hash and commit
 -----------------------

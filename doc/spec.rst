@@ -487,7 +487,9 @@ sticky bits, counters and levels, which an ``axi_clk`` edge always sees.
 
 The ECC counters, occupancy fields and STORED are plain registers in the top.
 Each counter takes the ``ecc_corrected`` and ``ecc_uncorrectable`` pulses of
-its group.
+its group. The summary bits STATUS.ecc_corrected_seen and
+ecc_uncorrectable_seen take the same registered pulses of all four groups,
+ORed, and do not look at the counters' saturation flags or at CTRL.clear.
 
 Clocks and resets
 -----------------
