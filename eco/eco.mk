@@ -180,3 +180,23 @@ checks-bad-inputs: checks-bad-eco-lef
 
 # The reset check simulates the RTL with the change
 reset-unknowns: $(ECO)/source.done
+
+# Picture of the ECO's wiring
+doc/images/pb_top_eco.png: $(ECO_TOP)/final.def $(ECO_TOP)/eco_routed.def eco/picture.tcl
+	@echo "picture: pb_top ECO"
+	@mkdir -p $(@D)
+	@OUT_DIR=$(ECO_TOP) IMAGE=$(abspath $@) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(picture) eco/picture.tcl > $(ECO_TOP)/logs/picture.log 2>&1 || { tail -20 $(ECO_TOP)/logs/picture.log; exit 1; }
+	@test -s $@ || { tail -5 $(ECO_TOP)/logs/picture.log; exit 1; }
+
+# Flops outside the scan chains
+# The ECO's two flops stand outside the 26 chains, as the reset
+# synchronizers do. The count is written beside the scan check.
+scan-unscanned: FORCE
+	@mkdir -p $(CHECKS)/scan
+	@python3 scripts/unscanned_flops.py $(call level_netlist,pb_top) > $(CHECKS)/scan/pb_top_unscanned.txt
+	@head -1 $(CHECKS)/scan/pb_top_unscanned.txt
+
+scan: scan-unscanned
+
+.PHONY: scan-unscanned
