@@ -86,8 +86,9 @@ run_eco = echo "eco: $(1)"; \
   || { tail -20 $(ECO_TOP)/logs/$(1).log; exit 1; }; \
   grep -E '^eco: ' $(ECO_TOP)/logs/$(1).log || true
 
-$(ECO_TOP)/cells.stamp: $(BUILD)/pb_top/final.odb FORCE
-	@scripts/content_stamp.sh $@ $< eco/status_seen.tcl eco/eco_procs.tcl
+# The base's finish stage writes final.odb beside final.def.
+$(ECO_TOP)/cells.stamp: $(BUILD)/pb_top/final.def FORCE
+	@scripts/content_stamp.sh $@ $(BUILD)/pb_top/final.odb eco/status_seen.tcl eco/eco_procs.tcl
 $(ECO_TOP)/eco_connected.odb $(ECO_TOP)/eco_nets.tsv: $(ECO_TOP)/cells.stamp
 	@$(call run_eco,status_seen)
 
@@ -152,9 +153,9 @@ checks-bad-inputs: checks-bad-eco-base
 # The ECO changes no pin or blockage that a LEF shows, so the top's
 # hand-off LEF, written from the ECO database, must equal the one written
 # the same way from the base.
-$(ECO_TOP)/base_view/pb_top.lef: $(BUILD)/pb_top/final.odb flow/handoff_views.tcl
+$(ECO_TOP)/base_view/pb_top.lef: $(BUILD)/pb_top/final.def flow/handoff_views.tcl
 	@mkdir -p $(@D) $(ECO_TOP)/logs
-	@LEVEL=pb_top OUT_DIR=$(@D) DATABASE=$< VIEW=lef PLATFORM_DIR=$(PLATFORM_DIR) \
+	@LEVEL=pb_top OUT_DIR=$(@D) DATABASE=$(BUILD)/pb_top/final.odb VIEW=lef PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(layout) -log $(ECO_TOP)/logs/base_lef.log flow/handoff_views.tcl > /dev/null \
 	  || { tail -20 $(ECO_TOP)/logs/base_lef.log; exit 1; }
 	@echo "eco: base LEF written to $@"
