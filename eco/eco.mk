@@ -201,3 +201,25 @@ scan-unscanned: FORCE
 scan: scan-unscanned
 
 .PHONY: scan-unscanned
+
+# Slack against release 1.2
+# Outside the change no group of the top's sign-off may lose more than
+# 2 ps against release 1.2 (runs/release_1.2_groups.tsv). The endpoints
+# of the change, the summary flops and read data bits 5 and 6, are listed
+# apart.
+eco_changed := --changed '^spare_\d+_flop_\d+/' --changed 'read_data\[[56]\]\$$_SDFFE_PP0P_/D$$'
+eco-compare: FORCE
+	@mkdir -p $(CHECKS)/eco
+	@python3 scripts/compare_runs.py $(BUILD)/signoff/pb_top $(eco_changed) \
+	  --summary $(CHECKS)/eco/pb_top_groups.tsv --base runs/release_1.2_groups.tsv
+
+# Show the comparison failing on a run that lost slack
+checks-bad-eco-compare: FORCE
+	@mkdir -p $(CHECKS)/bad/eco
+	@awk -F'\t' 'BEGIN { OFS = "\t" } $$1 == "group" && $$2 == "func" && $$3 == "SS" && $$4 == "setup" && $$5 ~ /^u_register_block / \
+	  { split($$5, field, " "); $$5 = field[1] " " field[2] + 10 } { print }' runs/release_1.2_groups.tsv > $(CHECKS)/bad/eco/groups.tsv
+	@$(call expect_failure,$(CHECKS)/bad/eco/compare.log,FAIL func SS setup u_register_block,python3 scripts/compare_runs.py $(BUILD)/signoff/pb_top $(eco_changed) --summary $(CHECKS)/bad/eco/summary.tsv --base $(CHECKS)/bad/eco/groups.tsv)
+
+checks-bad-inputs: checks-bad-eco-compare
+
+.PHONY: eco-compare checks-bad-eco-compare
