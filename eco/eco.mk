@@ -152,7 +152,7 @@ checks-bad-inputs: checks-bad-eco-base
 # LEF of the base
 # The ECO changes no pin or blockage that a LEF shows, so the top's
 # hand-off LEF, written from the ECO database, must equal the one written
-# the same way from the base.
+# the same way from the base, pin for pin.
 $(ECO_TOP)/base_view/pb_top.lef: $(BUILD)/pb_top/final.def flow/handoff_views.tcl
 	@mkdir -p $(@D) $(ECO_TOP)/logs
 	@LEVEL=pb_top OUT_DIR=$(@D) DATABASE=$(BUILD)/pb_top/final.odb VIEW=lef PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -160,8 +160,9 @@ $(ECO_TOP)/base_view/pb_top.lef: $(BUILD)/pb_top/final.def flow/handoff_views.tc
 	  || { tail -20 $(ECO_TOP)/logs/base_lef.log; exit 1; }
 	@echo "eco: base LEF written to $@"
 
-compare_lef = cmp -s $(1) $(2) \
-  && echo "eco: $(1) equals the base's LEF (sha256 $$(sha256sum < $(1) | cut -c1-16))" \
+# The ECO's database is read back from its DEF, which lists the supply pins
+# first, so the pins are compared in any order.
+compare_lef = python3 scripts/compare_lef.py $(1) $(2) \
   || { echo "eco: $(1) differs from the base's LEF $(2)"; exit 1; }
 
 eco-lef-check: $(HANDOFF)/pb_top/pb_top.lef $(ECO_TOP)/base_view/pb_top.lef
