@@ -104,6 +104,10 @@ pb_top      views 3      GDS                  +46.6   0         +8.4   0        
 pb_group    release 1.2  GDS                  +18.6   0         +1.6   0         0      2,904.7  ``release_1.2.rst``
 pb_reorder  release 1.2  GDS                  +33.4   0         +12.5  0         0      3,689.2  ``release_1.2.rst``
 pb_top      release 1.2  GDS                  +46.6   0         +8.4   0         0      3,472.2  ``release_1.2.rst``
+pb_top      eco 1        GDS, metal ECO       -179.3  -179.3    +9.0   \-        0      3,472.2  ``eco_status_bits.rst``
+pb_top      eco 2        GDS, metal ECO       +51.6   0         +8.9   \-        0      3,472.2  ``eco_status_bits.rst``
+pb_top      eco 3        GDS, metal ECO       +51.6   0         +8.8   \-        0      3,472.2  ``eco_status_bits.rst``
+pb_top      release 1.3  GDS, metal ECO       +51.6   0         +8.8   \-        0      3,472.2  ``release_1.3.rst``
 ==========  ===========  ===================  ======  ========  =====  ========  =====  =======  =======================
 
 The synthesis slack comes from the synthesis timer, without wires. The
@@ -132,6 +136,11 @@ because its databases and logs were lost with the machine that ran it. The
 second is of commit ``47e0ea5``. The release run of commit ``0f6a21b`` is
 the third, and the router's figures equal those of the clock gates' trial
 runs, because every stage runs with a pinned thread count.
+
+The ECO rows give sign-off's setup and hold at the slow and fast corners,
+because the ECO stages run no timing of their own, and the router's check
+of the spliced wiring for DRC. The ECO changes no cell, so the area is the
+base's.
 
 Runs of the own checks alone build no layout, so they have records but no
 row: ``own_checks.rst``, ``clock_flat.rst`` and, on the build of release

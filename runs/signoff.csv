@@ -37,11 +37,11 @@ pb_top,core_area_um2,114452
 pb_top,die_area_um2,114452
 pb_top,excepted_endpoints,32
 pb_top,exceptions,6
-pb_top,hold_slack_ns,0.008921
+pb_top,hold_slack_ns,0.008802
 pb_top,max_delays_ns,5.889
 pb_top,period_ns,0.889
-pb_top,power_mw,254.081
-pb_top,setup_slack_ns,0.053956
-pb_top,synth_cells,13839
-pb_top,timed_endpoints,26658
-pb_top,wire_length_um,572345
+pb_top,power_mw,254.086
+pb_top,setup_slack_ns,0.051559
+pb_top,synth_cells,13684
+pb_top,timed_endpoints,26662
+pb_top,wire_length_um,574569
