@@ -511,6 +511,13 @@ The change makes 34 nets and rewires 49 existing ones:
   three nets of the reset tree, the read select, the STATUS read decode, two
   event registers' outputs and write data bit 6.
 
+.. image:: images/pb_top_eco.png
+   :alt: The ECO's nets highlighted over the top's cells in the west column and the spine
+   :width: 600
+
+The picture shows the nets that the ECO routed over the placed cells of the
+top's west part, from x = 25 to 135 um and y = 0 to 125 um.
+
 The route runs in a scratch session in which every other net is a special
 net with its wires as fixed shapes, so that the router can move nothing
 else. The wiring of the routed nets is then spliced into the connected

@@ -9,34 +9,33 @@ testbench and scripts, and ``eco/status_seen.patch`` carries the change to
 the RTL, the reference model and the testbench, applied by make to a copy
 in ``build/eco``.
 
-The run was made in a fresh clone with ``build/`` empty, in these steps:
+The release run was made in a fresh clone of ``9a55072`` with ``build/``
+empty, in these steps:
 
-1. ``make -j3 THREADS=4 SIGNOFF_FLAGS=--record signoff`` at commit
-   ``7b877cf`` (66 minutes, exit 2). Every level was built from nothing.
-   ``pb_group`` and ``pb_reorder`` gave ``SIGNOFF PASS`` (28 passed).
-   ``pb_top`` gave ``SIGNOFF FAIL`` on parasitics alone, with 29 checks
-   passed: ``_04234_`` and ``clknet_leaf_22_clk`` had partial parasitics,
-   because their branches ran along the whole tapped segment and the net held
-   it twice. Commit ``f96fb96`` drops such a segment in the splice.
-2. In the same clone and build, pulled to ``f96fb96``: ``make THREADS=8
-   eco`` reran only the ECO's stages, then ``signoff run
-   signoff/pb_top.toml --record`` gave ``SIGNOFF PASS`` (30 passed, 40
-   minutes) and ``make -k THREADS=4 checks`` passed.
-3. ``make THREADS=4 handoff`` stopped at the LEF check, because the ECO's
-   LEF lists the supply pins first. Commit ``9a55072`` compares the LEFs
-   pin by pin, and in the same build ``make handoff``, ``make
-   handoff-readback`` and ``make checks-bad-readback checks-bad-eco-base
-   checks-bad-eco-lef checks-bad-eco-compare`` passed.
+1. ``make -j3 THREADS=4 SIGNOFF_FLAGS=--record signoff`` (69 minutes,
+   exit 0). Every level was built from nothing, the base and then the ECO.
+   ``pb_group`` and ``pb_reorder`` gave ``SIGNOFF PASS`` (28 passed) and
+   ``pb_top`` ``SIGNOFF PASS`` (30 passed), and the own checks that the
+   target runs after them (``make -k checks``) passed.
+2. ``make THREADS=4 handoff``, ``make THREADS=4 handoff-readback`` and
+   ``make checks-bad-readback checks-bad-eco-base checks-bad-eco-lef
+   checks-bad-eco-compare`` passed. ``make eco-compare`` failed, as under
+   Slack below.
+3. ``make placed-cells spare-inventory clock-table handoff-readback-table
+   doc/images/pb_top_eco.png scan-unscanned power-report`` wrote the tables
+   and the picture. Each written file equals the one committed with the
+   record.
 4. ``signoff run signoff/LEVEL.toml --release --out build/release/LEVEL``
-   for ``pb_reorder`` and ``pb_top``, one after another. ``pb_group``'s
-   release run is the one of step 1's pipeline at ``7b877cf``, whose inputs
-   at that level are byte-equal to ``9a55072``'s (the two commits change
-   only files of the top's ECO).
+   for ``pb_group``, ``pb_reorder`` and ``pb_top``, one after another.
 
-Then ``make placed-cells spare-inventory clock-table
-handoff-readback-table doc/images/pb_top_eco.png scan-unscanned
-power-report`` in the same build wrote the tables and the picture, and
-``scripts/compare_runs.py`` compared the top's groups with release 1.2.
+A first release run, of the same steps in another clone, found two faults
+that ``f96fb96`` and ``9a55072`` mend: the splice left ``_04234_`` and
+``clknet_leaf_22_clk`` with partial parasitics, because their branches ran
+along the whole tapped segment and the net held it twice, and the LEF check
+stopped the hand-off, because the ECO's LEF lists the supply pins first. Its
+build was lost with its machine before the top's release run ended, so the
+release was run again from an empty folder at ``9a55072``. The ECO DEFs of
+the two runs are byte-equal.
 
 Base and ECO
 ------------
@@ -51,7 +50,8 @@ This build, ECO                    ``7d7880662bbdbd410081f87ee1cd62935e387c1f24f
 =================================  ==================================================================
 
 Commit ``8934a62`` was built once more in a clone of its own with an empty
-build folder (``make -j2 THREADS=4 build/pb_top/final.def``), and its
+build folder (``make -j2 THREADS=4 build/pb_top/final.def``, 6 minutes,
+beside step 1), and its
 partitions' DEFs also equal this build's (``dc3ba9da...`` for ``pb_group``,
 ``904b0496...`` for ``pb_reorder``). ``eco/base.sha256`` holds the top's
 digest, and the ECO stage stops on any other base.
@@ -78,8 +78,8 @@ Verdicts
 Level       ``make signoff``                                ``--release``
 ==========  ==============================================  ==========================
 pb_group    SIGNOFF PASS, 28 passed                         SIGNOFF PASS, 29 passed
-pb_reorder  SIGNOFF PASS, 28 passed                         «REORDER»
-pb_top      SIGNOFF PASS, 30 passed (after the fix)         «TOP»
+pb_reorder  SIGNOFF PASS, 28 passed                         SIGNOFF PASS, 29 passed
+pb_top      SIGNOFF PASS, 30 passed                         SIGNOFF PASS, 31 passed
 ==========  ==============================================  ==========================
 
 The check lines and verdicts of the release runs stand in
@@ -195,9 +195,6 @@ of register.
 What failed or went unchecked
 -----------------------------
 
-- The clean ``make signoff`` failed at ``pb_top`` on parasitics; the fix
-  was rerun in the same build, not from an empty one.
 - The slack target outside the change is missed by up to 0.4 ps on the four
   input port groups, as above.
 - Setting a summary bit while its counter is saturated is not tested.
-- The release run of ``pb_group`` was not repeated at ``9a55072``.
