@@ -114,23 +114,18 @@ equivalence-%: $(BUILD)/%/6_place.odb
 # timing views.
 early: $(foreach level,$(LEVELS),early-$(level))
 
-# The top's configuration judges the ECO, so its early run takes the new
-# RTL's placement.
-early-pb_top: $(BUILD)/pb_top_next/place.def abstracts
+early-pb_top: $(BUILD)/pb_top/place.def abstracts
 	signoff run signoff/pb_top.toml --early $<
 
 early-%: $(BUILD)/%/place.def
 	signoff run signoff/$*.toml --early $<
 
 # Final folder of a level
-# The top's final views come from its ECO on the routed base (eco/eco.mk).
-ECO_TOP := $(BUILD)/pb_top_eco
-final_dir = $(if $(filter pb_top,$(1)),$(ECO_TOP),$(BUILD)/$(1))
+final_dir = $(BUILD)/$(1)
 
 include flow/top.mk
 include scripts/checks.mk
 include flow/handoff.mk
-include eco/eco.mk
 
 # Continuous integration
 # The flow places the main partition, checks it against the floorplan and
@@ -162,7 +157,7 @@ bench-%: FORCE
 # moves the figures, and commit the file.
 SIGNOFF_FLAGS ?=
 
-signoff: backend backend-top eco
+signoff: backend backend-top
 	@mkdir -p $(BUILD)/checks
 	@failed=0; \
 	for level in $(LEVELS); do \
@@ -174,6 +169,6 @@ signoff: backend backend-top eco
 	exit $$failed
 
 clean:
-	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/pb_top_next $(BUILD)/pb_top_eco $(BUILD)/eco
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))
 
 FORCE:

@@ -57,8 +57,6 @@ $(HANDOFF)/pb_top/pb_top_%.lib: $(HANDOFF)/pb_top/database.stamp $(HANDOFF)/pb_t
 # it, and the kit's one set of rules gives every corner the same wires.
 # The constraints of a mode are read on the final layout and written out
 # resolved.
-# The top is extracted from the ECO's DEF, so the extraction names the
-# level's final folder.
 run_handoff_extract = echo "extract: $(1)"; \
   mkdir -p $(dir $(2)) $(dir $(3)); \
   LEVEL=$(1) BUILD_DIR=$(BUILD) DEF=$(call final_dir,$(1))/final.def SPEF=$(2) PLATFORM_DIR=$(PLATFORM_DIR) \

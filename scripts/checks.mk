@@ -67,11 +67,23 @@ scan-slice: $(cell_models) FORCE
 	@tclsh scripts/scan_chains.tcl pb_top slice $(BUILD) $(CHECKS)/scan/slice
 	@$(call run_scan,slice,pb_top,$(foreach level,$(LEVELS),$(call level_netlist,$(level))))
 
+# Flops outside the scan chains
+# The reset synchronizers stand outside the chains. The count is written
+# beside the scan check.
+scan-unscanned: FORCE
+	@mkdir -p $(CHECKS)/scan
+	@python3 scripts/unscanned_flops.py $(call level_netlist,pb_top) > $(CHECKS)/scan/pb_top_unscanned.txt
+	@head -1 $(CHECKS)/scan/pb_top_unscanned.txt
+
+scan: scan-unscanned
+
+.PHONY: scan-unscanned
+
 # Control outputs after reset
 reset-unknowns: FORCE
-	@echo "reset: four-state simulation of the RTL from unknown registers, with the ECO's change"
+	@echo "reset: four-state simulation of the RTL from unknown registers"
 	@mkdir -p $(CHECKS)/reset
-	@$(call simulate_rtl,reset_unknowns_tb,$(eco_sources) $(rtl_models) scripts/reset_unknowns_tb.sv) \
+	@$(call simulate_rtl,reset_unknowns_tb,$(pb_top_sources) $(rtl_models) scripts/reset_unknowns_tb.sv) \
 	  2>&1 | tee $(CHECKS)/reset/sim.log | grep --line-buffered -E '^(reset|ERROR|FATAL)'
 
 # Utilization of the partitions at floorplan

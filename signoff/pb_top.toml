@@ -1,8 +1,5 @@
 include = ["signoff/pb_top.limits.toml", "constraints/pb_top.ports.toml", "build/pb_top/power_sources.toml"]
-# Release 1.3 judges the ECO on release 1.2's routed top. The design is
-# the patched copy of the RTL and testbench (eco/*.patch), and the
-# reference of the equivalence check is the new RTL's synthesis.
-design = "eco/design.json"
+design = "design.json"
 
 [[mode]]
 name = "func"
@@ -13,19 +10,10 @@ name = "shift"
 sdc = ["constraints/pb_top.shift.sdc"]
 
 [files]
-synth = "build/pb_top_next/synth.v"
-def = "build/pb_top_eco/final.def"
-gds = "build/pb_top_eco/final.gds"
+synth = "build/pb_top/synth.v"
+def = "build/pb_top/final.def"
+gds = "build/pb_top/final.gds"
 
-[frozen]
-start = "build/pb_top/final.def"
-keep = ["base_layers", "pins", "pin_order", "outline", "ports"]
-# The ECO may change M1, V1, M2, V2 and M3 only: M1 and V1 reach the cell
-# pins, M2 and M3 carry the wires and V2 joins them. The sign-off command
-# holds the layers listed here unchanged, so the list names every other
-# routing layer.
-layers = ["V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
-reason = "the STATUS summary bits are a metal-only change on release 1.2's routed top, made with its spare cells on M1 to M3"
 
 [power]
 # Average over the 1500 cycles in which the workload measures its rates,
@@ -92,6 +80,6 @@ reason = "an ECC counter reaches its last value only after 2^32 - 1 errors in on
 
 [[extra_bench]]
 top = "pb_gate_tb"
-files = ["build/eco/tb/pb_ref_model.sv", "tests/bench/pb_macro_clock_check.sv", "tests/bench/pb_gate_tb.sv"]
+files = ["tb/pb_ref_model.sv", "tests/bench/pb_macro_clock_check.sv", "tests/bench/pb_gate_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=banks +seed=1", "+test=buffers +seed=2", "+test=reset +seed=3", "+test=busy +seed=4"]

@@ -235,6 +235,8 @@ package pb_ref_model;
     int reads_accepted;
     int cells_delivered;
     int uncorrectable_seen[GROUPS];
+    bit status_corrected;
+    bit status_uncorrectable;
     string message;
 
     function new();
@@ -267,6 +269,8 @@ package pb_ref_model;
       for (int g = 0; g < GROUPS; g++) begin
         uncorrectable_seen[g] = 0;
       end
+      status_corrected = 0;
+      status_uncorrectable = 0;
     endfunction
 
     function int outstanding(int lane);
@@ -396,6 +400,39 @@ package pb_ref_model;
       end
       stored_raised = 0;
       stored_lowered = 0;
+    endfunction
+
+    // Step STATUS[6:5] over one clk edge
+    // An ECC event at the edge of a clearing write keeps its bit set, so that no event is lost.
+    function logic [1:0] summary_next(logic [1:0] bits, bit corrected, bit uncorrectable, bit write,
+                                      logic [31:0] data, logic [3:0] strobe);
+      logic [1:0] next;
+      next = bits;
+      if (corrected) begin
+        next[0] = 1;
+      end
+      else if (write && strobe[0] && data[5]) begin
+        next[0] = 0;
+      end
+      if (uncorrectable) begin
+        next[1] = 1;
+      end
+      else if (write && strobe[0] && data[6]) begin
+        next[1] = 0;
+      end
+      return next;
+    endfunction
+
+    function void status_edge(bit corrected, bit uncorrectable, bit write, logic [31:0] data = '0,
+                              logic [3:0] strobe = '0);
+      logic [1:0] bits;
+      bits = summary_next({status_uncorrectable, status_corrected}, corrected, uncorrectable, write, data, strobe);
+      status_corrected = bits[0];
+      status_uncorrectable = bits[1];
+    endfunction
+
+    function logic [31:0] status_summary();
+      return {25'b0, status_uncorrectable, status_corrected, 5'b0};
     endfunction
 
     // Give the acceptance cycle of a head cell shown for the first time, else -1

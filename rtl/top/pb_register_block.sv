@@ -71,6 +71,8 @@ module pb_register_block
   logic                                sticky_refused_busy;
   logic                                sticky_singular;
   logic                                sticky_committed;
+  logic                                ecc_corrected_seen;
+  logic                                ecc_uncorrectable_seen;
   logic [GROUPS-1:0]                   corrected_q;
   logic [GROUPS-1:0]                   uncorrectable_q;
   logic [GROUPS-1:0][COUNTER_W-1:0]    corrected_count;
@@ -124,12 +126,14 @@ module pb_register_block
     end
   end
 
-  // Keep the commit results until software clears them
+  // Keep the commit results and ECC events until software clears them
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       sticky_refused_busy <= 1'b0;
       sticky_singular <= 1'b0;
       sticky_committed <= 1'b0;
+      ecc_corrected_seen <= 1'b0;
+      ecc_uncorrectable_seen <= 1'b0;
     end else begin
       if (refused_busy)
         sticky_refused_busy <= 1'b1;
@@ -143,6 +147,14 @@ module pb_register_block
         sticky_committed <= 1'b1;
       else if (register_write && write_word == STATUS_WORD && write_strobe[0] && write_data[4])
         sticky_committed <= 1'b0;
+      if (|corrected_q)
+        ecc_corrected_seen <= 1'b1;
+      else if (register_write && write_word == STATUS_WORD && write_strobe[0] && write_data[5])
+        ecc_corrected_seen <= 1'b0;
+      if (|uncorrectable_q)
+        ecc_uncorrectable_seen <= 1'b1;
+      else if (register_write && write_word == STATUS_WORD && write_strobe[0] && write_data[6])
+        ecc_uncorrectable_seen <= 1'b0;
     end
   end
 
@@ -250,8 +262,8 @@ module pb_register_block
   always_comb begin
     read_value = '0;
     if (read_word == STATUS_WORD)
-      read_value = {27'b0, sticky_committed, sticky_singular, sticky_refused_busy, commit_busy,
-                    pipeline_empty & stored_empty};
+      read_value = {25'b0, ecc_uncorrectable_seen, ecc_corrected_seen, sticky_committed, sticky_singular,
+                    sticky_refused_busy, commit_busy, pipeline_empty & stored_empty};
     if (read_word == HASH_KEY_WORD)
       read_value = 32'(shadow_key);
     if (read_word == ACTIVE_KEY_WORD)
