@@ -72,15 +72,27 @@ puts "abstract: ${level}_$view.lib from [file tail $::env(DATABASE)] and [file t
 # The top tree balances each partition against these: the registers'
 # mean, each macro clock pin, and the registers that launch each output
 # bus. Each figure is midway between early and late, in ps.
-proc clock_arrival {pin} {
+proc clock_arrivals {pin} {
   with_output_to_variable text [list report_arrival -digits 3 $pin]
   if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
     error "abstract: no clock arrives at [get_full_name $pin]"
   }
+  list $early $late
+}
+proc clock_arrival {pin} {
+  lassign [clock_arrivals $pin] early late
   expr {($early + $late) / 2}
 }
 set latencies [open $build/${level}_$view.clock w]
 puts $latencies [format "registers %.1f" [mean_clock_arrival clk]]
+
+# Record the register that the budgets count from
+# The port budgets stand at the register nearest the mean. A chip places
+# a setup budget at its late arrival and a hold budget at its early one,
+# as the level's sign-off reads them, so both are given beside the mean.
+set reference [lindex [at_mean_arrival clk] end]
+lassign [clock_arrivals $reference] early late
+puts $latencies [format "reference %s early %.1f late %.1f" [get_full_name $reference] $early $late]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
@@ -107,4 +119,5 @@ dict for {bus ports} $buses {
   }
 }
 close $latencies
-puts "abstract: ${level}_$view.clock, register mean [format %.1f [mean_clock_arrival clk]] ps"
+puts "abstract: ${level}_$view.clock, register mean [format %.1f [mean_clock_arrival clk]] ps,\
+  budgets at [get_full_name $reference], early [format %.1f $early] ps, late [format %.1f $late] ps"
