@@ -56,7 +56,11 @@ $(HANDOFF)/pb_top/pb_top_%.lib: $(HANDOFF)/pb_top/database.stamp $(HANDOFF)/pb_t
 # Each level is extracted once from its final DEF, as sign-off extracts
 # it, and the kit's one set of rules gives every corner the same wires.
 # The constraints of a mode are read on the final layout and written out
-# resolved.
+# resolved, with every budget counted from the register that the level's
+# sign-off run in HANDOFF_SIGNOFF names at the slow corner. Without that
+# run the constraints are not written.
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff
+
 run_handoff_extract = echo "extract: $(1)"; \
   mkdir -p $(dir $(2)) $(dir $(3)); \
   LEVEL=$(1) BUILD_DIR=$(BUILD) DEF=$(call final_dir,$(1))/final.def SPEF=$(2) PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -79,8 +83,8 @@ $(HANDOFF)/$(1)/$(1)_%.spef: $(HANDOFF)/extraction/$(1).spef
 	@echo "handoff: $(1)_$$*.spef from the extraction of $(call final_dir,$(1))/final.def"
 	@cp $$< $$@
 
-$(HANDOFF)/$(1)/$(1).%.sdc: $(HANDOFF)/$(1)/database.stamp $(HANDOFF)/$(1)/$(1)_slow.spef
-	@$$(call run_handoff,$(1),sdc_$$*,VIEW=sdc MODE=$$*)
+$(HANDOFF)/$(1)/$(1).%.sdc: $(HANDOFF)/$(1)/database.stamp $(HANDOFF)/$(1)/$(1)_slow.spef $(HANDOFF_SIGNOFF)/$(1)/timing/%/SS/sta.tsv
+	@$$(call run_handoff,$(1),sdc_$$*,VIEW=sdc MODE=$$* SIGNOFF_FACTS=$(HANDOFF_SIGNOFF)/$(1)/timing/$$*/SS/sta.tsv)
 
 handoff_views_$(1) := $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).lef \
   $(foreach corner,$(handoff_corners),$(HANDOFF)/$(1)/$(1)_$(corner).lib $(HANDOFF)/$(1)/$(1)_$(corner).spef) \

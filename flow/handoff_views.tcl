@@ -45,16 +45,63 @@ if {$view eq "netlist"} {
 # block's constraints find on the built tree. Reading them on the final
 # layout at the slow corner resolves each budget to its reference pin, so
 # that the written file needs no script of the project.
+# The reference pin is the register that the level's sign-off run names
+# nearest the mean at the slow corner, not this timer's own pick, so that
+# a tool that credits a shared clock path credits the same one as the
+# level's sign-off.
 if {$view eq "sdc"} {
   set mode $::env(MODE)
+  set facts $::env(SIGNOFF_FACTS)
+  if {![file exists $facts]} {
+    error "handoff: sign-off timing facts $facts are missing"
+  }
+  set nearest {}
+  set file [open $facts]
+  foreach line [split [read $file] \n] {
+    set fields [split $line \t]
+    if {[lindex $fields 0] ne "nearest"} continue
+    foreach entry [lrange $fields 1 end] {
+      if {![regexp {^([^,]+),(.+)$} $entry -> clock pin]} {
+        error "handoff: cannot parse the nearest register '$entry' in $facts"
+      }
+      dict set nearest $clock $pin
+    }
+  }
+  close $file
+  if {![dict size $nearest]} {
+    error "handoff: $facts names no register nearest the mean"
+  }
+
   read_corner slow
   read_db $::env(DATABASE)
   source $::env(TIMING_HOOK)
   read_spef $out/${level}_slow.spef
   set ::clock_tree_built 1
-  read_sdc constraints/$level.$mode.sdc
+
+  # Count every budget from sign-off's register
+  source /opt/signoff/sdc.tcl
+  proc at_mean_arrival {clock} {
+    if {![dict exists $::nearest $clock]} {
+      error "handoff: the sign-off run names no register nearest the mean of $clock"
+    }
+    list -clock $clock -reference_pin [get_pins [dict get $::nearest $clock]]
+  }
+  set sdc_in [open constraints/$level.$mode.sdc]
+  set text [read $sdc_in]
+  close $sdc_in
+  if {![regsub -line {^source /opt/signoff/sdc.tcl$} $text {} text]} {
+    error "handoff: constraints/$level.$mode.sdc does not read sign-off's helper"
+  }
+  file mkdir $out/abstract
+  set sdc_out [open $out/abstract/$level.$mode.sdc w]
+  puts -nonewline $sdc_out $text
+  close $sdc_out
+  read_sdc $out/abstract/$level.$mode.sdc
   set_propagated_clock [all_clocks]
   write_sdc -no_timestamp $out/$level.$mode.sdc
+  dict for {clock pin} $nearest {
+    puts "handoff: $level.$mode.sdc counts the $clock budgets from $pin, named in $facts"
+  }
   puts "handoff: $level.$mode.sdc from constraints/$level.$mode.sdc"
   exit
 }
