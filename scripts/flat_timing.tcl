@@ -96,9 +96,12 @@ foreach {corner extraction} $corners {
   }
 
   # Record each port's worst slack
-  # The read-back of the hand-off views takes these as the reference of
+  # The read-back of the hand-off views takes these as a reference of
   # the top's views, with the register clock arrival that each budget
-  # counts from here.
+  # counts from here. A view shares no clock path with that register, so
+  # the ports are timed without reconvergence credit, as the view reads
+  # them. The verdict above keeps the credit.
+  sta::set_crpr_enabled 0
   set arrivals [open $report_dir/reference_$corner.tsv w]
   foreach clock {clk axi_clk} {
     set pin [lindex [at_mean_arrival $clock] end]
@@ -120,6 +123,7 @@ foreach {corner extraction} $corners {
     }
   }
   close $ports
+  sta::set_crpr_enabled 1
 }
 puts $report ""
 puts $report "Verdict: [expr {[llength $failures] ? "FAIL\n  [join $failures "\n  "]" : "pass"}]"

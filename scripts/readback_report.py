@@ -9,7 +9,7 @@ import tomllib
 out, level, signoff_dir, flat_dir, report_path, table_path = sys.argv[1:7]
 corners = {"slow": "SS", "typical": "TT", "fast": "FF"}
 contexts = {"func": ("clk", "axi") if level == "pb_top" else ("clk",), "shift": ("clk",)}
-optimism_limit = 2.0
+limit = 2.0
 failures = []
 notes = []
 
@@ -88,8 +88,12 @@ for mode in contexts:
 # corners and in the mode that flat timing covers. Each port's row gives
 # the worst path that starts or ends there.
 # Flat timing counts each budget from the mean over every register of
-# the slice, the views from the mean over the top's own registers. Each
-# flat figure is moved to the views' arrival before the two are compared.
+# the slice, the views from the mean over the top's own registers, and
+# its port table takes no reconvergence credit, as a view can take none.
+# Each flat figure is moved to the views' register and to the side that
+# sign-off reads before the two are compared. The flat timer counts an
+# output from the early arrival for setup and the late one for hold, and
+# the views from the late one and the early one.
 flat = {}
 if level == "pb_top":
     for corner in ("slow", "fast"):
@@ -106,42 +110,42 @@ if level == "pb_top":
             for port, check, slack in csv.reader(file, delimiter="\t"):
                 if ("func", port) in ports:
                     direction, group, clock = ports[("func", port)]
-                    early = view_arrival[clock][0] - flat_arrival[clock][0]
-                    late = view_arrival[clock][1] - flat_arrival[clock][1]
-                    shift = {("input", "hold"): early, ("input", "setup"): -late,
-                             ("output", "setup"): early, ("output", "hold"): -late}[(direction, check)]
+                    view_early, view_late = view_arrival[clock]
+                    flat_early, flat_late = flat_arrival[clock]
+                    shift = {("input", "hold"): view_early - flat_early, ("input", "setup"): flat_late - view_late,
+                             ("output", "setup"): view_late - flat_early,
+                             ("output", "hold"): flat_late - view_early}[(direction, check)]
                     key = ("func", corner, check, group, direction)
                     flat[key] = min(flat.get(key, float("inf")), float(slack) + shift)
 
 
-# Read each partition's own port timing
+# Read the level's own port timing
 # Sign-off records the worst path of each endpoint only, so a port group
 # whose paths are never the worst at their ends has no sign-off figure,
 # and another's figure can miss a path that is not its end's worst. The
-# read-back times the partition's netlist on its hand-off wires, which are
+# read-back times the level's netlist on its hand-off wires, which are
 # sign-off's extraction, port by port, and the reference of a group is the
-# worse of that and the sign-off figure.
-if level != "pb_top":
-    for mode in contexts:
-        for corner in corners:
-            path = f"{out}/level_ports_{mode}_{corner}.tsv"
-            if not os.path.isfile(path):
-                fail(f"the level's own port timing {path} is missing")
-                continue
-            with open(path) as file:
-                for port, check, slack in csv.reader(file, delimiter="\t"):
-                    if (mode, port) not in ports:
-                        fail(f"{path} times {port}, which has no budget")
-                        continue
-                    direction, group, clock = ports[(mode, port)]
-                    key = (mode, corner, check, group, direction)
-                    flat[key] = min(flat.get(key, float("inf")), float(slack))
+# worse of that and the sign-off figure. At the top, flat timing of the
+# slice is a second reference.
+level_ports = {}
+for mode in contexts:
+    for corner in corners:
+        path = f"{out}/level_ports_{mode}_{corner}.tsv"
+        if not os.path.isfile(path):
+            fail(f"the level's own port timing {path} is missing")
+            continue
+        with open(path) as file:
+            for port, check, slack in csv.reader(file, delimiter="\t"):
+                if (mode, port) not in ports:
+                    fail(f"{path} times {port}, which has no budget")
+                    continue
+                direction, group, clock = ports[(mode, port)]
+                key = (mode, corner, check, group, direction)
+                level_ports[key] = min(level_ports.get(key, float("inf")), float(slack))
 
 
 def reference(key):
-    if level == "pb_top":
-        return flat.get(key, signoff.get(key))
-    known = [figures[key] for figures in (flat, signoff) if key in figures]
+    known = [figures[key] for figures in (level_ports, signoff) if key in figures]
     return min(known) if known else None
 
 
@@ -155,18 +159,38 @@ def exempt_pin(port):
     return port in allowed or re.sub(r"\[\d+\]$", "", port) in allowed
 
 # Judge each group at each corner
+# A view must read its reference within the limit either way. One that
+# reads more slack would let a chip pass what the level misses, and one
+# that reads less would make a chip mend what the level meets.
+def figure(value):
+    return "-" if value is None else f"{value:.1f}"
+
+
+def compare(key, value, bound, name):
+    mode, corner, check, group, direction = key
+    if value is None or bound is None or abs(value - bound) <= limit:
+        return
+    side = "more" if value > bound else "less"
+    fail(f"{group} {direction}s read {abs(value - bound):.1f} ps {side} {check} slack in the view than "
+         f"{name} at the {corner} corner, {mode} mode")
+
+
 lines = [f"Read-back of the {level} hand-off views against the specification's port budgets, in ps", "",
          f"Views: {os.path.realpath(out)} (wrapper timing of {level}_CORNER.lib)",
+         f"Level: the {level} netlist on its hand-off wires, port by port, without reconvergence credit",
          f"Sign-off: {os.path.realpath(signoff_dir)}",
-         f"Flat timing: {os.path.realpath(flat_dir) if level == 'pb_top' else 'the level netlist on its hand-off wires, port by port'}", "",
+         f"Flat timing: {os.path.realpath(flat_dir) if level == 'pb_top' else 'none'}", "",
          f"{'Mode':6} {'Group':10} {'Dir':7} {'Budget':>7} {'Corner':8} {'Timed':>9} "
-         f"{'Setup view':>11} {'flat':>7} {'sign-off':>9} {'Hold view':>10} {'flat':>7} {'sign-off':>9}"]
+         f"{'Setup view':>11} {'level':>7} {'sign-off':>9} {'flat':>7} "
+         f"{'Hold view':>10} {'level':>7} {'sign-off':>9} {'flat':>7}"]
 table = []
 untimed_seen = set()
 for (mode, group, direction), entry in sorted(groups.items()):
     for corner in corners:
         worst = {}
+        figures = {}
         for check in ("setup", "hold"):
+            key = (mode, corner, check, group, direction)
             slacks = {port: view[(mode, corner, check, port)] for port in entry["ports"]
                       if (mode, corner, check, port) in view}
             untimed = sorted(entry["ports"] - set(slacks))
@@ -177,37 +201,23 @@ for (mode, group, direction), entry in sorted(groups.items()):
             worst[check] = min(slacks.values()) if slacks else None
             if worst[check] is None:
                 fail(f"{group} {direction}s have no {check} arc at all in {level}_{corner}.lib")
-            elif worst[check] < 0 and (level == "pb_top" or (reference((mode, corner, check, group, direction)) or 0) < 0):
-                fail(f"{group} {direction}s miss {check} by {-worst[check]:.1f} ps at the {corner} corner, {mode} mode")
             elif worst[check] < 0:
-                # A partition's view knows no clock path that its arcs share
-                # with the register that a budget counts from, so it can read
-                # below a budget that its sign-off meets.
-                notes.append(f"pessimistic below budget: {group} {direction}s read {worst[check]:.1f} ps of {check} slack in the view at the "
-                             f"{corner} corner, {mode} mode, against {reference((mode, corner, check, group, direction)):.1f} ps")
-            if (mode, corner, check, group, direction) not in signoff:
-                if level == "pb_top" or (mode, corner, check, group, direction) not in flat:
+                fail(f"{group} {direction}s miss {check} by {-worst[check]:.1f} ps at the {corner} corner, {mode} mode")
+            if key not in signoff:
+                if key not in level_ports:
                     fail(f"sign-off gives no {check} figure for {group} {direction}s ({mode}, {corners[corner]})")
                 else:
                     notes.append(f"sign-off gives no {check} figure for {group} {direction}s ({mode}, {corners[corner]}), "
                                  f"so the level's own timing stands")
-            bound = reference((mode, corner, check, group, direction))
-            if worst[check] is not None and bound is not None and worst[check] - bound > optimism_limit:
-                fail(f"{group} {direction}s read {worst[check] - bound:.1f} ps more {check} slack in the view than "
-                     f"the reference at the {corner} corner, {mode} mode")
+            compare(key, worst[check], reference(key), "the reference")
+            compare(key, worst[check], flat.get(key), "flat timing")
+            figures[check] = (worst[check], level_ports.get(key), signoff.get(key), flat.get(key))
         timed = len([port for port in entry["ports"] if (mode, corner, "setup", port) in view])
-
-        def figure(value):
-            return "-" if value is None else f"{value:.1f}"
-        setup_signoff = signoff.get((mode, corner, "setup", group, direction))
-        hold_signoff = signoff.get((mode, corner, "hold", group, direction))
-        setup_flat = flat.get((mode, corner, "setup", group, direction))
-        hold_flat = flat.get((mode, corner, "hold", group, direction))
         lines.append(f"{mode:6} {group:10} {direction:7} {entry['budget']:7.0f} {corner:8} "
-                     f"{timed:>4}/{len(entry['ports']):<4} {figure(worst['setup']):>11} {figure(setup_flat):>7} "
-                     f"{figure(setup_signoff):>9} {figure(worst['hold']):>10} {figure(hold_flat):>7} {figure(hold_signoff):>9}")
-        table.append((mode, group, direction, entry["budget"], corner, worst, (setup_flat, setup_signoff),
-                      (hold_flat, hold_signoff), timed, len(entry["ports"])))
+                     f"{timed:>4}/{len(entry['ports']):<4} " +
+                     " ".join(f"{figure(value):>{width}}" for value, width in zip(figures["setup"], (11, 7, 9, 7))) + " " +
+                     " ".join(f"{figure(value):>{width}}" for value, width in zip(figures["hold"], (10, 7, 9, 7))))
+        table.append((mode, group, direction, entry["budget"], corner, figures, timed, len(entry["ports"])))
 
 exempt = sorted({port for mode, port, check in untimed_seen if exempt_pin(port)})
 lines += ["", f"Pins without arcs that sign-off lists as unread or constant: {', '.join(exempt) or 'none'}", ""]
@@ -217,35 +227,22 @@ with open(report_path, "w") as file:
     file.write("\n".join(lines) + "\n")
 
 # Write the table of the documents
-# The functional groups are shown at the slow corner for setup and the
-# fast corner for hold, and the scan ports in the shift mode. Each level's
+# The functional groups are shown in the functional mode and the scan
+# ports in the shift mode, at the slow and the fast corner. Each level's
 # rows are written alone, and the documents join the three.
-rows = []
-for mode, group, direction, budget, corner, worst, setup_reference, hold_reference, timed, total in table:
-    if (mode == "func" and group != "scan_*") or (mode == "shift" and group == "scan_*"):
-        key = (mode, group, direction)
-        row = next((row for row in rows if row["key"] == key), None)
-        if row is None:
-            row = {"key": key, "budget": budget, "timed": f"{timed} of {total}"}
-            rows.append(row)
-        if corner == "slow":
-            row["setup"] = (worst["setup"], *setup_reference)
-        if corner == "fast":
-            row["hold"] = (worst["hold"], *hold_reference)
-
-
 def cell(value):
     return "none" if value is None else f"{value:.1f}"
 
 
 with open(table_path, "w") as file:
-    for row in rows:
-        mode, group, direction = row["key"]
-        print(level, f"``{group}`` {direction}s", mode, f"{row['budget']:.0f}", row["timed"],
-              *[cell(value) for value in row["setup"] + row["hold"]], sep="\t", file=file)
+    for mode, group, direction, budget, corner, figures, timed, total in table:
+        if corner == "typical" or (mode == "func") == (group == "scan_*"):
+            continue
+        print(level, f"``{group}`` {direction}s", mode, f"{budget:.0f}", corners[corner], f"{timed} of {total}",
+              *[cell(value) for value in figures["setup"] + figures["hold"]], sep="\t", file=file)
 
 print(f"readback: report in {report_path}")
 if failures:
     raise SystemExit(f"readback: {len(failures)} faults")
-print(f"readback: every budgeted port of the {level} views meets its budget and reads no more than "
-      f"{optimism_limit:.0f} ps over its reference")
+print(f"readback: every budgeted port of the {level} views meets its budget and reads its references "
+      f"within {limit:.0f} ps either way")

@@ -3,8 +3,9 @@
 import sys
 
 parts, table_path = sys.argv[1:-1], sys.argv[-1]
-header = ("Level", "Ports", "Mode", "Budget", "Timed pins", "Setup, view", "Setup, flat", "Setup, sign-off",
-          "Hold, view", "Hold, flat", "Hold, sign-off")
+header = ("Level", "Ports", "Mode", "Budget", "Corner", "Timed pins",
+          "Setup, view", "Setup, level", "Setup, sign-off", "Setup, flat",
+          "Hold, view", "Hold, level", "Hold, sign-off", "Hold, flat")
 body = []
 for path in parts:
     with open(path) as file:

@@ -91,40 +91,45 @@ if {$step eq "reference"} {
     }
     puts $arrivals [join [list $pin $clock $early $late] \t]
     puts "readback: $mode $corner reference $pin ($clock) stands at [get_full_name $nearest], early $early ps, late $late ps"
-    dict set shifts $pin [list [expr {$early - $pin_early}] [expr {$late - $pin_late}]]
+    dict set shifts $pin [list $pin_early $pin_late $early $late]
   }
   close $arrivals
 
-  # Time each port of a partition on its own wires
+  # Time each port of the level on its own wires
   # Sign-off records the worst path of each endpoint only, so a port whose
   # paths are never the worst at their ends gets no sign-off figure. The
-  # partition's netlist on its hand-off wires, which are sign-off's
-  # extraction, gives each port's worst path here, moved from the
-  # constraints' reference pin to the register that sign-off counts from.
-  if {![llength $blackboxes]} {
-    set level_ports [open $out/level_ports_${mode}_$corner.tsv w]
-    set timed 0
-    foreach row [read_rows $out/ports.tsv] {
-      lassign $row port direction port_mode group min max clock reference
-      if {$port_mode ne $mode} continue
-      if {![dict exists $shifts $reference]} {
-        error "readback: $port counts from $reference, which the $mode constraints do not name"
-      }
-      lassign [dict get $shifts $reference] early late
-      set side [expr {$direction eq "input" ? "-from" : "-to"}]
-      foreach {check delay} {setup max hold min} {
-        with_output_to_variable text [list report_checks -path_delay $delay $side [get_ports $port] -format end -digits 3]
-        if {[regexp {\s(-?\d+\.\d+) \((?:MET|VIOLATED)\)} $text -> slack]} {
-          set shift [dict get [list input,hold $early input,setup [expr {-$late}] \
-            output,setup $early output,hold [expr {-$late}]] $direction,$check]
-          puts $level_ports [join [list $port $check [format %.3f [expr {$slack + $shift}]]] \t]
-          incr timed
-        }
+  # level's netlist on its hand-off wires, which are sign-off's
+  # extraction, gives each port's worst path here, with the partitions'
+  # views at the top.
+  # The budgets are read as the view reads them: without reconvergence
+  # credit, which a view can never take, and moved from the constraints'
+  # reference pin to the register that sign-off counts from, on the side
+  # that sign-off reads (late for setup, early for hold, inputs and
+  # outputs alike). This timer counts an output from the early arrival
+  # for setup and the late one for hold, so outputs move across.
+  sta::set_crpr_enabled 0
+  set level_ports [open $out/level_ports_${mode}_$corner.tsv w]
+  set timed 0
+  foreach row [read_rows $out/ports.tsv] {
+    lassign $row port direction port_mode group min max clock reference
+    if {$port_mode ne $mode} continue
+    if {![dict exists $shifts $reference]} {
+      error "readback: $port counts from $reference, which the $mode constraints do not name"
+    }
+    lassign [dict get $shifts $reference] pin_early pin_late early late
+    set side [expr {$direction eq "input" ? "-from" : "-to"}]
+    foreach {check delay} {setup max hold min} {
+      with_output_to_variable text [list report_checks -path_delay $delay $side [get_ports $port] -format end -digits 3]
+      if {[regexp {\s(-?\d+\.\d+) \((?:MET|VIOLATED)\)} $text -> slack]} {
+        set shift [dict get [list input,hold [expr {$early - $pin_early}] input,setup [expr {$pin_late - $late}] \
+          output,setup [expr {$late - $pin_early}] output,hold [expr {$pin_late - $early}]] $direction,$check]
+        puts $level_ports [join [list $port $check [format %.3f [expr {$slack + $shift}]]] \t]
+        incr timed
       }
     }
-    close $level_ports
-    puts "readback: $mode $corner: $timed port figures of the level's own timing"
   }
+  close $level_ports
+  puts "readback: $mode $corner: $timed port figures of the level's own timing"
   exit
 }
 
@@ -159,10 +164,11 @@ set_propagated_clock [all_clocks]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports clk]
 
 # Place each budget at the reference arrival
-# A late input arrives the budget after the reference pin's late clock,
-# and an early one after its early clock. Outputs are required against
-# the early clock for setup and the late clock for hold, as the block's
-# own constraints read them.
+# Every budget counts from the side of the reference register that
+# sign-off reads, the late arrival for setup and the early one for hold.
+# A late input arrives the budget after the late clock, and an output is
+# required the budget before it. A view shares no clock path with the
+# register, so it takes no credit, and sign-off's timer gives none on clk.
 set references {}
 foreach row [read_rows $out/reference_${mode}_$corner.tsv] {
   lassign $row pin clock early late
@@ -197,8 +203,8 @@ foreach row [read_rows $out/ports.tsv] {
     set_input_delay -clock $clock_name -min [expr {$min + $early}] $object
   } else {
     set_load 5 $object
-    set_output_delay -clock $clock_name -max [expr {$max - $early}] $object
-    set_output_delay -clock $clock_name -min [expr {$min - $late}] $object
+    set_output_delay -clock $clock_name -max [expr {$max - $late}] $object
+    set_output_delay -clock $clock_name -min [expr {$min - $early}] $object
   }
   incr constrained
 }
