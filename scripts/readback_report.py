@@ -144,10 +144,6 @@ for mode in contexts:
                 level_ports[key] = min(level_ports.get(key, float("inf")), float(slack))
 
 
-def reference(key):
-    known = [figures[key] for figures in (level_ports, signoff) if key in figures]
-    return min(known) if known else None
-
 
 # Read the pins that sign-off knows to carry no path
 with open(f"signoff/{level}.toml", "rb") as file:
@@ -159,9 +155,10 @@ def exempt_pin(port):
     return port in allowed or re.sub(r"\[\d+\]$", "", port) in allowed
 
 # Judge each group at each corner
-# A view must read its reference within the limit either way. One that
-# reads more slack would let a chip pass what the level misses, and one
-# that reads less would make a chip mend what the level meets.
+# A view must read each reference within the limit either way: the
+# level's own port timing, its sign-off and, at the top, flat timing. One
+# that reads more slack would let a chip pass what the level misses, and
+# one that reads less would make a chip mend what the level meets.
 def figure(value):
     return "-" if value is None else f"{value:.1f}"
 
@@ -209,7 +206,8 @@ for (mode, group, direction), entry in sorted(groups.items()):
                 else:
                     notes.append(f"sign-off gives no {check} figure for {group} {direction}s ({mode}, {corners[corner]}), "
                                  f"so the level's own timing stands")
-            compare(key, worst[check], reference(key), "the reference")
+            compare(key, worst[check], level_ports.get(key), "the level's timing")
+            compare(key, worst[check], signoff.get(key), "sign-off")
             compare(key, worst[check], flat.get(key), "flat timing")
             figures[check] = (worst[check], level_ports.get(key), signoff.get(key), flat.get(key))
         timed = len([port for port in entry["ports"] if (mode, corner, "setup", port) in view])
