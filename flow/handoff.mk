@@ -172,9 +172,10 @@ handoff-readback-table: FORCE
 
 # Read-back on bad views
 # A hand-off without its fast timing view, an abstract with one pin
-# moved, a timing report with a line of no known form and a partition
-# view that reads more hold than its sign-off must each stop the
-# read-back. The last three take the views and reports of a finished
+# moved, a timing report with a line of no known form, a partition view
+# that reads more hold on an input or an output group than its sign-off,
+# and one that reads less setup on an output group must each stop the
+# read-back. The last five take the views and reports of a finished
 # read-back.
 bad_readback = $(CHECKS)/bad/readback
 
@@ -199,7 +200,19 @@ checks-bad-readback: FORCE
 	@awk -v prefix=rd -v shift=5.0 -f tests/cases/readback_optimistic.awk $(READBACK_DIR)/pb_reorder/func_clk_fast.hold.rpt \
 	  > $(bad_readback)/optimistic/func_clk_fast.hold.rpt
 	@echo "bad input: pb_reorder view with 5 ps more hold on rd* than its sign-off"
-	@$(call expect_failure,$(bad_readback)/optimistic.log,rd\* inputs read [0-9.]* ps more hold slack in the view than the reference at the fast corner,python3 scripts/readback_report.py $(bad_readback)/optimistic pb_reorder $(READBACK_SIGNOFF)/pb_reorder $(READBACK_FLAT) $(bad_readback)/optimistic.rpt $(bad_readback)/optimistic.tsv)
+	@$(call expect_failure,$(bad_readback)/optimistic.log,rd\* inputs read [0-9.]* ps more hold slack in the view than (the level.s timing|sign-off) at the fast corner,python3 scripts/readback_report.py $(bad_readback)/optimistic pb_reorder $(READBACK_SIGNOFF)/pb_reorder $(READBACK_FLAT) $(bad_readback)/optimistic.rpt $(bad_readback)/optimistic.tsv)
+	@mkdir -p $(bad_readback)/optimistic_output
+	@cp $(READBACK_DIR)/pb_group/*.tsv $(READBACK_DIR)/pb_group/*.rpt $(bad_readback)/optimistic_output/
+	@awk -v pattern='^rt_' -v shift=5.0 -f tests/cases/readback_shifted.awk $(READBACK_DIR)/pb_group/func_clk_fast.hold.rpt \
+	  > $(bad_readback)/optimistic_output/func_clk_fast.hold.rpt
+	@echo "bad input: pb_group view with 5 ps more hold on rt_* outputs than its sign-off"
+	@$(call expect_failure,$(bad_readback)/optimistic_output.log,rt_\* outputs read [0-9.]* ps more hold slack in the view than (the level.s timing|sign-off) at the fast corner,python3 scripts/readback_report.py $(bad_readback)/optimistic_output pb_group $(READBACK_SIGNOFF)/pb_group $(READBACK_FLAT) $(bad_readback)/optimistic_output.rpt $(bad_readback)/optimistic_output.tsv)
+	@mkdir -p $(bad_readback)/pessimistic
+	@cp $(READBACK_DIR)/pb_reorder/*.tsv $(READBACK_DIR)/pb_reorder/*.rpt $(bad_readback)/pessimistic/
+	@awk -v pattern='^eg[01]_' -v shift=-5.0 -f tests/cases/readback_shifted.awk $(READBACK_DIR)/pb_reorder/func_clk_slow.setup.rpt \
+	  > $(bad_readback)/pessimistic/func_clk_slow.setup.rpt
+	@echo "bad input: pb_reorder view with 5 ps less setup on eg* outputs than its sign-off"
+	@$(call expect_failure,$(bad_readback)/pessimistic.log,eg\* outputs read [0-9.]* ps less setup slack in the view than (the level.s timing|sign-off) at the slow corner,python3 scripts/readback_report.py $(bad_readback)/pessimistic pb_reorder $(READBACK_SIGNOFF)/pb_reorder $(READBACK_FLAT) $(bad_readback)/pessimistic.rpt $(bad_readback)/pessimistic.tsv)
 
 checks-bad-inputs: checks-bad-readback
 
