@@ -50,8 +50,8 @@ never committed.
      - The level's own constraints for each mode, resolved on the final layout
      - Budgets and modes in hierarchical timing
    * - ``LEVEL_CORNER.clock`` (partitions)
-     - Clock latency behind the ``clk`` pin at the registers, at every macro clock pin and at the launch of each output bus
-     - Balancing the clock that feeds the partition
+     - Clock latency behind the ``clk`` pin at the registers, at every macro clock pin and at the launch of each output bus, and the early and late arrival of the register that the budgets count from
+     - Balancing the clock that feeds the partition, and placing its budgets
    * - ``abstract/LEVEL.CORNER.sdc``
      - Constraints that the timing model was written from
      - Reference
@@ -79,10 +79,76 @@ the cell's delay arcs in your own constraints with ``set_timing_derate
 derate on the cell, which would count the derate of its checks twice.
 
 The constraints of each mode are read on the final layout at the slow corner
-and written out by the router. Every port budget therefore names the register
-clock pin that stands at the mean clock arrival, and the files need no script
-of the project. The sign-off configurations read the source constraints of
-each mode, from which these are written.
+and written out by the router. Every port budget names the register clock
+pin that the level's sign-off run finds nearest the mean clock arrival at
+the slow corner, and the files need no script of the project. The hand-off
+therefore needs that sign-off run (``HANDOFF_SIGNOFF``, by default
+``build/signoff``) and writes no constraints without it. The sign-off
+configurations read the source constraints of each mode, from which these
+are written.
+
+Reading the budgets
+~~~~~~~~~~~~~~~~~~~
+
+Every port budget counts from the clock arrival of one register inside the
+level, the register nearest the mean arrival at its registers. Sign-off
+reads a ``clk`` budget from that register's late arrival for setup and from
+its early arrival for hold, on inputs and outputs alike, and takes no
+reconvergence credit for a clock path that the register shares with the
+port's own registers. Place the budgets in the same way when you time a
+level through its timing model:
+
+======  =====  ============  ==============================================
+Port    Check  Arrival       Data at the port
+======  =====  ============  ==============================================
+Input   Setup  Late          Arrives the maximum budget after it
+Input   Hold   Early         Arrives the minimum budget after it
+Output  Setup  Late          Is valid one period after it, less the maximum budget
+Output  Hold   Early         Holds until it, less the minimum budget
+======  =====  ============  ==============================================
+
+A timing model shares no clock path with the chip's registers, so it takes
+no credit either, and a tool that credits the clock path between the
+named register and the port's registers reads more slack than sign-off.
+The arrivals are given in each partition's ``LEVEL_CORNER.clock`` on the
+line ``reference PIN early E late L``, in ps behind the ``clk`` pin, beside
+the registers' mean on the ``registers`` line. Each corner's line names
+the register that its own session finds nearest the mean, which can be
+another register than the one that the constraints name:
+
+==============  =======  =====================================  =====  =====  =====
+Level           Corner   Register                               Mean   Early  Late
+==============  =======  =====================================  =====  =====  =====
+``pb_group``    Slow     ``u_fifo.data[593]``                   139.3  126.3  152.3
+``pb_group``    Typical  ``u_fifo.data[871]``                   104.2  95.0   113.3
+``pb_group``    Fast     ``u_fifo.data[1372]``                  85.1   78.1   92.1
+``pb_reorder``  Slow     ``g_group[0].u_slots.lane_open[0]``    227.3  209.5  245.0
+``pb_reorder``  Typical  ``u_head_select.group_select[2]``      178.5  164.9  192.1
+``pb_reorder``  Fast     ``g_egress[0].u_egress.ring[468]``     152.1  141.1  163.1
+==============  =======  =====================================  =====  =====  =====
+
+These figures are taken with an ideal edge at the ``clk`` pin. With the
+constraints' driving cell on ``clk``, as sign-off and the read-back time the
+level, the arrivals come later (``pb_group``'s ``u_fifo.data[872]`` reads
+138.3 and 168.3 ps at the slow corner), so add your own clock driver's
+effect at the pin. The figures are those of the seed build of release 1.4
+(run record Views read as sign-off reads them).
+
+Derate the model's delay arcs by the level's 5% with ``set_timing_derate
+-cell_delay`` as described above. Without it the views read up to 15.4 ps
+more output setup in ``pb_group`` and 35.8 ps more in ``pb_top`` at the slow
+corner than sign-off.
+
+The AXI ports of ``pb_top`` count from a register on ``axi_clk``, which is
+generated inside the slice. Sign-off reads those budgets another way than
+those on ``clk``: from the early arrival for setup and the late one for
+hold, with credit for the clock path that the ports' registers share with
+the named register (run record Output views against sign-off). On the
+outputs the two nearly cancel, so a view placed as in the table reads
+sign-off within 0.6 ps there. On the inputs sign-off reads 30.4 to 52.6 ps
+more than the view at every corner, where the level's own timing and flat
+timing, both without credit, read what the view reads. The view is the
+safe side, and ``make handoff-readback`` reports these groups as failed.
 
 The kit has one set of extraction rules, so the three SPEF files of a level
 are one extraction of its final DEF, made in the extractor that sign-off runs
@@ -143,39 +209,44 @@ constraints, and the cell's delay arcs take the global derates of those
 constraints. Each port's budget comes from the specification's limits, must
 equal the delay in the mode's constraints, and is placed at the clock
 arrival of the register that sign-off's run names as nearest the mean at
-that corner. A session of its own times that register on the level's
-netlist and hand-off parasitics, with the partitions' views at the top.
+that corner, on the side that sign-off reads (section Reading the budgets).
+A session of its own times that register on the level's netlist and
+hand-off parasitics, with the partitions' views at the top.
 Inputs are driven by ``BUFx2_ASAP7_75t_R`` and outputs carry 5 fF. The AXI
 ports are timed at the AXI period in a session of their own, because the
 view gives their arcs against ``clk``. Setup and hold are reported for every
 port at all three corners.
 
-A partition's views are held against its own sign-off run in
-``READBACK_SIGNOFF`` and against its netlist timed port by port on its
-hand-off parasitics, and the worse of the two is the reference. Sign-off
+Each level's views are held against its own sign-off run in
+``READBACK_SIGNOFF`` and against the level's netlist timed port by port on
+its hand-off parasitics, with the partitions' views at the top. Sign-off
 keeps only the worst path of each endpoint, so a group whose paths are
 never the worst at their ends (``pb_reorder``'s ``rd_hold``) has no sign-off
-figure, and another's can miss a path that is not its end's worst. In the
-table the partitions' flat column is this port timing. The top's views are
-held against flat timing of the slice in ``READBACK_FLAT`` at the slow and
-fast corners of the functional mode, and against its sign-off elsewhere.
-Flat timing counts each budget from the mean over every register of the
-slice, so each flat figure is first moved to the register that the views
-count from.
+figure, and the level's own timing stands alone there. The top's views are
+also held against flat timing of the slice in ``READBACK_FLAT`` at the slow
+and fast corners of the functional mode. The level's timing and flat timing
+read each budget as the view does: from the same register and side, and
+without reconvergence credit. Flat timing counts each budget from the mean
+over every register of the slice, so each flat figure is first moved to the
+register that the views count from.
 
 The read-back fails when a view is missing or differs from its manifest,
 when a line of the LEF, of the constraints or of a timing report has no
-known form, when a budgeted pin has no arc, when a port of the top misses
-its budget, and when a port group reads more than 2 ps more slack in the
-view than its reference. ``make checks-bad-readback`` runs it on a hand-off
-without its fast timing view, on an abstract with one pin moved, on a timing
-report with a malformed line and on a ``pb_reorder`` report with 5 ps more
-hold on ``rd*``, and each must fail.
+known form, when a budgeted pin has no arc, when a view misses a budget,
+and when a port group reads more than 2 ps more or less slack in the view
+than any of its references, at any corner and in either mode. ``make
+checks-bad-readback`` runs it on a hand-off without its fast timing view, on
+an abstract with one pin moved, on a timing report with a malformed line, on
+a ``pb_reorder`` report with 5 ps more hold on ``rd*``, on a ``pb_group``
+report with 5 ps more hold on ``rt_*`` and on a ``pb_reorder`` report with
+5 ps less setup on ``eg*``, and each must fail.
 
-The table gives each port group's worst slack in ps, setup at the slow
-corner and hold at the fast corner. The sign-off figure of an input group is
-the worst endpoint whose worst path starts at one of its ports, and that of
-an output group the worst of its ports.
+The table gives each port group's worst slack in ps at the slow and the
+fast corner, the functional groups in the functional mode and the scan
+ports in the shift mode. Each level's report holds every group in both
+modes at all three corners. The sign-off figure of an input group is the
+worst endpoint whose worst path starts at one of its ports, and that of an
+output group the worst of its ports.
 
 .. include:: handoff_readback.rst
 
@@ -186,88 +257,34 @@ The 18 pins without arcs are those that sign-off lists as unread inputs
 and 22 to 30) and constant outputs (``s_axi_bresp``, ``s_axi_rresp``).
 ``scan_en`` is held by case analysis in both modes and has no budget.
 
-Where the views read less
-~~~~~~~~~~~~~~~~~~~~~~~~~
+Where the views and sign-off differ
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-On output groups every view reads less slack than its reference, because
-the read-back places each output budget at the early clock arrival of the
-budget's register for setup and at its late arrival for hold, and a view
-gets no reconvergence credit for a clock path that its registers share
-with that register. Each output path of a view reads what the router's
-timer reads on the level's netlist with its credit turned off, within
--0.2 to +0.5 ps (run record Output views against sign-off).
+On the seed build of release 1.4 (run record Views read as sign-off reads
+them) every group of ``pb_group`` and
+``pb_reorder`` reads its sign-off and its own timing within -0.4 to
++0.8 ps, inputs and outputs, in both modes and at all three corners.
+``pb_group``'s ``rt_*`` outputs read +14.1 ps of hold at the fast corner
+against +13.9 ps at sign-off. Every group of ``pb_top`` reads its sign-off,
+its own timing and flat timing within -0.4 to +1.3 ps, except the
+``s_axi_*`` inputs in the functional mode, which read 52.6 ps less setup at
+the slow corner and 30.4 ps less hold at the fast corner than sign-off
+(section Reading the budgets). Those groups fail the read-back.
 
-Sign-off's timer reads a ``clk`` budget from the other side of the
-register, from its late arrival for setup and its early arrival for hold,
-and gives no credit there. Every ``clk`` output therefore reads more at
-sign-off than in the view by the spread between late and early arrival at
-that register:
+Up to release 1.3 the views counted each output budget from the early
+arrival for setup and the late one for hold, and read up to the spread of
+the budget's register less than sign-off (30.0 and 15.8 ps in
+``pb_group``, 40.8 and 24.1 ps in ``pb_reorder``, 65.5 and 38.6 ps in
+``pb_top``, slow and fast corner), and their references credited the clock
+path shared with the budget's register, so the 2 ps check did not cover
+outputs (run record Output views against sign-off).
 
-==============  =============  =============
-Level           Slow corner    Fast corner
-==============  =============  =============
-``pb_group``    30.0 ps        15.8 ps
-``pb_reorder``  40.8 ps        24.1 ps
-``pb_top``      65.5 ps        38.6 ps
-==============  =============  =============
-
-The read-back's references sit between the two, because the router's
-timer, which gives the partitions' port timing and flat timing, reads
-budgets as the view does but credits the clock path that each output's
-register shares with the budget's register. Path by path, in the worst
-port of each group:
-
-- ``pb_group``'s outputs get 11.1 ps of credit at the slow corner and
-  5.2 ps at the fast corner, the whole gap of 11.0 and 5.0 ps.
-- ``pb_reorder``'s ungrouped and ``scan_*`` outputs get 31.6 ps at the
-  slow corner, against the register that the hand-off constraints name
-  (``g_group[0].u_slots.lane_open[0]``). Against sign-off's own register
-  they would get 18.2 ps. The gaps are 31.6 and 31.8 ps.
-- ``pb_top``'s ``eg*``, ``fr*`` and ``rd*`` outputs get 23.2 ps in flat
-  timing, which counts from a register inside ``u_group1`` whose clock
-  branches off the feed of ``pb_reorder``'s clock. The views' register
-  hangs on the top's own tree and shares no clock path with
-  ``pb_reorder``, and counted from it flat timing reads what the views
-  read. The gaps are 23.1 to 23.6 ps.
-- ``pb_top``'s ``axi_phase`` and ``wr*`` outputs get 22.2 ps of hold
-  credit at the fast corner, against a gap of 22.0 ps.
-- ``pb_top``'s ``s_axi_*`` outputs get 65.9 ps of setup credit and
-  37.8 ps of hold credit, because their registers and the budget's
-  register share the AXI clock's tree down to its last buffer. The gaps
-  are 65.6 and 37.7 ps. Sign-off's timer reads these budgets on
-  ``axi_clk`` the router's way, with 56.0 and 32.7 ps of credit.
-- ``pb_top``'s ``scan_*`` outputs in the shift mode are held against
-  sign-off, which reads 66.3 ps more setup and 38.5 ps more hold than the
-  view, the spread at its register.
-
-The same two readings make the partitions' port timing read 5 to 23 ps
-less than sign-off on outputs: the spread less the port timing's credit,
-which is 19.0 ps at the slow corner and 10.5 ps at the fast corner in
-``pb_group``, and 9.2 to 22.6 ps and 4.7 to 12.7 ps in ``pb_reorder``,
-where the credit depends on the group's registers.
-
-``pb_group``'s ``rt_*`` outputs read -1.7 ps of hold at the fast corner in
-the view, +3.3 ps in the port timing and +13.9 ps at sign-off. The view
-counts the 35 ps by which the returns must trail the budget's register
-from that register's late arrival, 15.9 ps after the early one that
-sign-off counts from, and its arc arrives 0.3 ps later than the netlist's
-path. The port timing takes 5.2 ps of that back as credit. In the flat
-slice the returns keep at least 74.3 ps of hold at the fast corner, so
-these ports need no repair.
-
-Where the views read more
-~~~~~~~~~~~~~~~~~~~~~~~~~
-
-In release 1.2 no port group of any level, at any corner and mode, reads
-more than 1.2 ps more slack in a view than its reference (``pb_top``'s
-``s_axi_*`` inputs, hold, shift mode, slow corner); ``pb_group`` and
-``pb_reorder`` read at most 0.7 and 0.8 ps more. The views need no margin
-beyond the timing they give. The views of release 1.2's first run had read
-up to 18.6 ps more hold on single ports, for three causes traced in run
-record Views on sign-off's wires: the router's extraction read 5 to 7% more
-wire capacitance than sign-off's, its timer shortened the early delay of
-gates whose inputs carry one signal, and long port wires inside a level
-were lumped into one pin load.
+The views of release 1.2's first run had read up to 18.6 ps more hold on
+single inputs, for three causes traced in run record Views on sign-off's
+wires: the router's extraction read 5 to 7% more wire capacitance than
+sign-off's, its timer shortened the early delay of gates whose inputs carry
+one signal, and long port wires inside a level were lumped into one pin
+load. Inputs now read their references within 0.0 to +1.3 ps.
 
 The shift mode is timed on the functional arcs, because the view has one
 set of arcs for both modes.
