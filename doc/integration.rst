@@ -87,6 +87,19 @@ therefore needs that sign-off run (``HANDOFF_SIGNOFF``, by default
 configurations read the source constraints of each mode, from which these
 are written.
 
+The kit has one set of extraction rules, so the three SPEF files of a level
+are one extraction of its final DEF, made in the extractor that sign-off runs
+and with the via resistances it uses; they are equal files. Every input's
+first cell stands beside its pin, within 5.2 um at the partitions and
+12.2 um at the top (``s_axi_wdata``, where detailed placement put its
+buffers), measured from the cell's corner on the final layouts of commit
+``8934a62``. Each input pin's capacitance in the timing views is therefore
+that cell and a short wire.
+
+The SRAM and regfile cells in the GDS are empty, because the kit has no layout
+for fakeram_256x128, fakeram7_256x32 and fakeregfile_64x64. Replace them with
+the memories' own layouts before chip DRC and LVS.
+
 Reading the budgets
 ~~~~~~~~~~~~~~~~~~~
 
@@ -114,7 +127,9 @@ The arrivals are given in each partition's ``LEVEL_CORNER.clock`` on the
 line ``reference PIN early E late L``, in ps behind the ``clk`` pin, beside
 the registers' mean on the ``registers`` line. Each corner's line names
 the register that its own session finds nearest the mean, which can be
-another register than the one that the constraints name:
+another register than the one that the constraints name. Near the mean the
+choice hardly matters: in ``pb_group`` at the slow corner the two arrive
+within 0.2 ps of each other.
 
 ==============  =======  =====================================  =====  =====  =====
 Level           Corner   Register                               Mean   Early  Late
@@ -135,33 +150,23 @@ effect at the pin. The figures are those of the seed build of release 1.4
 (run record Views read as sign-off reads them).
 
 Derate the model's delay arcs by the level's 5% with ``set_timing_derate
--cell_delay`` as described above. Without it the views read up to 15.4 ps
-more output setup in ``pb_group`` and 35.8 ps more in ``pb_top`` at the slow
-corner than sign-off.
+-cell_delay``, as described above. Without it the worst output of
+``pb_group`` reads 15.4 ps more setup at the slow corner than sign-off, and
+that of ``pb_top`` 35.8 ps more.
 
 The AXI ports of ``pb_top`` count from a register on ``axi_clk``, which is
-generated inside the slice. Sign-off reads those budgets another way than
-those on ``clk``: from the early arrival for setup and the late one for
-hold, with credit for the clock path that the ports' registers share with
-the named register (run record Output views against sign-off). On the
-outputs the two nearly cancel, so a view placed as in the table reads
-sign-off within 0.6 ps there. On the inputs sign-off reads 30.4 to 52.6 ps
-more than the view at every corner, where the level's own timing and flat
-timing, both without credit, read what the view reads. The view is the
-safe side, and ``make handoff-readback`` reports these groups as failed.
-
-The kit has one set of extraction rules, so the three SPEF files of a level
-are one extraction of its final DEF, made in the extractor that sign-off runs
-and with the via resistances it uses; they are equal files. Every input's
-first cell stands beside its pin, within 5.2 um at the partitions and
-12.2 um at the top (``s_axi_wdata``, where detailed placement put its
-buffers), measured from the cell's corner on the final layouts of commit
-``8934a62``. Each input pin's capacitance in the timing views is therefore
-that cell and a short wire.
-
-The SRAM and regfile cells in the GDS are empty, because the kit has no layout
-for fakeram_256x128, fakeram7_256x32 and fakeregfile_64x64. Replace them with
-the memories' own layouts before chip DRC and LVS.
+generated inside the slice, and sign-off reads those budgets another way
+than those on ``clk``. It credits the clock path that the ports' registers
+share with the named register, which is the AXI tree below its gate. On the
+outputs it counts from the early arrival for setup and the late one for
+hold, and the credit nearly makes up that side, so a view placed as in the
+table reads sign-off within 0.6 ps there. On the inputs the credit comes on
+top: sign-off's timer gives ``s_axi_awvalid`` 53.2 ps of setup credit at the
+slow corner and ``s_axi_rready`` 31.1 ps of hold credit at the fast corner,
+and without it reads what the view reads. A register in the chip that
+drives these ports shares none of the slice's AXI tree, so the view is the
+reading to trust, and ``make handoff-readback`` reports these groups as
+failed.
 
 Estimates
 ~~~~~~~~~
