@@ -146,5 +146,7 @@ Runs of the own checks alone build no layout, so they have records but no
 row: ``own_checks.rst``, ``clock_flat.rst`` and, on the build of release
 1.0 with the clock check of design review DR-8, ``own_checks_release_1.0.rst``.
 The power check alone, run on release 1.0 over the steady part of the
-workload, has its record in ``power_baseline.rst``, and the timing of the
-views' output paths on release 1.2's build in ``output_views.rst``.
+workload, has its record in ``power_baseline.rst``, the timing of the
+views' output paths on release 1.2's build in ``output_views.rst``, and the
+read-back of the views with their budgets read as sign-off reads them, on
+the seed build of release 1.4, in ``views_read_as_signoff.rst``.
