@@ -106,9 +106,11 @@ Reading the budgets
 Every port budget counts from the clock arrival of one register inside the
 level, the register nearest the mean arrival at its registers. Sign-off
 reads a ``clk`` budget from that register's late arrival for setup and from
-its early arrival for hold, on inputs and outputs alike, and takes no
-reconvergence credit for a clock path that the register shares with the
-port's own registers. Place the budgets in the same way when you time a
+its early arrival for hold, on inputs and outputs alike. On every ``clk``
+port path timed in the run records Output views against sign-off and
+Views read as sign-off reads them, its timer gave no reconvergence credit
+for the clock path that the register shares with the port's own registers.
+Place the budgets in the same way, and take no credit, when you time a
 level through its timing model:
 
 ======  =====  ============  ==============================================
