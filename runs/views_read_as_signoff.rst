@@ -64,6 +64,12 @@ Every run used the seed build as it stands, with no layout rebuilt:
    every level.
 4. After: ``make handoff-readback`` and ``make checks-bad-readback`` on
    this branch. The read-back fails at ``pb_top`` only.
+5. ``make view-paths`` on the same views and sign-off runs, which times
+   the worst port of every output group of run record Output views against
+   sign-off through the read-back's wrapper. Each of its 29 paths now reads
+   sign-off's figure within -0.3 to +0.6 ps in the view, for example
+   ``rt_data[13]`` hold at FF 14.1 against 13.9 ps and ``eg1_data[53]``
+   setup at SS 101.2 against 101.3 ps.
 
 Worst slack of each group in ps, setup at the slow corner and hold at the
 fast corner. Before is the view and the reference it was held to (the
