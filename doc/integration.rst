@@ -130,8 +130,8 @@ line ``reference PIN early E late L``, in ps behind the ``clk`` pin, beside
 the registers' mean on the ``registers`` line. Each corner's line names
 the register that its own session finds nearest the mean, which can be
 another register than the one that the constraints name. Near the mean the
-choice hardly matters: in ``pb_group`` at the slow corner the two arrive
-within 0.2 ps of each other.
+choice hardly matters: at every corner of both partitions the two arrive
+within 0.7 ps of each other.
 
 ==============  =======  =====================================  =====  =====  =====
 Level           Corner   Register                               Mean   Early  Late
@@ -146,9 +146,10 @@ Level           Corner   Register                               Mean   Early  La
 
 These figures are taken with an ideal edge at the ``clk`` pin. With the
 constraints' driving cell on ``clk``, as sign-off and the read-back time the
-level, the arrivals come later (``pb_group``'s ``u_fifo.data[872]`` reads
-138.3 and 168.3 ps at the slow corner), so add your own clock driver's
-effect at the pin. The figures are those of the seed build of release 1.4
+level, the arrivals come 5.7 to 12.1 ps later early and 7.3 to 16.2 ps
+later late, the most at the slow corner (``pb_group``'s
+``u_fifo.data[872]`` reads 138.3 and 168.3 ps there), so add your own clock
+driver's effect at the pin. The figures are those of the seed build of release 1.4
 (run record Views read as sign-off reads them).
 
 Derate the model's delay arcs by the level's 5% with ``set_timing_derate

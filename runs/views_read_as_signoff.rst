@@ -47,6 +47,15 @@ the seed's. Both give the same figures, for example ``pb_group`` registers
 return buffers 188.7 and 128.6 ps (slow and fast), and apart from the new
 line the files are equal.
 
+The clock file's register is the one that its own session finds nearest
+the mean, not sign-off's, and its figures are taken with an ideal edge at
+the ``clk`` pin, as the other lines of the file are. Both registers were
+timed in that session at every corner of both partitions, once without and
+once with the constraints' ``BUFx2_ASAP7_75t_R`` on ``clk``. The two
+registers arrive within 0.7 ps of each other (``pb_reorder`` at SS, late
+245.0 against 245.7 ps), and the driving cell moves them by 5.7 to 12.1 ps
+early and 7.3 to 16.2 ps late.
+
 Runs
 ----
 
@@ -193,11 +202,6 @@ derate where a chip sets it, and the integration notes say to set it.
 What was not checked
 --------------------
 
-- The clock file's register is the one that its own session finds nearest
-  the mean, not sign-off's, and its figures are taken with an ideal edge
-  at the ``clk`` pin. In ``pb_group`` at SS both registers arrive within
-  0.2 ps of each other, and the constraints' driving cell moves them by
-  12.0 ps early and 16.2 ps late. Only that corner and level were compared.
 - Flat timing covers the functional mode at the slow and fast corners only.
 - The top was not rebuilt on the new clock files. In a build made before
   this change the partitions' abstracts are remade, and the top reruns from
