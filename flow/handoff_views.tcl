@@ -92,11 +92,11 @@ if {$view eq "sdc"} {
   if {![regsub -line {^source /opt/signoff/sdc.tcl$} $text {} text]} {
     error "handoff: constraints/$level.$mode.sdc does not read sign-off's helper"
   }
-  file mkdir $out/abstract
-  set sdc_out [open $out/abstract/$level.$mode.sdc w]
+  set sdc_copy [file dirname $out]/logs/$level.$mode.signoff_register.sdc
+  set sdc_out [open $sdc_copy w]
   puts -nonewline $sdc_out $text
   close $sdc_out
-  read_sdc $out/abstract/$level.$mode.sdc
+  read_sdc $sdc_copy
   set_propagated_clock [all_clocks]
   write_sdc -no_timestamp $out/$level.$mode.sdc
   dict for {clock pin} $nearest {
