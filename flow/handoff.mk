@@ -56,7 +56,11 @@ $(HANDOFF)/pb_top/pb_top_%.lib: $(HANDOFF)/pb_top/database.stamp $(HANDOFF)/pb_t
 # Each level is extracted once from its final DEF, as sign-off extracts
 # it, and the kit's one set of rules gives every corner the same wires.
 # The constraints of a mode are read on the final layout and written out
-# resolved.
+# resolved, with every budget counted from the register that the level's
+# sign-off run in HANDOFF_SIGNOFF names at the slow corner. Without that
+# run the constraints are not written.
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff
+
 run_handoff_extract = echo "extract: $(1)"; \
   mkdir -p $(dir $(2)) $(dir $(3)); \
   LEVEL=$(1) BUILD_DIR=$(BUILD) DEF=$(call final_dir,$(1))/final.def SPEF=$(2) PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -79,8 +83,8 @@ $(HANDOFF)/$(1)/$(1)_%.spef: $(HANDOFF)/extraction/$(1).spef
 	@echo "handoff: $(1)_$$*.spef from the extraction of $(call final_dir,$(1))/final.def"
 	@cp $$< $$@
 
-$(HANDOFF)/$(1)/$(1).%.sdc: $(HANDOFF)/$(1)/database.stamp $(HANDOFF)/$(1)/$(1)_slow.spef
-	@$$(call run_handoff,$(1),sdc_$$*,VIEW=sdc MODE=$$*)
+$(HANDOFF)/$(1)/$(1).%.sdc: $(HANDOFF)/$(1)/database.stamp $(HANDOFF)/$(1)/$(1)_slow.spef $(HANDOFF_SIGNOFF)/$(1)/timing/%/SS/sta.tsv
+	@$$(call run_handoff,$(1),sdc_$$*,VIEW=sdc MODE=$$* SIGNOFF_FACTS=$(HANDOFF_SIGNOFF)/$(1)/timing/$$*/SS/sta.tsv)
 
 handoff_views_$(1) := $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).lef \
   $(foreach corner,$(handoff_corners),$(HANDOFF)/$(1)/$(1)_$(corner).lib $(HANDOFF)/$(1)/$(1)_$(corner).spef) \
@@ -168,9 +172,10 @@ handoff-readback-table: FORCE
 
 # Read-back on bad views
 # A hand-off without its fast timing view, an abstract with one pin
-# moved, a timing report with a line of no known form and a partition
-# view that reads more hold than its sign-off must each stop the
-# read-back. The last three take the views and reports of a finished
+# moved, a timing report with a line of no known form, a partition view
+# that reads more hold on an input or an output group than its sign-off,
+# and one that reads less setup on an output group must each stop the
+# read-back. The last five take the views and reports of a finished
 # read-back.
 bad_readback = $(CHECKS)/bad/readback
 
@@ -195,7 +200,19 @@ checks-bad-readback: FORCE
 	@awk -v prefix=rd -v shift=5.0 -f tests/cases/readback_optimistic.awk $(READBACK_DIR)/pb_reorder/func_clk_fast.hold.rpt \
 	  > $(bad_readback)/optimistic/func_clk_fast.hold.rpt
 	@echo "bad input: pb_reorder view with 5 ps more hold on rd* than its sign-off"
-	@$(call expect_failure,$(bad_readback)/optimistic.log,rd\* inputs read [0-9.]* ps more hold slack in the view than the reference at the fast corner,python3 scripts/readback_report.py $(bad_readback)/optimistic pb_reorder $(READBACK_SIGNOFF)/pb_reorder $(READBACK_FLAT) $(bad_readback)/optimistic.rpt $(bad_readback)/optimistic.tsv)
+	@$(call expect_failure,$(bad_readback)/optimistic.log,rd\* inputs read [0-9.]* ps more hold slack in the view than (the level.s timing|sign-off) at the fast corner,python3 scripts/readback_report.py $(bad_readback)/optimistic pb_reorder $(READBACK_SIGNOFF)/pb_reorder $(READBACK_FLAT) $(bad_readback)/optimistic.rpt $(bad_readback)/optimistic.tsv)
+	@mkdir -p $(bad_readback)/optimistic_output
+	@cp $(READBACK_DIR)/pb_group/*.tsv $(READBACK_DIR)/pb_group/*.rpt $(bad_readback)/optimistic_output/
+	@awk -v pattern='^rt_' -v shift=5.0 -f tests/cases/readback_shifted.awk $(READBACK_DIR)/pb_group/func_clk_fast.hold.rpt \
+	  > $(bad_readback)/optimistic_output/func_clk_fast.hold.rpt
+	@echo "bad input: pb_group view with 5 ps more hold on rt_* outputs than its sign-off"
+	@$(call expect_failure,$(bad_readback)/optimistic_output.log,rt_\* outputs read [0-9.]* ps more hold slack in the view than (the level.s timing|sign-off) at the fast corner,python3 scripts/readback_report.py $(bad_readback)/optimistic_output pb_group $(READBACK_SIGNOFF)/pb_group $(READBACK_FLAT) $(bad_readback)/optimistic_output.rpt $(bad_readback)/optimistic_output.tsv)
+	@mkdir -p $(bad_readback)/pessimistic
+	@cp $(READBACK_DIR)/pb_reorder/*.tsv $(READBACK_DIR)/pb_reorder/*.rpt $(bad_readback)/pessimistic/
+	@awk -v pattern='^eg[01]_' -v shift=-5.0 -f tests/cases/readback_shifted.awk $(READBACK_DIR)/pb_reorder/func_clk_slow.setup.rpt \
+	  > $(bad_readback)/pessimistic/func_clk_slow.setup.rpt
+	@echo "bad input: pb_reorder view with 5 ps less setup on eg* outputs than its sign-off"
+	@$(call expect_failure,$(bad_readback)/pessimistic.log,eg\* outputs read [0-9.]* ps less setup slack in the view than (the level.s timing|sign-off) at the slow corner,python3 scripts/readback_report.py $(bad_readback)/pessimistic pb_reorder $(READBACK_SIGNOFF)/pb_reorder $(READBACK_FLAT) $(bad_readback)/pessimistic.rpt $(bad_readback)/pessimistic.tsv)
 
 checks-bad-inputs: checks-bad-readback
 
