@@ -57,6 +57,17 @@ proc read_constraints {} {
   set_opt_config -keep_port_buffers 1
 }
 
+# Read extracted wires at both corners
+# The kit gives one set of extraction rules, so one file serves both
+# corners. Each corner reads it, as sign-off does in its session of each
+# corner, and the loads that the constraints set are timed rightly only
+# once the wires are read after them.
+proc read_parasitics {spef} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
 # Area of the standard cells in um2, without fill
 proc cell_area {block {pattern *}} {
   set area 0.0

@@ -1,7 +1,7 @@
 # Fill and final views
 
 source flow/backend_setup.tcl
-read_db $build/9_route.odb
+read_db $build/11_repair.odb
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
@@ -32,23 +32,7 @@ if {[llength $shared]} {
   error "finish: [llength $shared] nets share an instance's name, [lrange $shared 0 4]"
 }
 
-# Write the final views before extraction
+# Write the final views
 write_db $build/final.odb
 write_def $build/final.def
 write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*} $build/final.v
-
-# Report timing on extracted wires
-# A layout with shorts is reported on the estimates of global routing.
-if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules}]} {
-  puts "final: extraction failed on the layout's shorts, timing on global routes"
-  estimate_parasitics -global_routing
-} else {
-  write_spef $build/final.spef
-  read_spef $build/final.spef
-}
-report_stage final
-foreach corner {slow fast} {
-  puts "final: $corner mean register clock arrival [format %.1f [mean_clock_arrival clk $corner]] ps"
-  with_output_to_variable skew [list report_clock_skew -corner $corner]
-  puts $skew
-}

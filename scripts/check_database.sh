@@ -30,7 +30,12 @@ fi
 stages="synth:synth.v floorplan:1_floorplan.odb scan_swap:2_scan.odb \
   power_grid:3_power.odb global_place:4_global.odb scan_stitch:5_stitch.odb \
   detail_place:6_place.odb cts:7_cts.odb global_route:8_global_route.odb \
-  route:9_route.odb finish:final.odb"
+  route:9_route.odb"
+if [ "$level" = pb_top ]; then
+  stages="$stages finish:final.odb"
+else
+  stages="$stages route_roots:10_roots.odb route_repair:11_repair.odb finish:final.odb"
+fi
 if [ "$final" != "$dir" ]; then
   stages="$stages eco/cells:eco_connected.odb eco/route:eco_routed.def eco/finish:final.odb"
 fi
