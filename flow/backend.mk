@@ -88,15 +88,17 @@ final_groups = $(BUILD)/$(1)/reports/final.groups
 
 $(BUILD)/%/reports/final.groups: $(call final_report_inputs,%)
 	@rm -f $@
-	@$(call run_final_report,$*,final_report)
+	@$(call run_final_report,$*,$(if $(filter pb_top,$*),top_final_report,final_report))
 	@for mode in $(final_report_modes); do for corner in $(final_report_corners); do \
 	  $(call run_final_timing,$*,$$mode,$$corner); done; done
 	@{ head -1 $(@D)/final_func_slow.groups; for mode in $(final_report_modes); do for corner in $(final_report_corners); do \
 	  tail -n +2 $(@D)/final_$${mode}_$$corner.groups; done; done; } > $@.new && mv $@.new $@
 
 $(foreach level,$(PARTITIONS),$(call final_groups,$(level))): flow/final_report.tcl
+$(call final_groups,pb_top): flow/top_final_report.tcl \
+  $(foreach level,$(PARTITIONS),$(foreach corner,$(final_report_corners),$(BUILD)/$(level)/$(level)_$(corner).lib))
 
-final-report: $(foreach level,$(PARTITIONS),$(call final_groups,$(level)))
+final-report: $(foreach level,$(LEVELS),$(call final_groups,$(level)))
 
 .PHONY: final-report
 

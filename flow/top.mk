@@ -118,11 +118,30 @@ $(BUILD)/pb_top/8_global_route.odb: $(BUILD)/pb_top/global_route.stamp
 	@$(call run_layout,pb_top,top_global_route)
 
 $(BUILD)/pb_top/route.stamp: $(BUILD)/pb_top/8_global_route.odb FORCE
-	@scripts/content_stamp.sh $@ $< flow/top_route.tcl flow/port_buffers.tcl $(top_backend_inputs)
-$(BUILD)/pb_top/9_route.odb: $(BUILD)/pb_top/route.stamp
+	@scripts/content_stamp.sh $@ $< flow/top_route.tcl $(top_backend_inputs)
+$(BUILD)/pb_top/9_route.odb $(BUILD)/pb_top/route.def &: $(BUILD)/pb_top/route.stamp
 	@$(call run_layout,pb_top,top_route)
 
-$(BUILD)/pb_top/finish.stamp: $(BUILD)/pb_top/9_route.odb FORCE
+# Routed stages of the top
+# Each is extracted from its DEF with the partitions' abstracts, and the
+# next stage aims or repairs on that file (flow/backend.mk).
+$(foreach stage,route aim,$(BUILD)/pb_top/$(stage).spef): $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/$(level).lef)
+
+$(BUILD)/pb_top/aim.spef: $(BUILD)/pb_top/aim.def flow/extract.tcl
+	@$(call run_stage_extract,pb_top,$<,$@,$(BUILD)/pb_top/logs/extract_aim.log)
+
+$(BUILD)/pb_top/route_aim.stamp: $(BUILD)/pb_top/9_route.odb $(BUILD)/pb_top/route.spef FORCE
+	@scripts/content_stamp.sh $@ $(filter-out FORCE,$^) flow/top_route_aim.tcl $(TIMING_HOOK) $(top_backend_inputs)
+$(BUILD)/pb_top/10_aim.odb $(BUILD)/pb_top/aim.def &: $(BUILD)/pb_top/route_aim.stamp
+	@$(call run_layout,pb_top,top_route_aim)
+
+$(BUILD)/pb_top/route_repair.stamp: $(BUILD)/pb_top/10_aim.odb $(BUILD)/pb_top/aim.spef FORCE
+	@scripts/content_stamp.sh $@ $(filter-out FORCE,$^) flow/top_route_repair.tcl flow/port_buffers.tcl $(TIMING_HOOK) \
+	  $(top_backend_inputs)
+$(BUILD)/pb_top/11_repair.odb $(BUILD)/pb_top/repair.def &: $(BUILD)/pb_top/route_repair.stamp
+	@$(call run_layout,pb_top,top_route_repair)
+
+$(BUILD)/pb_top/finish.stamp: $(BUILD)/pb_top/11_repair.odb FORCE
 	@scripts/content_stamp.sh $@ $< flow/top_finish.tcl $(top_backend_inputs)
 $(BUILD)/pb_top/final.def $(BUILD)/pb_top/final.v: $(BUILD)/pb_top/finish.stamp
 	@$(call run_layout,pb_top,top_finish)
@@ -137,7 +156,7 @@ $(BUILD)/pb_top/final.gds: $(BUILD)/pb_top/final.def flow/top_merge_gds.py \
 	  python3 flow/top_merge_gds.py > $(BUILD)/pb_top/logs/gds.log 2>&1 || { tail -20 $(BUILD)/pb_top/logs/gds.log; exit 1; }
 	@grep '^gds: ' $(BUILD)/pb_top/logs/gds.log
 
-backend-top: $(BUILD)/pb_top/final.gds
+backend-top: $(BUILD)/pb_top/final.gds $(call final_groups,pb_top)
 
 # Routed top picture
 doc/images/pb_top_route.png: $(BUILD)/pb_top/final.def flow/top_route_picture.tcl

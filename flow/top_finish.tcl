@@ -1,7 +1,7 @@
 # Top fill and final views
 
 source flow/top_backend_setup.tcl
-read_db $build/9_route.odb
+read_db $build/11_repair.odb
 read_constraints
 set_propagated_clock [all_clocks]
 
@@ -33,18 +33,7 @@ foreach net [$block getNets] {
 }
 puts "finish: $renamed nets renamed apart from instances"
 
-# Write the final views before extraction
+# Write the final views
 write_db $build/final.odb
 write_def $build/final.def
 write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*} $build/final.v
-
-# Report timing on extracted wires
-# A short that the router left is extracted as it stands.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
-write_spef $build/final.spef
-read_spef $build/final.spef
-set ::clock_tree_built 1
-read_constraints
-read_spef $build/final.spef
-report_partition_clocks final
-report_stage final

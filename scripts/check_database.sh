@@ -32,7 +32,7 @@ stages="synth:synth.v floorplan:1_floorplan.odb scan_swap:2_scan.odb \
   detail_place:6_place.odb cts:7_cts.odb global_route:8_global_route.odb \
   route:9_route.odb"
 if [ "$level" = pb_top ]; then
-  stages="$stages finish:final.odb"
+  stages="$stages route_aim:10_aim.odb route_repair:11_repair.odb finish:final.odb"
 else
   stages="$stages route_roots:10_roots.odb route_repair:11_repair.odb finish:final.odb"
 fi

@@ -1,0 +1,61 @@
+# Top repair on the routed wires
+
+source flow/top_backend_setup.tcl
+read_db $build/10_aim.odb
+read_constraints
+set_propagated_clock [all_clocks]
+source flow/macro_clock.tcl
+source flow/top_clock.tcl
+
+# Time the ports against the extracted tree
+source $::env(TIMING_HOOK)
+read_parasitics $build/aim.spef
+set ::clock_tree_built 1
+read_constraints
+read_parasitics $build/aim.spef
+report_partition_clocks route_before_repair
+
+source flow/port_buffers.tcl
+
+# Repair setup and hold on the extracted wires
+# Aiming the clocks again moves the top's registers, and with them every
+# port budget that counts from them, so setup is repaired here too. The
+# cells that the repair adds are routed in a second, incremental pass.
+global_route -start_incremental
+repair_timing -setup -setup_margin 10
+
+repair_timing -hold -hold_margin $hold_margin
+
+# Pad the read requests for hold
+# With both corners loaded, this session places the rd* budgets at another
+# register than sign-off does at the fast corner, and reads about 5 ps more
+# hold on them. Their early budget is lowered by 8 ps for this repair
+# alone, so that sign-off keeps release 1.0's 7.4 ps: with 13 ps and the
+# views written on sign-off's extraction, sign-off read 14.0 ps on rd*,
+# and each pad buffer costs rd1_valid 19 to 30 ps of setup at the slow
+# corner, where it carries the top's worst path. rd0_valid and rd1_valid also
+# carry the worst setup, so the pad is made of SLVT buffers, whose delay
+# grows least from the fast to the slow corner.
+set read_requests [get_ports {rd0_valid rd0_addr* rd1_valid rd1_addr*}]
+set slower_buffers [get_lib_cells {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L HB*_ASAP7_75t_R HB*_ASAP7_75t_L}]
+set_input_delay {*}[at_mean_arrival clk] -min -8 $read_requests
+set_dont_use $slower_buffers
+repair_timing -hold -hold_margin $hold_margin
+unset_dont_use $slower_buffers
+puts "route repair: [buffers_to_pins 5.0] input buffers moved to their pins"
+read_constraints
+read_parasitics $build/aim.spef
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $build/reports/route_repair.drc -bottom_routing_layer M2 -top_routing_layer $top_routing_layer \
+  -verbose 1
+
+# Check antennas and routing
+set antenna_violations [check_antennas -report_file $build/reports/route.antenna]
+puts "route repair: $antenna_violations antenna violations"
+set route_violations [llength [regexp -all -inline {violation type} [read [open $build/reports/route_repair.drc]]]]
+puts "route repair: $route_violations routing violations"
+
+# Write the repaired layout
+write_db $build/11_repair.odb
+write_def $build/repair.def
