@@ -53,14 +53,42 @@ foreach side {max min} {
   }
 }
 
+# Read the reference of each output group's worst end
+# The timer reads an output budget from its reference register's early
+# clock arrival for setup and its late one for hold, and credits the clock
+# path that the launch register shares with that register. The spread
+# between the two arrivals and the credit are written beside the slack,
+# since sign-off's timer reads a clk budget without either.
+proc output_reference {side end} {
+  with_output_to_variable text [list report_checks -to [get_ports $end] -path_delay $side -format full_clock_expanded -digits 4]
+  set lines [split $text \n]
+  set at [lsearch -regexp $lines {clock uncertainty$}]
+  if {$at < 1 || ![regexp {[v^] (\S+) \(} [lindex $lines $at-1] -> pin]} {
+    error "final timing: no reference register in the path to $end"
+  }
+  set credit 0.0
+  regexp {(-?[0-9.]+)\s+-?[0-9.]+\s+clock reconvergence pessimism} $text -> credit
+  with_output_to_variable arrival [list report_arrival -digits 4 [get_pins $pin]]
+  if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $arrival -> early late]} {
+    error "final timing: no clock arrives at $pin"
+  }
+  list $pin [format %.2f [expr {$late - $early}]] [format %.2f [expr {abs($credit)}]]
+}
+
 # Write the groups
 file mkdir $build/reports
 set table [open $build/reports/final_${mode}_$corner.groups w]
-puts $table "mode\tcorner\tgroup\tside\tslack_ps\tstart\tend"
+puts $table "mode\tcorner\tgroup\tside\tslack_ps\tstart\tend\treference\tspread_ps\tcredit_ps"
 foreach group [lsort [dict keys $worst]] {
   lassign [dict get $worst $group] side slack start end
-  puts $table "$mode\t$corner\t$group\t$side\t[format %.2f $slack]\t$start\t$end"
-  puts "final timing: $mode $corner $group [format %+.1f $slack] ps, $start to $end"
+  set reference {{} {} {}}
+  set note ""
+  if {[string match output_* $group]} {
+    set reference [output_reference $side $end]
+    set note ", reference [lindex $reference 0], spread [lindex $reference 1] ps, credit [lindex $reference 2] ps"
+  }
+  puts $table [join [list $mode $corner $group $side [format %.2f $slack] $start $end {*}$reference] \t]
+  puts "final timing: $mode $corner $group [format %+.1f $slack] ps, $start to $end$note"
 }
 close $table
 
