@@ -363,3 +363,39 @@ view-paths: FORCE
 	@python3 scripts/view_paths_table.py $(VIEW_PATHS_DIR) $(READBACK_SIGNOFF) $(VIEW_PATHS_DIR)/paths.rst
 
 .PHONY: view-paths
+
+# Flow timing against sign-off
+# Each level's final report is set beside the slack report of a sign-off
+# run of that level, group by group, in every mode at the slow and the
+# fast corner. CORRELATION_SIGNOFF names the runs' folders. A figure that
+# is missing or cannot be read fails, and a group more than 3 ps apart is
+# marked in the table.
+CORRELATION_SIGNOFF ?= $(BUILD)/signoff/LEVEL
+CORRELATION_DIR := $(CHECKS)/correlation
+correlate = python3 scripts/timing_correlation.py $(1) \
+  $(foreach level,$(LEVELS),$(level):$(call final_groups,$(level)):$(subst LEVEL,$(level),$(2))/report.json)
+
+timing-correlation: FORCE
+	@echo "correlation: flow final reports against $(CORRELATION_SIGNOFF)"
+	@$(call correlate,$(CORRELATION_DIR)/table.rst,$(CORRELATION_SIGNOFF))
+
+# Run the correlation on bad inputs
+# One flow report lacks a group that sign-off prints and another holds a
+# slack that cannot be read.
+correlation_case := tests/cases/correlation
+bad_correlation = python3 scripts/timing_correlation.py $(CHECKS)/bad/correlation.rst \
+  pb_group:$(correlation_case)/$(1).groups:$(correlation_case)/report.json
+
+checks-bad-correlation: FORCE
+	@mkdir -p $(CHECKS)/bad
+	@echo "bad input: flow report without the output hold group"
+	@$(call expect_failure,$(CHECKS)/bad/correlation_missing.log,output_hold has no figure,$(call bad_correlation,flow_missing))
+	@echo "bad input: flow report with an unreadable slack"
+	@$(call expect_failure,$(CHECKS)/bad/correlation_unparsed.log,cannot parse the slack,$(call bad_correlation,flow_unparsed))
+	@echo "bad input: sign-off run without a slack report"
+	@$(call expect_failure,$(CHECKS)/bad/correlation_signoff.log,missing.report.json is missing,$(call bad_correlation,flow) \
+	  pb_reorder:$(correlation_case)/flow.groups:$(correlation_case)/missing/report.json)
+	@echo "bad input: every correlation input failed as it must"
+
+.PHONY: timing-correlation checks-bad-correlation
+checks-bad-inputs: checks-bad-correlation
