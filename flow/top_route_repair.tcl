@@ -17,11 +17,37 @@ report_partition_clocks route_before_repair
 
 source flow/port_buffers.tcl
 
+# Take the inputs' hold pads off
+# Hold repair on the global routes pads the inputs into the partitions on
+# estimated wires, and on the routed wires those pads read up to 30 ps
+# more hold than needed, which the read requests pay for in setup. The
+# pads on each input's chain of buffers are taken out here and hold is
+# repaired again below on the extracted wires. The cells that the repairs
+# change are routed in a second, incremental pass.
+global_route -start_incremental
+set block [ord::get_db_block]
+set pads {}
+foreach port [all_inputs -no_clocks] {
+  set net [$block findNet [get_full_name $port]]
+  while {$net ne "NULL"} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1} break
+    set inst [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} break
+    if {[string match ${hold_buffer_prefix}* [$inst getName]]} {
+      lappend pads [$inst getName]
+    }
+    set net [[$inst findITerm Y] getNet]
+  }
+}
+puts "route repair: [llength $pads] hold buffers taken off the inputs"
+if {[llength $pads]} {
+  remove_buffers [get_cells $pads]
+}
+
 # Repair setup and hold on the extracted wires
 # Aiming the clocks again moves the top's registers, and with them every
-# port budget that counts from them, so setup is repaired here too. The
-# cells that the repair adds are routed in a second, incremental pass.
-global_route -start_incremental
+# port budget that counts from them, so setup is repaired here too.
 repair_timing -setup -setup_margin 10
 
 repair_timing -hold -hold_margin $hold_margin
