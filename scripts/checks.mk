@@ -32,7 +32,7 @@ expect_failure = if ( $(3) ) > $(1) 2>&1; then echo "bad input: accepted, see $(
 
 .PHONY: checks scan reset-unknowns utilization cell-mix clock-insertion clock-table flat-timing checks-bad-inputs power-report
 
-checks: scan reset-unknowns utilization cell-mix clock-insertion flat-timing
+checks: scan reset-unknowns utilization cell-mix clock-insertion flat-timing timing-correlation
 
 # Scan shift
 # Every level shifts a random pattern through all of its chains. The top
