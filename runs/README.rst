@@ -108,6 +108,10 @@ pb_top      eco 1        GDS, metal ECO       -179.3  -179.3    +9.0   \-       
 pb_top      eco 2        GDS, metal ECO       +51.6   0         +8.9   \-        0      3,472.2  ``eco_status_bits.rst``
 pb_top      eco 3        GDS, metal ECO       +51.6   0         +8.8   \-        0      3,472.2  ``eco_status_bits.rst``
 pb_top      release 1.3  GDS, metal ECO       +51.6   0         +8.8   \-        0      3,472.2  ``release_1.3.rst``
+pb_group    repair 1     GDS                  +17.4   0         +3.5   0         0      2,912.9  ``repair_on_signoff_wires.rst``
+pb_reorder  repair 1     GDS                  +38.4   0         +12.7  0         0      3,690.9  ``repair_on_signoff_wires.rst``
+pb_top      repair 1     GDS                  +27.2   0         +8.5   0         0      3,443.0  ``repair_on_signoff_wires.rst``
+pb_top      repair 2     GDS                  +45.3   0         +9.2   0         0      3,441.2  ``repair_on_signoff_wires.rst``
 ==========  ===========  ===================  ======  ========  =====  ========  =====  =======  =======================
 
 The synthesis slack comes from the synthesis timer, without wires. The
@@ -141,6 +145,12 @@ The ECO rows give sign-off's setup and hold at the slow and fast corners,
 because the ECO stages run no timing of their own, and the router's check
 of the spliced wiring for DRC. The ECO changes no cell, so the area is the
 base's.
+
+The repair rows give the final report that each mode and corner gets in a
+session of its own on OpenROAD's extraction. Its output groups read less
+than sign-off by the spread at their reference register less the credit,
+so the hold figure of ``pb_group`` there is an output group that sign-off
+reads as +14.1 (``repair_on_signoff_wires.rst``).
 
 Runs of the own checks alone build no layout, so they have records but no
 row: ``own_checks.rst``, ``clock_flat.rst`` and, on the build of release
