@@ -20,8 +20,8 @@ skew_limit_ps := 100
 # A check takes the latest netlist or database that the flow has
 # written, and never starts the flow itself.
 level_netlist = $(firstword $(wildcard $(call final_dir,$(1))/final.v) $(BUILD)/$(1)/place.v)
-latest_database = $(firstword $(wildcard $(call final_dir,$(1))/final.odb $(addprefix $(BUILD)/$(1)/,9_route.odb 8_global_route.odb 7_cts.odb 6_place.odb)))
-tree_database = $(firstword $(wildcard $(call final_dir,$(1))/final.odb $(addprefix $(BUILD)/$(1)/,9_route.odb 8_global_route.odb 7_cts.odb)))
+latest_database = $(firstword $(wildcard $(call final_dir,$(1))/final.odb $(addprefix $(BUILD)/$(1)/,11_repair.odb 9_route.odb 8_global_route.odb 7_cts.odb 6_place.odb)))
+tree_database = $(firstword $(wildcard $(call final_dir,$(1))/final.odb $(addprefix $(BUILD)/$(1)/,11_repair.odb 9_route.odb 8_global_route.odb 7_cts.odb)))
 require = for file in $(1); do test -f $$file || { echo "$(2): $$file is missing"; exit 1; }; done
 
 # Run a check on a bad input
