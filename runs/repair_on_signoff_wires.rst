@@ -47,7 +47,11 @@ Each stage has its content stamp and saves its database (``9_route.odb``,
 from the changed stage. The final report times each mode and corner in a
 session of its own, as sign-off does, and writes the worst end of each
 group of sign-off's slack report to ``build/LEVEL/reports/final.groups``,
-with the paths in ``final_MODE_CORNER.setup`` and ``.hold``. Sign-off's
+with the paths in ``final_MODE_CORNER.setup`` and ``.hold``. A further
+session with both corners loaded reports the clocks and the cell mix as
+before (``logs/final_report.log``). Its slack lines place the budgets at
+another register and are not the ones compared here (``pb_group``: +20.3
+of setup at SS there, +17.4 in the session of that corner). Sign-off's
 groups are those of its slack items (``setup/func/SS`` and so on): the
 check at each end, with ends at output ports apart (``output setup``,
 ``output hold``), and ``recovery`` at the top. ``make timing-correlation``
