@@ -190,10 +190,16 @@ proc build_scan_enable_tree {} {
 # tree held, so that no functional path changes. The tree is then held
 # itself, so that the repairs of later stages in the functional mode,
 # where scan_en is constant, leave it as built.
-proc repair_scan_enable_tree {} {
+proc repair_scan_enable_tree {{prefix ""}} {
   global level platform scan_enable_max_slew dont_use_cells
   set block [ord::get_db_block]
   lassign [scan_enable_tree [$block findNet scan_en]] tree_nets tree_insts
+  foreach net $tree_nets {
+    $net setDoNotTouch 0
+  }
+  foreach inst $tree_insts {
+    $inst setDoNotTouch 0
+  }
   set held_nets {}
   set held_insts {}
   foreach net [$block getNets] {
@@ -216,7 +222,7 @@ proc repair_scan_enable_tree {} {
   set_max_transition $scan_enable_max_slew [current_design]
   source $platform/setRC.tcl
   estimate_parasitics -placement
-  report_scan_enable_tree before
+  report_scan_enable_tree ${prefix}before
   repair_design
 
   foreach net $held_nets {
@@ -233,7 +239,7 @@ proc repair_scan_enable_tree {} {
     $inst setDoNotTouch 1
   }
   estimate_parasitics -placement
-  report_scan_enable_tree after
+  report_scan_enable_tree ${prefix}after
   puts "scan enable: [llength $tree_insts] buffers hold [llength $tree_nets] nets"
 }
 

@@ -134,4 +134,14 @@ report_partition_clocks cts
 report_cts -out_file $build/reports/cts.tree
 report_stage cts
 
+# Repair scan_en at the gates' new places
+# The tree builder has moved clock gates up to 190 um from where the scan
+# stitch repaired their scan_en branch, which left a spine gate's SE pin at
+# 0.37 ns after routing. The repair reads the shift constraints and a
+# tighter slew limit, so it comes after every functional step here.
+source flow/scan_enable.tcl
+repair_scan_enable_tree cts_
+detailed_placement
+check_placement -verbose
+
 write_db $build/7_cts.odb
