@@ -66,6 +66,33 @@ proc remove_buffer {inst} {
   odb::dbNet_destroy $output
 }
 
+# Root of the register tree
+# The tree hangs on the clock port or, through return repeaters, on the
+# trunk that feeds the partitions. Its root is the first cell on the way
+# from the port that is no trunk or return repeater and no delay buffer.
+proc register_tree_root {} {
+  set nets [list [[[ord::get_db_block] findBTerm clk] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || [string match u_group*_clock_* [$inst getName]]} continue
+      if {[regexp {^(reorder_clock_feed|register_clock_return|clock_delay)} [$inst getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+        continue
+      }
+      return $inst
+    }
+  }
+  error "clock: no register tree root on the way from the clk port"
+}
+
+proc instance_location {inst} {
+  set box [$inst getBBox]
+  list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]
+}
+
 # Aim a clock arrival with the delay buffers ahead of a pin
 # Buffers named by the prefix are added ahead of the load pin, or the one
 # that drives it is taken out, until the arrival that the measure script
@@ -111,7 +138,7 @@ proc aim_partition_clocks {update} {
   global leaf_buffers
   set block [ord::get_db_block]
   set db [ord::get_db]
-  set feeds [get_cells -quiet {reorder_clock_feed* *clock_delay* *_clock_leaf}]
+  set feeds [get_cells -quiet {reorder_clock_feed* register_clock_return* *clock_delay* *_clock_leaf}]
   if {[llength $feeds]} {
     unset_dont_touch $feeds
   }
@@ -143,27 +170,15 @@ proc aim_partition_clocks {update} {
     puts "clock: u_group$g registers [format %+.1f [expr {([uplevel #0 $measure] - $reorder_registers) / 2}]] ps from pb_reorder's over both corners, [lindex $best 0] leaf"
   }
 
-  # Walk from the port through the delay buffers to the tree's root
-  set net [[$block findBTerm clk] getNet]
-  while 1 {
-    set next ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && ![string match reorder_clock_feed* [[$iterm getInst] getName]]} {
-        set next $iterm
-      }
-    }
-    if {![string match clock_delay* [[$next getInst] getName]]} break
-    set net [[[$next getInst] findITerm Y] getNet]
-  }
-  set port_box [[$block findBTerm clk] getBBox]
-  set location [list [expr {[ord::dbu_to_microns [$port_box xCenter]] - 3.0}] 2.0]
+  # Aim the top's registers by the delay buffers ahead of the tree's root
+  set root [register_tree_root]
   set measure {expr {[mean_clock_arrival clk fast] + [mean_clock_arrival clk slow]}}
-  aim_delay [[$next getInst] getName]/A clock_delay $measure $reorder_registers $location $update
+  aim_delay [$root getName]/A clock_delay $measure $reorder_registers [instance_location $root] $update
   puts "clock: top registers [format %+.1f [expr {([uplevel #0 $measure] - $reorder_registers) / 2}]] ps from pb_reorder's over both corners"
 
   # Keep the feeds as aimed
   # Repair would otherwise resize or move them.
-  set_dont_touch [get_cells {reorder_clock_feed* *clock_delay* *_clock_leaf}]
+  set_dont_touch [get_cells {reorder_clock_feed* register_clock_return* *clock_delay* *_clock_leaf}]
 }
 
 # Change the delay buffers ahead of a pin by a count
@@ -210,7 +225,7 @@ proc delay_step {corner} {
 # first change, since a changed net loses its parasitics.
 proc reaim_partition_clocks {} {
   set block [ord::get_db_block]
-  set feeds [get_cells -quiet {reorder_clock_feed* *clock_delay* *_clock_leaf}]
+  set feeds [get_cells -quiet {reorder_clock_feed* register_clock_return* *clock_delay* *_clock_leaf}]
   if {[llength $feeds]} {
     unset_dont_touch $feeds
   }
@@ -240,20 +255,9 @@ proc reaim_partition_clocks {} {
   }
 
   # Count the buffers for the top's registers
-  set net [[$block findBTerm clk] getNet]
-  while 1 {
-    set next ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && ![string match reorder_clock_feed* [[$iterm getInst] getName]]} {
-        set next $iterm
-      }
-    }
-    if {![string match clock_delay* [[$next getInst] getName]]} break
-    set net [[[$next getInst] findITerm Y] getNet]
-  }
-  set port_box [[$block findBTerm clk] getBBox]
-  set location [list [expr {[ord::dbu_to_microns [$port_box xCenter]] - 3.0}] 2.0]
-  lappend changes [list [[$next getInst] getName]/A clock_delay [expr {round(($reorder_registers - $top_registers) / $step)}] $location]
+  set root [register_tree_root]
+  lappend changes [list [$root getName]/A clock_delay [expr {round(($reorder_registers - $top_registers) / $step)}] \
+    [instance_location $root]]
   puts "clock: top registers [format %+.1f [expr {($top_registers - $reorder_registers) / 2}]] ps from pb_reorder's over both corners"
 
   # Change the delays
@@ -262,5 +266,5 @@ proc reaim_partition_clocks {} {
     set done [change_delay $pin $prefix $count $location]
     puts "clock: [format %+d $done] delay buffers ahead of $pin"
   }
-  set_dont_touch [get_cells {reorder_clock_feed* *clock_delay* *_clock_leaf}]
+  set_dont_touch [get_cells {reorder_clock_feed* register_clock_return* *clock_delay* *_clock_leaf}]
 }

@@ -111,6 +111,77 @@ foreach g {0 1 2 3} {
 global_connect
 estimate_parasitics -placement
 
+# Hang the register tree on the trunk
+# The top's registers must arrive with pb_reorder's, whose clk pin sits at
+# the end of the trunk. The tree's root therefore moves to the south
+# margin below its first level and taps the trunk through return
+# repeaters, at the last trunk repeater from which the registers still
+# arrive ahead of pb_reorder's over both corners. The trunk up to the tap
+# is then common to the top's registers and the partitions fed beyond it,
+# so it carries no variation derate on the paths between them, while delay
+# buffers ahead of the root would carry it in full.
+set root [register_tree_root]
+set first_level [lmap iterm [[[$root findITerm Y] getNet] getITerms] {
+  expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}
+}]
+set root_x [ord::dbu_to_microns [[[lindex $first_level 0] getBBox] xCenter]]
+set root_x [expr {min(max($root_x, $port_x), $channel_x)}]
+$root setLocation [ord::microns_to_dbu $root_x] [ord::microns_to_dbu 0.5]
+set root_input [$root findITerm A]
+
+proc remove_return {} {
+  global block root_input clock_net
+  $root_input disconnect
+  foreach repeater [$block getInsts] {
+    if {![string match register_clock_return* [$repeater getName]]} continue
+    set net [[$repeater findITerm Y] getNet]
+    odb::dbInst_destroy $repeater
+    odb::dbNet_destroy $net
+  }
+  $root_input connect $clock_net
+}
+
+proc build_return {tap_net} {
+  global feed_buffer feed_spacing root_input root_x
+  remove_return
+  set tap_x [ord::dbu_to_microns [[[[$tap_net getFirstOutput] getInst] getBBox] xCenter]]
+  set steps [expr {max(1, int(ceil(abs($tap_x - $root_x) / $feed_spacing)))}]
+  set input $tap_net
+  for {set step 0} {$step < $steps} {incr step} {
+    set x [expr {$tap_x + ($root_x - $tap_x) * $step / $steps}]
+    set repeater [add_buffer $feed_buffer register_clock_return$step $x 0.5 $input {}]
+    set input [[$repeater findITerm Y] getNet]
+    assign_ndr -ndr partition_clock -net [$input getName]
+  }
+  $root_input disconnect
+  $root_input connect $input
+}
+
+# Pick the tap
+set target 0.0
+foreach corner {slow fast} {
+  set reorder_view [read_latencies pb_reorder $corner]
+  set target [expr {$target + [clock_arrival [get_pins u_reorder/clk] $corner] + [dict get $reorder_view registers]}]
+}
+set tap ""
+foreach net [lreverse [lrange $feed_nets 0 end-1]] {
+  build_return $net
+  estimate_parasitics -placement
+  set registers [expr {[mean_clock_arrival clk slow] + [mean_clock_arrival clk fast]}]
+  set name [[[$net getFirstOutput] getInst] getName]
+  puts "cts: register tree on $name, registers [format %+.1f [expr {($registers - $target) / 2}]] ps from pb_reorder's over both corners"
+  if {$registers < $target + 7.0} {
+    set tap $name
+    break
+  }
+}
+if {$tap eq ""} {
+  remove_return
+}
+global_connect
+estimate_parasitics -placement
+puts "cts: register tree root [$root getName] taps [expr {$tap eq {} ? {the clk port} : $tap}] through [llength [get_cells -quiet register_clock_return*]] return repeaters"
+
 # Aim the partition clocks
 aim_partition_clocks {estimate_parasitics -placement}
 detailed_placement
