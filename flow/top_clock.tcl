@@ -121,10 +121,38 @@ proc aim_delay {load_pin prefix measure target location update} {
   uplevel #0 $measure
 }
 
+# Size the return repeaters for an arrival
+# Each repeater in turn, from the root back to the trunk, takes the size
+# whose arrival misses the target least. Only the cells change, so the
+# wires stay valid, and an empty update script serves on extracted wires.
+proc size_return {measure target update} {
+  global leaf_buffers feed_buffer
+  set db [ord::get_db]
+  set repeaters [lsort -decreasing [lmap inst [[ord::get_db_block] getInsts] {
+    expr {[string match register_clock_return* [$inst getName]] ? [$inst getName] : [continue]}
+  }]]
+  foreach name $repeaters {
+    set repeater [[ord::get_db_block] findInst $name]
+    set best {}
+    foreach master [concat $leaf_buffers $feed_buffer] {
+      $repeater swapMaster [$db findMaster $master]
+      uplevel #0 $update
+      set miss [expr {abs([uplevel #0 $measure] - $target)}]
+      if {$best eq "" || $miss < [lindex $best 1]} {
+        set best [list $master $miss]
+      }
+    }
+    $repeater swapMaster [$db findMaster [lindex $best 0]]
+    uplevel #0 $update
+    puts "clock: $name [lindex $best 0], top registers [format %+.1f [expr {([uplevel #0 $measure] - $target) / 2}]] ps from pb_reorder's over both corners"
+  }
+}
+
 # Aim the partition clocks
 # Each group's clk pin is aimed so that its registers balance pb_reorder's
 # over both corners, and the top's registers are aimed at pb_reorder's
-# too, by the delay buffers ahead of the register tree's root. The groups
+# too, by the sizes of the return repeaters that hang the register tree on
+# the trunk and by delay buffers ahead of its root. The groups
 # sit behind a longer feed than pb_reorder, whose tree is deeper, and that
 # feed slows more from the fast to the slow corner, so each balance is as
 # far off at one corner as at the other. The return buffers' lead over the
@@ -170,10 +198,14 @@ proc aim_partition_clocks {update} {
     puts "clock: u_group$g registers [format %+.1f [expr {([uplevel #0 $measure] - $reorder_registers) / 2}]] ps from pb_reorder's over both corners, [lindex $best 0] leaf"
   }
 
-  # Aim the top's registers by the delay buffers ahead of the tree's root
+  # Aim the top's registers
+  # The return repeaters are sized first, and delay buffers ahead of the
+  # tree's root make up what their sizes can't reach.
   set root [register_tree_root]
   set measure {expr {[mean_clock_arrival clk fast] + [mean_clock_arrival clk slow]}}
+  size_return $measure $reorder_registers $update
   aim_delay [$root getName]/A clock_delay $measure $reorder_registers [instance_location $root] $update
+  size_return $measure $reorder_registers $update
   puts "clock: top registers [format %+.1f [expr {([uplevel #0 $measure] - $reorder_registers) / 2}]] ps from pb_reorder's over both corners"
 
   # Keep the feeds as aimed
@@ -218,8 +250,9 @@ proc delay_step {corner} {
 
 # Aim the partition clocks again on the extracted wires
 # The estimates at global route put the trunk's end 30 to 40 ps late, so
-# the partitions came out early once routed. Each group's delay and the
-# top's are corrected by a whole count of delay buffers at once, from the
+# the partitions came out early once routed. The top's return repeaters
+# are sized again on the extracted wires. Each group's delay and the
+# top's are then corrected by a whole count of delay buffers at once, from the
 # measured delay of one at each corner, because only a new route and
 # extraction can time a change here. Every arrival is read before the
 # first change, since a changed net loses its parasitics.
@@ -255,6 +288,10 @@ proc reaim_partition_clocks {} {
   }
 
   # Count the buffers for the top's registers
+  # The return repeaters are sized on the extracted wires first.
+  set measure {expr {[mean_clock_arrival clk fast] + [mean_clock_arrival clk slow]}}
+  size_return $measure $reorder_registers {}
+  set top_registers [uplevel #0 $measure]
   set root [register_tree_root]
   lappend changes [list [$root getName]/A clock_delay [expr {round(($reorder_registers - $top_registers) / $step)}] \
     [instance_location $root]]

@@ -116,7 +116,8 @@ estimate_parasitics -placement
 # the end of the trunk. The tree's root therefore moves to the south
 # margin below its first level and taps the trunk through return
 # repeaters, at the last trunk repeater from which the registers still
-# arrive ahead of pb_reorder's over both corners. The trunk up to the tap
+# arrive ahead of pb_reorder's over both corners, and the repeaters' sizes
+# take up the rest when the clocks are aimed. The trunk up to the tap
 # is then common to the top's registers and the partitions fed beyond it,
 # so it carries no variation derate on the paths between them, while delay
 # buffers ahead of the root would carry it in full.
