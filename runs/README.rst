@@ -108,6 +108,9 @@ pb_top      eco 1        GDS, metal ECO       -179.3  -179.3    +9.0   \-       
 pb_top      eco 2        GDS, metal ECO       +51.6   0         +8.9   \-        0      3,472.2  ``eco_status_bits.rst``
 pb_top      eco 3        GDS, metal ECO       +51.6   0         +8.8   \-        0      3,472.2  ``eco_status_bits.rst``
 pb_top      release 1.3  GDS, metal ECO       +51.6   0         +8.8   \-        0      3,472.2  ``release_1.3.rst``
+pb_top      root 0       GDS                  +54.9   0         +8.9   0         0      3,412.8  ``top_clock_root.rst``
+pb_top      root 1       GDS                  +29.6   0         +9.5   0         0      3,340.6  ``top_clock_root.rst``
+pb_top      root 2       GDS                  +57.8   0         +9.1   0         0      3,386.7  ``top_clock_root.rst``
 ==========  ===========  ===================  ======  ========  =====  ========  =====  =======  =======================
 
 The synthesis slack comes from the synthesis timer, without wires. The
