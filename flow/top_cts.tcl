@@ -159,6 +159,9 @@ proc build_return {tap_net} {
 }
 
 # Pick the tap
+# Sizing the repeaters can only slow the registers, so the tap taken is the
+# last one that leaves them at most half a delay buffer (7 ps over both
+# corners) behind pb_reorder's.
 set target 0.0
 foreach corner {slow fast} {
   set reorder_view [read_latencies pb_reorder $corner]
