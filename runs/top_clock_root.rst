@@ -95,8 +95,11 @@ The flat slice of each run was timed by ``make flat-timing`` and
 ``make clock-insertion`` with ``FLAT_LEVEL_DIR`` naming the run's final
 netlist and its parasitics from the project's extraction step, beside the
 partitions' release 1.3 sign-off runs, whose layouts this build keeps. The
-top's slack in the last two lines of the timing rows is read on the top
-with its partitions' views, in the same way as the derate table above.
+top's own reading times the top with its partitions' views, in the same
+way as the derate table above. The top's sign-off figures come from
+``signoff run signoff/pb_top.toml --only slack,clocks,electrical`` on
+root 2, from the whole sign-off run of root 0's commit, and from release
+1.3's release run.
 
 =====================================  ============  ============  ============  ============
 Figure                                 Release 1.3   Root 0        Root 1        Root 2
@@ -107,8 +110,10 @@ Flow's final setup, SS                 \-            +54.9 ps      +29.6 ps     
 Flow's final hold, FF                  \-            +8.9 ps       +9.5 ps       +9.1 ps
 Flat setup, SS                         +47.8 ps      +52.7 ps      +32.1 ps      +52.7 ps
 Flat hold, FF                          +7.5 ps       +8.1 ps       +8.0 ps       +8.3 ps
-Top setup, SS                          +51.5 ps      +55.7 ps      +28.2 ps      +58.7 ps
-Top hold, FF                           +7.5 ps       +6.1 ps       +8.0 ps       +8.3 ps
+Top setup, SS, own reading             +51.5 ps      +55.7 ps      +28.2 ps      +58.7 ps
+Top hold, FF, own reading              +7.5 ps       +6.1 ps       +8.0 ps       +8.3 ps
+Top setup, SS, sign-off                +51.6 ps      +57.9 ps      \-            +58.4 ps
+Top hold, FF, sign-off                 +8.8 ps       +6.6 ps       \-            +9.6 ps
 ``clk`` insertion, late (limit 595)    493.8 ps      490.0 ps      476.1 ps      473.5 ps
 ``clk`` spread SS / FF (limit 100)     75.8 / 60.6   72.6 / 60.5   68.2 / 60.5   68.7 / 60.6
 Return hold at FF, worst group         +74.3 ps      +72.1 ps      +76.5 ps      +77.3 ps
@@ -121,9 +126,19 @@ Slice power (estimate)                 254.13 mW     253.46 mW     \-           
 The offset of the top's registers from ``pb_reorder``'s is the difference
 of their mean arrivals in the flat slice, slow / fast. The power is the
 breakdown's total, each partition counted with its release 1.3 run, on
-release 1.3's activity, where sign-off gave 254.09 mW. The release 1.3
-column takes its slack from the same readings of its sign-off netlists, and
-its own sign-off run read +51.6 ps and +8.8 ps on the top.
+release 1.3's activity, where sign-off gave 254.09 mW. Root 0's own
+sign-off run gave 253.77 mW on its own workload.
+
+Root 0 already missed the top's hold bar of release 1.3 less 2 ps by
+0.2 ps: its worst hold path was the ``rd1_valid`` input at +6.6 ps. In
+root 2 that input reads +11.7 ps in the own reading and is no longer among
+sign-off's ten worst, and the worst hold path of the top is a scan path
+between the two lanes' slot registers at +9.6 ps, which root 0 read at
++9.2 ps. The sign-off run of root 2 passed slack and clocks
+and failed electrical on three scan enable pins of the spine's clock
+gates (``g_spine[3].u_spine.u_clock_gate0.u_cell/SE`` at 0.364 ns against
+0.32 ns), as root 0's whole run did at 0.366 ns. The tree of the scan
+enable is no part of this change.
 
 In root 2 the return repeaters carry 3.8 ps of derate at the slow
 corner and 2.2 ps at the fast one on the worst paths between the top's
@@ -160,17 +175,18 @@ Decision
 Root 2 is taken. It removes every delay buffer ahead of the top's
 register tree, keeps the balance with ``pb_reorder`` within 0.1 ps over
 both corners, and meets every clock bar with more room than release 1.3
-(insertion 473.5 ps, spread 68.7 ps, return hold +77.3 ps). The top and
-flat slack lose nothing against release 1.3 or root 0.
+(insertion 473.5 ps, spread 68.7 ps, return hold +77.3 ps). At sign-off
+the top gains 6.8 ps of setup and 0.8 ps of hold on release 1.3, and flat
+timing gains 4.9 ps and 0.8 ps.
 
 Not run
 -------
 
-The slack rows of the top come from the project's own readings of the
-top with its partitions' views, not from a sign-off run. The derate shares
-and the root's power were measured in sessions outside the repository,
-which load the slice as ``make flat-timing`` and ``make power-report`` do.
-The power figures rest on release 1.3's activity, and none of the runs
-here ran the workload on the new RTL. ``make cell-mix`` was not run on
-root 1. The groups' own delay buffers (38 cells, 0.13 mW) stay as
-they are; a feed that took them out was not tried.
+Root 1 was not signed off, and root 2 was signed off only on slack, clocks
+and electrical. The derate shares and the root's power were measured in
+sessions outside the repository, which load the slice as
+``make flat-timing`` and ``make power-report`` do. The power figures of the
+table rest on release 1.3's activity, because the workload was not run on
+the new layouts. ``make cell-mix`` was not run on root 1. The groups' own
+delay buffers (38 cells, 0.13 mW) stay as they are, and a feed that took
+them out was not tried.
