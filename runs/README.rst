@@ -112,6 +112,9 @@ pb_group    repair 1     GDS                  +17.4   0         +3.5   0        
 pb_reorder  repair 1     GDS                  +38.4   0         +12.7  0         0      3,690.9  ``repair_on_signoff_wires.rst``
 pb_top      repair 1     GDS                  +27.2   0         +8.5   0         0      3,443.0  ``repair_on_signoff_wires.rst``
 pb_top      repair 2     GDS                  +45.3   0         +9.2   0         0      3,441.2  ``repair_on_signoff_wires.rst``
+pb_top      root 0       GDS                  +54.9   0         +8.9   0         0      3,412.8  ``top_clock_root.rst``
+pb_top      root 1       GDS                  +29.6   0         +9.5   0         0      3,340.6  ``top_clock_root.rst``
+pb_top      root 2       GDS                  +57.8   0         +9.1   0         0      3,386.7  ``top_clock_root.rst``
 ==========  ===========  ===================  ======  ========  =====  ========  =====  =======  =======================
 
 The synthesis slack comes from the synthesis timer, without wires. The
