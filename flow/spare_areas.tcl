@@ -1,31 +1,55 @@
 # Spare cell areas and reach
 
-# Return the boxes that take spares, in database units
-# A partition takes them over its whole core. At the top they go into the
-# spine between the group rows and into the west column, where the top's
-# logic stands, each clear of the partitions by their halo.
+# Return the named boxes of the level's areas, in database units
+# A partition has one area, its whole core. The top has the west column
+# and the spine, where its logic stands, the margins around the
+# partitions, where the port buffers and the clock feed of pb_reorder
+# stand, and the channels between the partition columns. Each box stays
+# clear of the partitions by their halo, and a point belongs to the first
+# box that holds it.
 proc spare_area_boxes {block} {
   global spare_areas group_pattern partition_halo
   set core [$block getCoreArea]
   if {"spine" ni $spare_areas} {
-    return [list [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]]
+    return [list core [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]]
   }
   set halo [ord::microns_to_dbu $partition_halo]
   set groups {}
-  set reorder_west [$core xMax]
+  set reorder ""
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     if {[regexp $group_pattern [$inst getName] -> group]} {
       dict set groups $group [$inst getBBox]
     } else {
-      set reorder_west [expr {min($reorder_west, [[$inst getBBox] xMin])}]
+      set reorder [$inst getBBox]
     }
   }
-  set west_column [tcl::mathfunc::min {*}[lmap group [dict keys $groups] {[dict get $groups $group] xMin}]]
-  return [list \
-    [list [$core xMin] [$core yMin] [expr {$west_column - $halo}] [$core yMax]] \
-    [list $west_column [expr {[[dict get $groups 2] yMax] + $halo}] \
-      [expr {$reorder_west - $halo}] [expr {[[dict get $groups 0] yMin] - $halo}]]]
+  set partitions [concat [dict values $groups] [list $reorder]]
+  set west_edge [expr {[tcl::mathfunc::min {*}[lmap box $partitions {$box xMin}]] - $halo}]
+  set north_edge [expr {[tcl::mathfunc::max {*}[lmap box $partitions {$box yMax}]] + $halo}]
+  set south_edge [expr {[tcl::mathfunc::min {*}[lmap box $partitions {$box yMin}]] - $halo}]
+  set east_edge [expr {[$reorder xMax] + $halo}]
+  set areas [list \
+    west_column [list [$core xMin] [$core yMin] $west_edge [$core yMax]] \
+    spine [list $west_edge [expr {[[dict get $groups 2] yMax] + $halo}] \
+      [expr {[$reorder xMin] - $halo}] [expr {[[dict get $groups 0] yMin] - $halo}]] \
+    north_margin [list $west_edge $north_edge [$core xMax] [$core yMax]] \
+    south_margin [list $west_edge [$core yMin] [$core xMax] $south_edge] \
+    east_margin [list $east_edge $south_edge [$core xMax] $north_edge]]
+  lappend areas channels [list [[dict get $groups 2] xMax] $south_edge [[dict get $groups 3] xMin] $north_edge]
+  lappend areas channels [list [[dict get $groups 3] xMax] $south_edge [$reorder xMin] $north_edge]
+  return $areas
+}
+
+# Name the area that holds a point
+proc spare_area_of {areas x y} {
+  foreach {name box} $areas {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      return $name
+    }
+  }
+  return other
 }
 
 # Tell a cell that has no logic function
@@ -36,10 +60,12 @@ proc physical_only_cell {master} {
 
 # Measure how far the logic lies from the nearest spare
 # Distances run between cell centres, to the nearest spare gate or flop
-# (tie cells aside). Returns a dict: the worst distance in um and its cell
-# inside the spare areas, the same outside them, the cell counts and the
-# number of clusters.
-proc spare_reach {block} {
+# (tie cells aside), for every logic cell of the level. Returns a dict:
+# the worst distance in um and its cell, the logic cell and cluster
+# counts, the cell count and worst distance of each area, and every cell
+# beyond the limit with its master, centre, distance and area, farthest
+# first.
+proc spare_reach {block limit} {
   set spares {}
   set boxes {}
   set logic {}
@@ -58,19 +84,23 @@ proc spare_reach {block} {
       dict set boxes $cluster [list [expr {min($x0, [$box xCenter])}] [expr {min($y0, [$box yCenter])}] \
         [expr {max($x1, [$box xCenter])}] [expr {max($y1, [$box yCenter])}]]
     } else {
-      lappend logic [list $name [$box xCenter] [$box yCenter]]
+      lappend logic [list $name [$master getName] [$box xCenter] [$box yCenter]]
     }
   }
-  set result [dict create inside 0 outside 0 worst_inside 0.0 worst_inside_cell "" \
-    worst_outside 0.0 worst_outside_cell "" clusters [dict size $spares]]
+  set result [dict create worst 0.0 worst_cell "" cells [llength $logic] clusters [dict size $spares] \
+    areas {} far {}]
   if {![dict size $spares]} {
-    dict set result worst_inside Inf
-    dict set result worst_outside Inf
+    dict set result worst Inf
     return $result
   }
   set areas [spare_area_boxes $block]
+  foreach {area box} $areas {
+    dict set result areas $area [list 0 0.0]
+  }
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
+  set far {}
   foreach cell $logic {
-    lassign $cell name x y
+    lassign $cell name master x y
 
     # Rank the clusters by the distance to their bounds
     set ranked {}
@@ -91,21 +121,22 @@ proc spare_reach {block} {
         set best [expr {min($best, hypot($sx - $x, $sy - $y))}]
       }
     }
-    set best [expr {$best / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+    set best [expr {$best / $units}]
 
-    set place outside
-    foreach area $areas {
-      lassign $area ax0 ay0 ax1 ay1
-      if {$x >= $ax0 && $x < $ax1 && $y >= $ay0 && $y < $ay1} {
-        set place inside
-        break
-      }
+    set area [spare_area_of $areas $x $y]
+    if {![dict exists $result areas $area]} {
+      dict set result areas $area [list 0 0.0]
     }
-    dict incr result $place
-    if {$best > [dict get $result worst_$place]} {
-      dict set result worst_$place $best
-      dict set result worst_${place}_cell $name
+    lassign [dict get $result areas $area] count worst
+    dict set result areas $area [list [incr count] [expr {max($worst, $best)}]]
+    if {$best > [dict get $result worst]} {
+      dict set result worst $best
+      dict set result worst_cell $name
+    }
+    if {!($best <= $limit)} {
+      lappend far [list $name $master [expr {double($x) / $units}] [expr {double($y) / $units}] $best $area]
     }
   }
+  dict set result far [lsort -real -decreasing -index 4 $far]
   return $result
 }

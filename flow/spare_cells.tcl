@@ -137,7 +137,8 @@ proc value_or_zero {values key} {
   expr {[dict exists $values $key] ? [dict get $values $key] : 0}
 }
 set anchors {}
-foreach area $areas {
+foreach {area_name area} $areas {
+  if {$area_name ni $spare_areas} continue
   lassign $area ax0 ay0 ax1 ay1
   set columns [expr {max(1, int(ceil(double($ax1 - $ax0) / $pitch)))}]
   set tile_rows [expr {max(1, int(ceil(double($ay1 - $ay0) / $pitch)))}]
@@ -218,7 +219,8 @@ set cover [dbu $spare_cover_distance]
 set far {}
 foreach cell $logic {
   lassign $cell x y
-  foreach area $areas {
+  foreach {area_name area} $areas {
+    if {$area_name ni $spare_areas} continue
     lassign $area ax0 ay0 ax1 ay1
     if {$x >= $ax0 && $x < $ax1 && $y >= $ay0 && $y < $ay1} {
       set nearest Inf

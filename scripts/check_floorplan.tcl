@@ -67,11 +67,11 @@ if {$placed_utilization > $placed_utilization_ceiling} {
 }
 
 # Check the reach of the spare cells
-set reach [spare_reach $block]
+set reach [spare_reach $block $spare_reach_limit]
 puts [format "check: spare cells in %d clusters, every logic cell within %.1f um of one (%s), limit %.0f um" \
-  [dict get $reach clusters] [dict get $reach worst_inside] [dict get $reach worst_inside_cell] $spare_reach_limit]
-if {!([dict get $reach worst_inside] <= $spare_reach_limit)} {
-  fail "a logic cell lies [dict get $reach worst_inside] um from the nearest spare cell"
+  [dict get $reach clusters] [dict get $reach worst] [dict get $reach worst_cell] $spare_reach_limit]
+if {!([dict get $reach worst] <= $spare_reach_limit)} {
+  fail "[llength [dict get $reach far]] logic cells lie up to [format %.1f [dict get $reach worst]] um from the nearest spare cell"
 }
 
 # Check macros

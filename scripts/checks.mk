@@ -292,22 +292,29 @@ checks-bad-inputs: $(cell_models) FORCE
 
 # Spare cell inventory
 # Each level's final database gives its spares, their clusters and reach,
-# and the table for the integration notes is written from all three.
+# and the table for the integration notes is written from all three. A
+# logic cell beyond reach fails its level's inventory, which is still
+# written, so the table names the cell and its distance before the target
+# fails. A level whose inventory could not be written stops the table.
 spare_inventory_dir := $(CHECKS)/spares
+spare_inventories := $(foreach level,$(LEVELS),$(spare_inventory_dir)/$(level).txt)
 
 $(spare_inventory_dir)/%.txt: FORCE
 	@echo "spare inventory: $*"
 	@$(call require,$(call final_dir,$*)/final.odb,spare inventory)
 	@mkdir -p $(@D)
+	@rm -f $@
 	@LEVEL=$* DATABASE=$(call final_dir,$*)/final.odb OUT=$@ \
 	  $(layout) -log $(spare_inventory_dir)/$*.log scripts/spare_inventory.tcl > /dev/null \
 	  || { grep -E '^(spare|Error)' $(spare_inventory_dir)/$*.log; exit 1; }
 	@grep '^spare' $(spare_inventory_dir)/$*.log
 
-doc/spare_cells.rst: $(foreach level,$(LEVELS),$(spare_inventory_dir)/$(level).txt) scripts/spare_inventory_table.tcl
-	@tclsh scripts/spare_inventory_table.tcl $(spare_inventory_dir) $@
-
-spare-inventory: doc/spare_cells.rst
+spare-inventory: FORCE
+	@$(MAKE) --no-print-directory -k $(spare_inventories); status=$$?; \
+	  $(call require,$(spare_inventories),spare inventory); \
+	  tclsh scripts/spare_inventory_table.tcl $(spare_inventory_dir) doc/spare_cells.rst || exit 1; \
+	  if [ $$status -ne 0 ]; then echo "spare inventory: FAIL, see the levels above"; fi; \
+	  exit $$status
 
 .PHONY: spare-inventory
 

@@ -84,17 +84,28 @@ if {![dict size $clusters]} {
 }
 
 # Measure the reach
-set reach [spare_reach $block]
-if {!([dict get $reach worst_inside] <= $spare_reach_limit)} {
-  lappend faults "[dict get $reach worst_inside_cell] lies [format %.1f [dict get $reach worst_inside]] um from the nearest spare, over the limit of $spare_reach_limit um"
+# Every logic cell of the level is held to the limit, wherever it stands.
+set reach [spare_reach $block $spare_reach_limit]
+set far [dict get $reach far]
+foreach cell $far {
+  lassign $cell name master x y distance area
+  lappend faults "$name ($master, $area, [format {%.1f, %.1f} $x $y]) lies [format %.1f $distance] um from the nearest spare, over the limit of $spare_reach_limit um"
 }
 
 # Write the inventory
 set out [open $::env(OUT) w]
 puts $out "level $level"
 puts $out "layers M1-$top_routing_layer"
-puts $out "reach [format %.1f [dict get $reach worst_inside]] [dict get $reach inside]"
-puts $out "reach_outside [format %.1f [dict get $reach worst_outside]] [dict get $reach outside]"
+puts $out "limit $spare_reach_limit"
+puts $out "reach [format %.1f [dict get $reach worst]]\t[dict get $reach cells]\t[dict get $reach worst_cell]"
+dict for {area figures} [dict get $reach areas] {
+  lassign $figures count worst
+  puts $out "area $area\t$count\t[format %.1f $worst]"
+}
+foreach cell $far {
+  lassign $cell name master x y distance area
+  puts $out "far $name\t$master\t$area\t[format %.1f $x]\t[format %.1f $y]\t[format %.1f $distance]"
+}
 dict for {kind count} $kinds {
   puts $out "kind $kind\t$count"
 }
@@ -130,10 +141,15 @@ dict for {kind count} $kinds {
     incr tie_count $count
   }
 }
-puts "spare inventory: $level [llength $used] spares used, [expr {[tcl::mathop::+ {*}[dict values $kinds]] - $tie_count}] spares and $tie_count tie cells in [dict size $clusters] clusters, every logic cell of the spare areas within [format %.1f [dict get $reach worst_inside]] um, [dict get $reach outside] logic cells outside them within [format %.1f [dict get $reach worst_outside]] um"
+puts "spare inventory: $level [llength $used] spares used, [expr {[tcl::mathop::+ {*}[dict values $kinds]] - $tie_count}] spares and $tie_count tie cells in [dict size $clusters] clusters"
+puts "spare inventory: $level [dict get $reach cells] logic cells, the farthest [format %.1f [dict get $reach worst]] um from a spare ([dict get $reach worst_cell]), [llength $far] beyond $spare_reach_limit um"
+dict for {area figures} [dict get $reach areas] {
+  lassign $figures count worst
+  puts "spare inventory: $level $area, $count logic cells, the farthest [format %.1f $worst] um from a spare"
+}
 foreach fault [lrange $faults 0 9] {
   puts "spare inventory: FAIL $fault"
 }
 if {[llength $faults]} {
-  error "spare inventory: $level has [llength $faults] faults in its spares"
+  error "spare inventory: $level has [llength $faults] faults"
 }

@@ -2,10 +2,13 @@
 
 lassign $argv inventory_dir table
 set levels {pb_group pb_reorder pb_top}
+set far_rows 40
 
 # Read each level's inventory
 set clusters {}
 set used {}
+set areas {}
+set far {}
 foreach level $levels {
   dict set data $level left {}
   set file [open $inventory_dir/$level.txt]
@@ -14,8 +17,10 @@ foreach level $levels {
     set head [lindex $fields 0]
     switch -glob -- $head {
       "layers *" { dict set data $level layers [lindex $head 1] }
-      "reach *" { dict set data $level reach [lrange $head 1 end] }
-      "reach_outside *" { dict set data $level outside [lrange $head 1 end] }
+      "limit *" { dict set data $level limit [lindex $head 1] }
+      "reach *" { dict set data $level reach [list [lindex $head 1] [lindex $fields 1]] }
+      "area *" { dict lappend areas $level [list [string range $head 5 end] {*}[lrange $fields 1 end]] }
+      "far *" { dict lappend far $level [list [string range $head 4 end] {*}[lrange $fields 1 end]] }
       "kind *" { dict set data $level kinds [string range $head 5 end] [lindex $fields 1] }
       "left *" { dict set data $level left [string range $head 5 end] [lindex $fields 1] }
       "used *" { dict lappend used $level [list [lindex $head 1] {*}[lrange $fields 1 end]] }
@@ -67,7 +72,8 @@ puts $out "largest distance from a logic cell to the nearest spare, between cell
 puts $out ""
 
 # Summary
-set rows [list [list Level "Spare cells" "Tie cells" Clusters "Reach, um" "Metal ECO layers"]]
+set reach_limit [format %g [dict get $data pb_top limit]]
+set rows [list [list Level "Spare cells" "Tie cells" Clusters "Logic cells" "Reach, um" "Beyond $reach_limit um" "Metal ECO layers"]]
 foreach level $levels {
   set cells 0
   set ties 0
@@ -78,17 +84,50 @@ foreach level $levels {
       incr cells $count
     }
   }
-  lappend rows [list $level $cells $ties [llength [dict get $clusters $level]] \
-    [lindex [dict get $data $level reach] 0] [dict get $data $level layers]]
+  lassign [dict get $data $level reach] reach logic
+  set beyond [expr {[dict exists $far $level] ? [llength [dict get $far $level]] : 0}]
+  lappend rows [list $level $cells $ties [llength [dict get $clusters $level]] $logic $reach $beyond \
+    [dict get $data $level layers]]
 }
 write_table $out $rows
 
-set outside [dict get $data pb_top outside]
-if {[lindex $outside 1] > 0} {
-  puts $out "At the top the reach is measured over the spine and the west column. The"
-  puts $out "[lindex $outside 1] logic cells outside them, in the margins and channels, lie up"
-  puts $out "to [lindex $outside 0] um from a spare."
+# Reach by area
+# Only the top has areas of its own.
+puts $out "The reach counts every logic cell of a level. At the top the cells are"
+puts $out "also counted by area, the margins and the mouths of the channels included."
+puts $out ""
+set rows [list [list Area "Logic cells" "Reach, um"]]
+foreach entry [dict get $areas pb_top] {
+  lassign $entry area count reach
+  lappend rows [list [string map {_ " "} $area] $count $reach]
+}
+write_table $out $rows
+
+# Cells beyond reach
+if {[dict size $far]} {
+  puts $out "Cells beyond reach"
+  puts $out "------------------"
   puts $out ""
+  puts $out "These logic cells lie farther than $reach_limit um from every spare,"
+  puts $out "farthest first."
+  puts $out ""
+  set rows [list [list Level Cell Master Area "x, um" "y, um" "Distance, um"]]
+  set shown 0
+  set total 0
+  dict for {level cells} $far {
+    foreach cell $cells {
+      incr total
+      if {$shown >= $far_rows} continue
+      lassign $cell name master area x y distance
+      lappend rows [list $level $name $master [string map {_ " "} $area] $x $y $distance]
+      incr shown
+    }
+  }
+  write_table $out $rows
+  if {$total > $shown} {
+    puts $out "The [expr {$total - $shown}] others are listed in the inventories."
+    puts $out ""
+  }
 }
 
 # Kinds
