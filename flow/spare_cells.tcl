@@ -210,29 +210,152 @@ foreach {area_name area} $areas {
   }
 }
 
-# Cover the logic that no tile's cluster reaches
-# Cells in the narrow channels between macros can lie beyond every tile's
-# cluster. The cell farthest from every anchor becomes an anchor itself
-# until every cell of the areas lies within the cover distance, which is
-# shorter than the limit to leave room for the buffers of later repairs.
+set tiled [llength $anchors]
+
+# Spread clusters along the margins
+# The margins of the top hold the port buffers and the clock feed of
+# pb_reorder, and most of their cells are added or moved after this stage
+# (the feed and the hold buffers at the clock tree, the input buffers
+# moved to their pins at routing). Their anchors therefore cover every
+# row of the margin rather than the logic placed now. Walking along the
+# margin, the first row site that no anchor reaches within the cover
+# distance sets the next anchor on the margin's middle line, as far on as
+# still reaches the sample before that site.
 set cover [dbu $spare_cover_distance]
+proc nearest_anchor {x y} {
+  global anchors
+  set nearest Inf
+  foreach anchor $anchors {
+    set nearest [expr {min($nearest, hypot([lindex $anchor 0] - $x, [lindex $anchor 1] - $y))}]
+  }
+  return $nearest
+}
+set site_step [expr {2 * [[[lindex [$block getRows] 0] getSite] getWidth]}]
+foreach {area_name area} $areas {
+  if {![info exists spare_margins] || $area_name ni $spare_margins} continue
+  lassign $area ax0 ay0 ax1 ay1
+  set horizontal [expr {$ax1 - $ax0 >= $ay1 - $ay0}]
+
+  # Sample the sites of the margin's rows
+  set sites {}
+  dict for {row_y spans} $row_spans {
+    if {$row_y < $ay0 || $row_y + $row_height > $ay1} continue
+    set y [expr {$row_y + $row_height / 2}]
+    foreach span $spans {
+      lassign $span x0 x1
+      for {set x [expr {max($x0, $ax0)}]} {$x < min($x1, $ax1)} {incr x $site_step} {
+        lappend sites [expr {$horizontal ? [list $x $y $x] : [list $x $y $y]}]
+      }
+    }
+  }
+  if {![llength $sites]} {
+    puts "spare cells: $area_name has no rows"
+    continue
+  }
+  set sites [lsort -integer -index 2 $sites]
+  set last [lindex $sites end 2]
+
+  # Walk along the margin
+  if {$horizontal} {
+    set middle [expr {($ay0 + $ay1) / 2}]
+    set half [expr {($ay1 - $ay0) / 2.0}]
+  } else {
+    set middle [expr {($ax0 + $ax1) / 2}]
+    set half [expr {($ax1 - $ax0) / 2.0}]
+  }
+  set step [expr {int(sqrt(max($cover ** 2 - $half ** 2, 0))) - $site_step}]
+  set margin_anchors 0
+  foreach site $sites {
+    lassign $site x y position
+    if {[nearest_anchor $x $y] <= $cover} continue
+    set position [expr {min($position + $step, $last)}]
+    lappend anchors [expr {$horizontal ? [list $position $middle] : [list $middle $position]}]
+    incr margin_anchors
+  }
+  puts "spare cells: $margin_anchors clusters along the $area_name, [llength $sites] sites sampled"
+}
+set margins [expr {[llength $anchors] - $tiled}]
+
+# Cover the logic that no cluster reaches yet
+# Cells in the narrow channels between macros, or at the mouths of the
+# channels between partitions, can lie beyond every cluster so far. The
+# cell farthest from every anchor becomes an anchor itself until every
+# logic cell lies within the cover distance, which is shorter than the
+# limit to leave room for the buffers of later repairs.
 set far {}
 foreach cell $logic {
   lassign $cell x y
-  foreach {area_name area} $areas {
-    if {$area_name ni $spare_areas} continue
-    lassign $area ax0 ay0 ax1 ay1
-    if {$x >= $ax0 && $x < $ax1 && $y >= $ay0 && $y < $ay1} {
-      set nearest Inf
-      foreach anchor $anchors {
-        set nearest [expr {min($nearest, hypot([lindex $anchor 0] - $x, [lindex $anchor 1] - $y))}]
+  set nearest [nearest_anchor $x $y]
+  if {$nearest > $cover} {
+    lappend far [list $x $y $nearest]
+  }
+}
+
+# Cover the long wires as well
+# Repair at the clock tree and routing stages buffers long wires where no
+# logic stood at this stage, such as a repeater chain along the east edge
+# of the west column that ended 26.3 um from a spare. Points at a fixed
+# step on the straight line from each driver to each of its loads, where
+# they fall on a row, are covered like logic cells. Nets that reach a
+# clock pin are left out, because their tree is built over the registers.
+if {[info exists spare_wire_step]} {
+  set wire_step [dbu $spare_wire_step]
+  set wire_points 0
+  proc pin_centre {iterm} {
+    set box [expr {[[[$iterm getInst] getMaster] isBlock] ? [$iterm getBBox] : [[$iterm getInst] getBBox]}]
+    list [$box xCenter] [$box yCenter]
+  }
+  proc on_rows {x y} {
+    global row_spans row_height first_row
+    set row_y [expr {[$first_row yMin] + (($y - [$first_row yMin]) / $row_height) * $row_height}]
+    if {![dict exists $row_spans $row_y]} {
+      return 0
+    }
+    foreach span [dict get $row_spans $row_y] {
+      if {[lindex $span 0] <= $x && $x < [lindex $span 1]} {
+        return 1
       }
-      if {$nearest > $cover} {
-        lappend far [list $x $y $nearest]
+    }
+    return 0
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+    if {"CLOCK" in [lmap iterm [$net getITerms] {$iterm getSigType}]} continue
+    set source ""
+    set sinks {}
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      if {[$bterm getIoType] eq "INPUT"} {
+        set source [list [$box xCenter] [$box yCenter]]
+      } else {
+        lappend sinks [list [$box xCenter] [$box yCenter]]
       }
-      break
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set source [pin_centre $iterm]
+      } elseif {[$iterm isInputSignal]} {
+        lappend sinks [pin_centre $iterm]
+      }
+    }
+    if {$source eq ""} continue
+    lassign $source x0 y0
+    foreach sink $sinks {
+      lassign $sink x1 y1
+      set steps [expr {int(hypot($x1 - $x0, $y1 - $y0) / $wire_step)}]
+      for {set step 1} {$step < $steps} {incr step} {
+        set x [expr {$x0 + ($x1 - $x0) * $step / $steps}]
+        set y [expr {$y0 + ($y1 - $y0) * $step / $steps}]
+        if {![on_rows $x $y] || [blocked $x $y [expr {$x + 1}] [expr {$y + 1}]]} continue
+        incr wire_points
+        set nearest [nearest_anchor $x $y]
+        if {$nearest > $cover} {
+          lappend far [list $x $y $nearest]
+        }
+      }
     }
   }
+  puts "spare cells: $wire_points points on long wires, [llength $far] cells and points beyond the clusters so far"
 }
 set added 0
 while {[llength $far]} {
@@ -250,7 +373,7 @@ while {[llength $far]} {
   }
   set far $remaining
 }
-puts "spare cells: [llength $anchors] clusters, $added of them for logic beyond the tiles' clusters"
+puts "spare cells: [llength $anchors] clusters, $tiled on tiles, $margins along the margins and $added for logic beyond them"
 set clusters [llength $anchors]
 if {!$clusters} {
   error "spare cells: no tile takes a cluster"

@@ -55,15 +55,18 @@ set bare_net_span 150.0
 set return_buffer BUFx4f_ASAP7_75t_L
 
 # Spare cells
-# About one cell in a hundred is a spare, in clusters of at least four on
-# tiles of 27 um, so that every logic cell has a cluster within 25 um. A
-# tie cell drives at most twelve spare inputs. Spares take free sites up
-# to 40 rows from their anchor. Logic that no tile's cluster reaches
-# within 20 um gets a cluster of its own, which leaves 5 um for the
-# buffers of later repairs.
+# About one cell in a hundred is a spare, in clusters that put a spare
+# within 25 um of every logic cell. The west column and the spine are
+# tiled at 27 um and the margins take clusters along their length, about
+# 80 clusters in all, so a cluster holds three or four spares. A tie cell
+# drives at most twelve spare inputs. Spares take free sites up to 40 rows
+# from their anchor. Logic, and points every 5 um on its wires, that no
+# cluster reaches within 20 um gets a cluster of its own, which leaves
+# 5 um for the buffers of later repairs.
 set spare_areas {spine west_column}
+set spare_margins {north_margin south_margin east_margin}
 set spare_share 0.01
-set spare_cluster_minimum 4
+set spare_cluster_minimum 3
 set spare_tile_pitch 27.0
 set spare_bin 1.08
 set spare_bin_density 0.9
@@ -71,6 +74,7 @@ set spare_density_penalty 4.0
 set spare_tie_fanout 12
 set spare_search_rows 40
 set spare_cover_distance 20.0
+set spare_wire_step 5.0
 set spare_reach_limit 25.0
 
 # Scan
