@@ -296,21 +296,23 @@ checks-bad-inputs: $(cell_models) FORCE
 # logic cell beyond reach fails its level's inventory, which is still
 # written, so the table names the cell and its distance before the target
 # fails. A level whose inventory could not be written stops the table.
+# The inventory of a level is not the target of its rule, because make
+# deletes the target of a failed rule.
 spare_inventory_dir := $(CHECKS)/spares
 spare_inventories := $(foreach level,$(LEVELS),$(spare_inventory_dir)/$(level).txt)
 
-$(spare_inventory_dir)/%.txt: FORCE
+spare-inventory-%: FORCE
 	@echo "spare inventory: $*"
 	@$(call require,$(call final_dir,$*)/final.odb,spare inventory)
-	@mkdir -p $(@D)
-	@rm -f $@
-	@LEVEL=$* DATABASE=$(call final_dir,$*)/final.odb OUT=$@ \
+	@mkdir -p $(spare_inventory_dir)
+	@rm -f $(spare_inventory_dir)/$*.txt
+	@LEVEL=$* DATABASE=$(call final_dir,$*)/final.odb OUT=$(spare_inventory_dir)/$*.txt \
 	  $(layout) -log $(spare_inventory_dir)/$*.log scripts/spare_inventory.tcl > /dev/null \
 	  || { grep -E '^(spare|Error)' $(spare_inventory_dir)/$*.log; exit 1; }
 	@grep '^spare' $(spare_inventory_dir)/$*.log
 
 spare-inventory: FORCE
-	@$(MAKE) --no-print-directory -k $(spare_inventories); status=$$?; \
+	@status=0; $(MAKE) --no-print-directory -k $(foreach level,$(LEVELS),spare-inventory-$(level)) || status=$$?; \
 	  $(call require,$(spare_inventories),spare inventory); \
 	  tclsh scripts/spare_inventory_table.tcl $(spare_inventory_dir) doc/spare_cells.rst || exit 1; \
 	  if [ $$status -ne 0 ]; then echo "spare inventory: FAIL, see the levels above"; fi; \
