@@ -220,6 +220,9 @@ bad_utilization = LEVEL=pb_group DEF=tests/cases/bad_block.def LEFS="$(bad_lefs)
   TARGET_PCT=$(utilization_target_pct) TOLERANCE_PCT=$(utilization_tolerance_pct) $(layout) scripts/utilization.tcl
 bad_spares = LEVEL=pb_group DEF=tests/cases/spare_far.def LEFS="$(bad_lefs)" OUT=$(CHECKS)/bad/spares.txt \
   $(layout) scripts/spare_inventory.tcl
+bad_spare_layout = $(CHECKS)/bad/spare_cluster_removed.odb
+bad_spare_cluster = LEVEL=pb_top DATABASE=$(bad_spare_layout) OUT=$(CHECKS)/bad/spare_cluster.txt \
+  $(layout) scripts/spare_inventory.tcl
 bad_cell_mix = LEVEL=pb_group DEF=tests/cases/bad_block.def LEFS="$(bad_lefs)" REPORT=$(CHECKS)/bad/cell_mix.rpt \
   HOLD_REPAIRED=1 HOLD_LIMIT_PCT=$(hold_buffer_limit_pct) SLVT_LIMIT_PCT=$(slvt_limit_pct) $(layout) scripts/cell_mix.tcl
 return_hold_case = tests/cases/return_hold
@@ -254,6 +257,13 @@ checks-bad-inputs: $(cell_models) FORCE
 	@$(call expect_failure,$(CHECKS)/bad/cell_mix.log,exceeds,$(bad_cell_mix))
 	@echo "bad input: spare cluster far from the logic, without dont_touch"
 	@$(call expect_failure,$(CHECKS)/bad/spares.log,um from the nearest spare,$(bad_spares))
+	@echo "bad input: final top layout without the spare cluster beside the egress buffers"
+	@$(call require,$(call final_dir,pb_top)/final.odb,bad input)
+	@DATABASE=$(call final_dir,pb_top)/final.odb POINT="475.6 120.0" OUT=$(bad_spare_layout) \
+	  $(layout) tests/cases/spare_cluster_removed.tcl > $(CHECKS)/bad/spare_cluster_removed.log 2>&1 \
+	  || { tail -5 $(CHECKS)/bad/spare_cluster_removed.log; exit 1; }
+	@grep '^spare' $(CHECKS)/bad/spare_cluster_removed.log | sed 's/^/bad input: /'
+	@$(call expect_failure,$(CHECKS)/bad/spare_cluster.log,east_margin.* um from the nearest spare,$(bad_spare_cluster))
 	@echo "bad input: clock figures over their limits"
 	@$(call expect_failure,$(CHECKS)/bad/clock_limits.log,exceeds the limit,$(bad_clock_limits))
 	@echo "bad input: clock measurement of one corner only"
