@@ -571,26 +571,39 @@ Spare cells
 Every level carries spare cells for metal-only changes after tape-out. They
 are added in the detailed placement stage, once the logic is legal, so that no
 logic cell moves for them. The count is 1% of the level's placed logic cells
-at that point. Half of the spares are shared evenly among eight kinds (NAND2,
-NOR2, inverter, AOI, OAI, XOR or XNOR, buffer and flop), and the other half in
-proportion to each kind's count in the level's own logic. Each kind takes the
-master that the logic uses most, at the standard threshold (``_R``). Spare
-flops are plain DFFHQNx1, so the scan swap and stitch never see them.
+at that point, raised where the clusters need it so that each holds at least
+four spares, three at the top. Half of the spares are shared evenly among
+eight kinds (NAND2, NOR2, inverter, AOI, OAI, XOR or XNOR, buffer and flop),
+and the other half in proportion to each kind's count in the level's own
+logic. Each kind takes the master that the logic uses most, at the standard
+threshold (``_R``). Spare flops are plain DFFHQNx1, so the scan swap and
+stitch never see them.
 
 The spares stand in small clusters, one on each tile of 27 um that holds
-logic. A partition is tiled over its whole core. At the top the tiles cover
-only the spine and the west column, where the top's logic stands. Within a
-tile the cluster's anchor is the free bin of 1.08 um, on the rows and clear of
-every macro halo and blockage, that lies nearest to all of the tile's logic,
-with a penalty on crowded bins. A logic cell that lies more than 20 um from
-every anchor, such as one in the narrow channel between two macros, gets a
-cluster of its own, and the 5 um left to the limit serve the buffers that the
-clock tree and the repairs add later. Each spare then takes the free site
-nearest its anchor. Every logic cell must have a spare within 25 um, measured
-between cell centres. The floorplan check measures that on each partition's
-placed layout, and the spare inventory on the final layout of every level. At
-the top the port buffers in the margins and the cells in the channels lie
-outside the spine and the west column and are not held to that distance.
+logic. A partition is tiled over its whole core, and the top tiles its spine
+and west column, where its own logic stands. Within a tile the cluster's
+anchor is the free bin of 1.08 um, on the rows and clear of every macro halo
+and blockage, that lies nearest to all of the tile's logic, with a penalty on
+crowded bins. The top's margins hold the port buffers and the clock feed of
+``pb_reorder``, and most of their cells are added or moved by the clock tree
+and routing stages, so each margin takes clusters along its whole length, at
+the pitch that keeps every row site of the margin within 20 um of an anchor.
+A logic cell that lies more than 20 um from every anchor, such as one in the
+narrow channel between two macros or at the mouth of a channel between
+partitions, gets a cluster of its own. At the top so does a point on a wire,
+taken every 5 um on the line from each driver to each of its loads (clock
+nets aside), because the repairs of later stages buffer long wires where no
+logic stood.
+The 5 um left to the limit serve the buffers that the clock tree and the
+repairs add later. Each spare then takes the free site nearest its anchor.
+
+Every logic cell of every level, wherever it stands, must have a spare within
+25 um, measured between cell centres. The floorplan check measures that on
+each partition's placed layout, and the spare inventory on the final layout of
+every level, at the top in the margins and the channels too. The channels
+between partitions have no rows, so at the top only the margin rows that cross
+their mouths and the spine's ends hold cells there. The spare inventory names
+every logic cell beyond 25 um with its distance, and any such cell fails it.
 
 Every spare input is tied. The first input of each gate goes to a TIEHIx1 and
 every other input to a TIELOx1 of the same cluster, so that both constants
