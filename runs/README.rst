@@ -108,6 +108,10 @@ pb_top      eco 1        GDS, metal ECO       -179.3  -179.3    +9.0   \-       
 pb_top      eco 2        GDS, metal ECO       +51.6   0         +8.9   \-        0      3,472.2  ``eco_status_bits.rst``
 pb_top      eco 3        GDS, metal ECO       +51.6   0         +8.8   \-        0      3,472.2  ``eco_status_bits.rst``
 pb_top      release 1.3  GDS, metal ECO       +51.6   0         +8.8   \-        0      3,472.2  ``release_1.3.rst``
+pb_top      566d40a      GDS                  +54.9   0         +8.9   0         0      3,412.8  ``top_spares.rst``
+pb_top      margins 1    GDS                  +49.4   0         +10.7  0         0      3,424.0  ``top_spares.rst``
+pb_top      margins 2    GDS                  +46.6   0         +9.8   0         0      3,416.5  ``top_spares.rst``
+pb_top      margins 3    GDS                  +53.4   0         +9.4   0         0      3,421.6  ``top_spares.rst``
 ==========  ===========  ===================  ======  ========  =====  ========  =====  =======  =======================
 
 The synthesis slack comes from the synthesis timer, without wires. The
@@ -136,6 +140,10 @@ because its databases and logs were lost with the machine that ran it. The
 second is of commit ``47e0ea5``. The release run of commit ``0f6a21b`` is
 the third, and the router's figures equal those of the clock gates' trial
 runs, because every stage runs with a pinned thread count.
+
+The row of ``566d40a`` is the top built with the new RTL in the base layers
+on release 1.2's partitions, and the margins rows rebuild that top from
+detailed placement with spares in its margins.
 
 The ECO rows give sign-off's setup and hold at the slow and fast corners,
 because the ECO stages run no timing of their own, and the router's check
