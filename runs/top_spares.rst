@@ -134,12 +134,44 @@ database and runs the inventory on it::
 ``make spare-inventory`` run on the same database in place of the final top
 wrote the table with its 393 cells and exited 2.
 
+Sign-off
+--------
+
+The final layout was judged with ``signoff run signoff/pb_top.toml --only
+placement,routing,grid,slack,electrical``, and the base by the whole
+sign-off run of the build of ``566d40a``. Placement, routing, grid and
+slack pass. The electrical check fails on both, on the scan enable of the
+spine's clock gates, which no spare touches::
+
+  fail slew/func/SS: 3 pins over; worst g_spine[1].u_spine.u_clock_gate0.u_cell/SE 0.3613 ns (at most 0.32)
+
+The base reads 0.3664 ns on the same pins.
+
+==================  =====================  =======================
+Worst slack         Base                   Margins 3
+==================  =====================  =======================
+Setup, func, SS     +57.9 ps (rd0_valid)   +60.6 ps (rd1_addr[7])
+Hold, func, FF      +6.6 ps (rd1_valid)    +4.2 ps (rd1_valid)
+Hold, shift, FF     +6.5 ps (rd1_valid)    +3.9 ps (rd1_valid)
+Electrical          fail, 0.3664 ns slew   fail, 0.3613 ns slew
+==================  =====================  =======================
+
+The read requests trade setup against hold. The sum of the worst setup
+and the worst hold is unchanged (64.4 ps before, 64.5 ps after), but
+sign-off now finds 2.6 ps less of it on the hold side, where the flow's own
+report reads 0.5 ps more. The spares stand at least 12.8 um from these
+paths, and the flow sizes the hold pad of the read requests by its own
+timing, so the loss follows the pad that the repair chose rather than the
+spares. Release 1.3 signed off at +8.8 ps of hold, so the base already
+loses 2.3 ps against it and this layout 4.9 ps, beyond the 2 ps that the
+release allows.
+
 What was run and what was not
 -----------------------------
 
 Run: the three top builds above, ``make spare-inventory``,
 ``make checks-bad-inputs`` (without the hand-off read-back, which needs the
 hand-off views) and ``make check-floorplan-pb_group check-floorplan-pb_reorder``,
-all of which passed. Not run: a whole sign-off, flat timing, the clock
-insertion check, the IR drop, power, DRC and LVS decks, and the hand-off.
-The timing figures are the router's own, not sign-off's.
+all of which passed, and the sign-off checks above. Not run: the other
+sign-off checks of the final layout (among them IR drop, power, DRC, LVS
+and clocks), flat timing, the clock insertion check and the hand-off.
