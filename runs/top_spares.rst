@@ -159,12 +159,16 @@ Electrical          fail, 0.3664 ns slew   fail, 0.3613 ns slew
 The read requests trade setup against hold. The sum of the worst setup
 and the worst hold is unchanged (64.4 ps before, 64.5 ps after), but
 sign-off now finds 2.6 ps less of it on the hold side, where the flow's own
-report reads 0.5 ps more. The spares stand at least 12.8 um from these
-paths, and the flow sizes the hold pad of the read requests by its own
-timing, so the loss follows the pad that the repair chose rather than the
-spares. Release 1.3 signed off at +8.8 ps of hold, so the base already
-loses 2.3 ps against it and this layout 4.9 ps, beyond the 2 ps that the
-release allows.
+report reads 0.5 ps more. The data cells of these paths stand 11 um or
+more from a spare. Their capture clock runs through the feed of
+``pb_reorder`` along the south margin, whose repeaters stand at the same
+sites as in the base, 4 to 16 um from the margin's spares, with wires of
+the same length within 1.5 um. The flow sizes the hold pad of the read
+requests by its own timing, so the loss most likely follows the pad that
+its repair chose, but that was not isolated by a run of its own. Release
+1.3 signed off at +8.8 ps of hold, so the base already loses 2.3 ps
+against it and this layout 4.9 ps, beyond the 2 ps that the release
+allows.
 
 What was run and what was not
 -----------------------------
