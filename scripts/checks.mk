@@ -220,6 +220,9 @@ bad_utilization = LEVEL=pb_group DEF=tests/cases/bad_block.def LEFS="$(bad_lefs)
   TARGET_PCT=$(utilization_target_pct) TOLERANCE_PCT=$(utilization_tolerance_pct) $(layout) scripts/utilization.tcl
 bad_spares = LEVEL=pb_group DEF=tests/cases/spare_far.def LEFS="$(bad_lefs)" OUT=$(CHECKS)/bad/spares.txt \
   $(layout) scripts/spare_inventory.tcl
+bad_spare_layout = $(CHECKS)/bad/spare_cluster_removed.odb
+bad_spare_cluster = LEVEL=pb_top DATABASE=$(bad_spare_layout) OUT=$(CHECKS)/bad/spare_cluster.txt \
+  $(layout) scripts/spare_inventory.tcl
 bad_cell_mix = LEVEL=pb_group DEF=tests/cases/bad_block.def LEFS="$(bad_lefs)" REPORT=$(CHECKS)/bad/cell_mix.rpt \
   HOLD_REPAIRED=1 HOLD_LIMIT_PCT=$(hold_buffer_limit_pct) SLVT_LIMIT_PCT=$(slvt_limit_pct) $(layout) scripts/cell_mix.tcl
 return_hold_case = tests/cases/return_hold
@@ -254,6 +257,13 @@ checks-bad-inputs: $(cell_models) FORCE
 	@$(call expect_failure,$(CHECKS)/bad/cell_mix.log,exceeds,$(bad_cell_mix))
 	@echo "bad input: spare cluster far from the logic, without dont_touch"
 	@$(call expect_failure,$(CHECKS)/bad/spares.log,um from the nearest spare,$(bad_spares))
+	@echo "bad input: final top layout without the spare cluster beside the egress buffers"
+	@$(call require,$(call final_dir,pb_top)/final.odb,bad input)
+	@DATABASE=$(call final_dir,pb_top)/final.odb POINT="475.6 120.0" OUT=$(bad_spare_layout) \
+	  $(layout) tests/cases/spare_cluster_removed.tcl > $(CHECKS)/bad/spare_cluster_removed.log 2>&1 \
+	  || { tail -5 $(CHECKS)/bad/spare_cluster_removed.log; exit 1; }
+	@grep '^spare' $(CHECKS)/bad/spare_cluster_removed.log | sed 's/^/bad input: /'
+	@$(call expect_failure,$(CHECKS)/bad/spare_cluster.log,east_margin.* um from the nearest spare,$(bad_spare_cluster))
 	@echo "bad input: clock figures over their limits"
 	@$(call expect_failure,$(CHECKS)/bad/clock_limits.log,exceeds the limit,$(bad_clock_limits))
 	@echo "bad input: clock measurement of one corner only"
@@ -292,22 +302,31 @@ checks-bad-inputs: $(cell_models) FORCE
 
 # Spare cell inventory
 # Each level's final database gives its spares, their clusters and reach,
-# and the table for the integration notes is written from all three.
+# and the table for the integration notes is written from all three. A
+# logic cell beyond reach fails its level's inventory, which is still
+# written, so the table names the cell and its distance before the target
+# fails. A level whose inventory could not be written stops the table.
+# The inventory of a level is not the target of its rule, because make
+# deletes the target of a failed rule.
 spare_inventory_dir := $(CHECKS)/spares
+spare_inventories := $(foreach level,$(LEVELS),$(spare_inventory_dir)/$(level).txt)
 
-$(spare_inventory_dir)/%.txt: FORCE
+spare-inventory-%: FORCE
 	@echo "spare inventory: $*"
 	@$(call require,$(call final_dir,$*)/final.odb,spare inventory)
-	@mkdir -p $(@D)
-	@LEVEL=$* DATABASE=$(call final_dir,$*)/final.odb OUT=$@ \
+	@mkdir -p $(spare_inventory_dir)
+	@rm -f $(spare_inventory_dir)/$*.txt
+	@LEVEL=$* DATABASE=$(call final_dir,$*)/final.odb OUT=$(spare_inventory_dir)/$*.txt \
 	  $(layout) -log $(spare_inventory_dir)/$*.log scripts/spare_inventory.tcl > /dev/null \
 	  || { grep -E '^(spare|Error)' $(spare_inventory_dir)/$*.log; exit 1; }
 	@grep '^spare' $(spare_inventory_dir)/$*.log
 
-doc/spare_cells.rst: $(foreach level,$(LEVELS),$(spare_inventory_dir)/$(level).txt) scripts/spare_inventory_table.tcl
-	@tclsh scripts/spare_inventory_table.tcl $(spare_inventory_dir) $@
-
-spare-inventory: doc/spare_cells.rst
+spare-inventory: FORCE
+	@status=0; $(MAKE) --no-print-directory -k $(foreach level,$(LEVELS),spare-inventory-$(level)) || status=$$?; \
+	  $(call require,$(spare_inventories),spare inventory); \
+	  tclsh scripts/spare_inventory_table.tcl $(spare_inventory_dir) doc/spare_cells.rst || exit 1; \
+	  if [ $$status -ne 0 ]; then echo "spare inventory: FAIL, see the levels above"; fi; \
+	  exit $$status
 
 .PHONY: spare-inventory
 
