@@ -2,7 +2,10 @@
 
 module pb_register_block
   import pb_pkg::*;
-(
+#(
+  // A narrower counter serves only a testbench that must fill it. The register map counts 32 bits.
+  parameter int COUNTER_W = 32
+) (
   input  logic                           clk,
   input  logic                           reset_n,
   input  logic                           axi_phase,
@@ -60,7 +63,6 @@ module pb_register_block
   localparam logic [5:0] INJECT_WORD = 6'h2C;
   localparam int STORED_W = 12;
   localparam logic [STORED_W-1:0] STORED_MAX = STORED_W'(1 << ADDR_W);
-  localparam int COUNTER_W = 32;
 
   logic                                register_write;
   logic                                register_read;
