@@ -73,13 +73,17 @@ from = ["axi_rst_n"]
 modes = ["func"]
 reason = "an outside pin, asserted asynchronously and released through the axi_clk synchronizer"
 
-[[coverage.exclude]]
-module = "pb_register_block"
-text = ["corrected_count[g] == {{(COUNTER_W - 1){1'b1}}, 1'b0}", "uncorrectable_count[g] == {{(COUNTER_W - 1){1'b1}}, 1'b0}"]
-reason = "an ECC counter reaches its last value only after 2^32 - 1 errors in one group, billions of reads that no bench run of the length the bench check allows can make"
-
 [[extra_bench]]
 top = "pb_gate_tb"
 files = ["tb/pb_ref_model.sv", "tests/bench/pb_macro_clock_check.sv", "tests/bench/pb_gate_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=banks +seed=1", "+test=buffers +seed=2", "+test=reset +seed=3", "+test=busy +seed=4"]
+
+# The register block with 4-bit ECC counters, which a run can fill. The
+# design and every netlist keep 32-bit counters, so the bench's own runs
+# cannot reach a saturated counter.
+[[extra_bench]]
+top = "pb_saturation_tb"
+files = ["tb/pb_ref_model.sv", "tests/bench/pb_saturation_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+seed=1"]

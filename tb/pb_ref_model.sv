@@ -435,6 +435,18 @@ package pb_ref_model;
       return {25'b0, status_uncorrectable, status_corrected, 5'b0};
     endfunction
 
+    // Step an ECC counter over one clk edge
+    // The counter stops at its last value, and a CTRL.clear at the same edge wins over an error.
+    function longint counter_next(longint count, bit error, bit clear, longint last);
+      if (clear) begin
+        return 0;
+      end
+      if (error && count < last) begin
+        return count + 1;
+      end
+      return count;
+    endfunction
+
     // Give the acceptance cycle of a head cell shown for the first time, else -1
     function longint newly_shown(int lane);
       if (shown_count[lane] == egress_count[lane] && egress_queue[lane].size() > 0) begin
