@@ -216,6 +216,9 @@ bad_reset = $(call simulate_rtl,reset_unknowns_tb,$(bad_reset_sources) $(rtl_mod
 bad_bank_gate_sources = $(subst rtl/group/pb_bank.sv,tests/cases/bank_gate_held_open.sv,$(pb_top_sources))
 bad_bank_gate = $(call simulate_rtl,pb_gate_tb,$(bad_bank_gate_sources) $(rtl_models) tb/pb_ref_model.sv \
   tests/bench/pb_macro_clock_check.sv tests/bench/pb_gate_tb.sv +test=banks +seed=1)
+bad_summary_sources = $(subst rtl/top/pb_register_block.sv,tests/cases/summary_blind_when_saturated.sv,$(pb_top_sources))
+bad_summary = $(call simulate_rtl,pb_saturation_tb,$(bad_summary_sources) $(rtl_models) tb/pb_ref_model.sv \
+  tests/bench/pb_saturation_tb.sv +seed=1)
 bad_utilization = LEVEL=pb_group DEF=tests/cases/bad_block.def LEFS="$(bad_lefs)" REPORT=$(CHECKS)/bad/utilization.rpt \
   TARGET_PCT=$(utilization_target_pct) TOLERANCE_PCT=$(utilization_tolerance_pct) $(layout) scripts/utilization.tcl
 bad_spares = LEVEL=pb_group DEF=tests/cases/spare_far.def LEFS="$(bad_lefs)" OUT=$(CHECKS)/bad/spares.txt \
@@ -249,6 +252,8 @@ checks-bad-inputs: $(cell_models) FORCE
 	@$(call expect_failure,$(CHECKS)/bad/reset.log,is unknown,$(bad_reset))
 	@echo "bad input: bank clock gate held open"
 	@$(call expect_failure,$(CHECKS)/bad/bank_gate.log,saw [0-9]+ edges. [1-9][0-9]* without access,$(bad_bank_gate))
+	@echo "bad input: ECC summary bits blind to an error at a saturated counter"
+	@$(call expect_failure,$(CHECKS)/bad/summary_saturated.log,STATUS bits 6:5 read 00 after an error at the saturated,$(bad_summary))
 	@echo "bad input: block with a nearly empty core, SLVT cells and hold buffers"
 	@$(call expect_failure,$(CHECKS)/bad/utilization.log,misses its target,$(bad_utilization))
 	@$(call expect_failure,$(CHECKS)/bad/cell_mix.log,exceeds,$(bad_cell_mix))
