@@ -73,7 +73,7 @@
       "+test=reset_both",
       "+test=registers",
       "+test=commit",
-      "+test=ecc",
+      "+test=ecc +status_ecc",
       "+test=random +seed=7"
     ],
     "timescale": "1ns/1ps"

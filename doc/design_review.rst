@@ -62,7 +62,7 @@ First review
      - medium
      - Strobes act on the first ``clk`` edge only, ``clk`` events held until
        an ``axi_clk`` edge has seen them
-     - ``+test=registers``, ``+test=ecc``
+     - ``+test=registers``, ``+test=ecc +status_ecc``
    * - DR-7
      - About 1,990 wires had to cross a 30 um spine with 1,094 tracks
      - high
