@@ -487,12 +487,12 @@ sticky bits, counters and levels, which an ``axi_clk`` edge always sees.
 
 The ECC counters, occupancy fields and STORED are plain registers in the top.
 Each counter takes the ``ecc_corrected`` and ``ecc_uncorrectable`` pulses of
-its group. A counter stops at its last value by a full flag that is set as the
-counter steps onto that value and that disables the increment, so the enable
-comes from a register. Reset and CTRL.clear clear the flag with the counter.
-The summary bits STATUS.ecc_corrected_seen and ecc_uncorrectable_seen take the
-same registered pulses of all four groups, ORed, and do not look at the full
-flags or at CTRL.clear.
+its group. A counter stops at its last value. A full flag is set as the
+counter steps onto that value and disables the increment, so that the
+increment enable comes from a register. Reset and CTRL.clear clear the flag
+with the counter. The summary bits STATUS.ecc_corrected_seen and
+ecc_uncorrectable_seen take the same registered pulses of all four groups,
+ORed, and do not look at the full flags or at CTRL.clear.
 
 The counter width is the parameter ``COUNTER_W`` of ``pb_register_block``,
 which the design leaves at 32, so every netlist has 32-bit counters. Only the
