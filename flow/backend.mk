@@ -48,8 +48,8 @@ $(BUILD)/%/10_roots.odb $(BUILD)/%/roots.def: $(BUILD)/%/route_roots.stamp
 # Repair on the routed wires
 $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/route_repair.stamp): $(BUILD)/%/route_repair.stamp: \
   $(BUILD)/%/10_roots.odb $(BUILD)/%/roots.spef FORCE
-	@scripts/content_stamp.sh $@ $(filter-out FORCE,$^) flow/route_repair.tcl flow/port_buffers.tcl $(TIMING_HOOK) \
-	  $(call backend_inputs,$*)
+	@scripts/content_stamp.sh $@ $(filter-out FORCE,$^) flow/route_repair.tcl flow/port_buffers.tcl flow/output_budgets.tcl \
+	  $(TIMING_HOOK) $(call backend_inputs,$*)
 $(BUILD)/%/11_repair.odb $(BUILD)/%/repair.def: $(BUILD)/%/route_repair.stamp
 	@$(call run_layout,$*,route_repair)
 
@@ -67,8 +67,8 @@ $(BUILD)/%/final.def $(BUILD)/%/final.v: $(BUILD)/%/finish.stamp
 # the clocks and the cell mix.
 final_report_modes := func shift
 final_report_corners := slow fast
-final_report_inputs = $(BUILD)/$(1)/final.def $(BUILD)/$(1)/extracted.spef flow/final_timing.tcl $(TIMING_HOOK) \
-  $(foreach mode,$(final_report_modes),constraints/$(1).$(mode).sdc)
+final_report_inputs = $(BUILD)/$(1)/final.def $(BUILD)/$(1)/extracted.spef flow/final_timing.tcl flow/output_budgets.tcl \
+  $(TIMING_HOOK) $(foreach mode,$(final_report_modes),constraints/$(1).$(mode).sdc)
 
 run_final_timing = echo "final timing: $(1) $(2) $(3)"; \
   LEVEL=$(1) MODE=$(2) CORNER=$(3) BUILD_DIR=$(BUILD)/$(1) SPEF=$(BUILD)/$(1)/extracted.spef PLATFORM_DIR=$(PLATFORM_DIR) \

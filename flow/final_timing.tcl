@@ -39,6 +39,10 @@ read_sdc constraints/$level.$mode.sdc
 set_propagated_clock [all_clocks]
 read_spef $::env(SPEF)
 
+# Read the output budgets as sign-off does
+source flow/output_budgets.tcl
+set restated [restate_output_budgets]
+
 # Find the worst end of each group
 # The groups are those of sign-off's slack report: the check at each end,
 # with ends at ports apart from those at registers and macro pins.
@@ -54,12 +58,18 @@ foreach side {max min} {
 }
 
 # Read the reference of each output group's worst end
-# The timer reads an output budget from its reference register's early
-# clock arrival for setup and its late one for hold, and credits the clock
-# path that the launch register shares with that register. The spread
-# between the two arrivals and the credit are written beside the slack,
-# since sign-off's timer reads a clk budget without either.
+# The timer reads an output budget that keeps its reference pin from the
+# register's early clock arrival for setup and its late one for hold, and
+# credits the clock path that the launch register shares with that
+# register. The spread between the two arrivals and the credit are
+# written beside the slack, since sign-off's timer reads the budget
+# without either. A budget set again from sign-off's side of the arrival
+# leaves neither.
 proc output_reference {side end} {
+  global restated
+  if {[dict exists $restated $end $side]} {
+    return [list [dict get $restated $end $side] 0.00 0.00]
+  }
   with_output_to_variable text [list report_checks -to [get_ports $end] -path_delay $side -format full_clock_expanded -digits 4]
   set lines [split $text \n]
   set at [lsearch -regexp $lines {clock uncertainty$}]

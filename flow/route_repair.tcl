@@ -8,6 +8,10 @@ set_propagated_clock [all_clocks]
 source $::env(TIMING_HOOK)
 read_parasitics $build/roots.spef
 source flow/port_buffers.tcl
+source flow/output_budgets.tcl
+
+# Read the output budgets as sign-off does
+restate_output_budgets slow fast
 
 # Repair setup and hold on the extracted wires
 # The estimates of global routing leave some ends short, most of all on

@@ -136,8 +136,8 @@ $(BUILD)/pb_top/10_aim.odb $(BUILD)/pb_top/aim.def &: $(BUILD)/pb_top/route_aim.
 	@$(call run_layout,pb_top,top_route_aim)
 
 $(BUILD)/pb_top/route_repair.stamp: $(BUILD)/pb_top/10_aim.odb $(BUILD)/pb_top/aim.spef FORCE
-	@scripts/content_stamp.sh $@ $(filter-out FORCE,$^) flow/top_route_repair.tcl flow/port_buffers.tcl $(TIMING_HOOK) \
-	  $(top_backend_inputs)
+	@scripts/content_stamp.sh $@ $(filter-out FORCE,$^) flow/top_route_repair.tcl flow/port_buffers.tcl \
+	  flow/output_budgets.tcl $(TIMING_HOOK) $(top_backend_inputs)
 $(BUILD)/pb_top/11_repair.odb $(BUILD)/pb_top/repair.def &: $(BUILD)/pb_top/route_repair.stamp
 	@$(call run_layout,pb_top,top_route_repair)
 

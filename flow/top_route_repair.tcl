@@ -16,6 +16,10 @@ read_parasitics $build/aim.spef
 report_partition_clocks route_before_repair
 
 source flow/port_buffers.tcl
+source flow/output_budgets.tcl
+
+# Read the output budgets as sign-off does
+restate_output_budgets slow fast
 
 # Take the inputs' hold pads off
 # Hold repair on the global routes pads the inputs into the partitions on
