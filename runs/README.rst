@@ -112,6 +112,9 @@ pb_group    repair 1     GDS                  +17.4   0         +3.5   0        
 pb_reorder  repair 1     GDS                  +38.4   0         +12.7  0         0      3,690.9  ``repair_on_signoff_wires.rst``
 pb_top      repair 1     GDS                  +27.2   0         +8.5   0         0      3,443.0  ``repair_on_signoff_wires.rst``
 pb_top      repair 2     GDS                  +45.3   0         +9.2   0         0      3,441.2  ``repair_on_signoff_wires.rst``
+pb_group    budgets 1    GDS                  +35.9   0         +12.2  0         0      2,914.0  ``repair_on_signoff_wires.rst``
+pb_reorder  budgets 1    GDS                  +45.9   0         +12.7  0         0      3,693.1  ``repair_on_signoff_wires.rst``
+pb_top      budgets 1    GDS                  +51.1   0         +7.9   0         0      3,468.2  ``repair_on_signoff_wires.rst``
 ==========  ===========  ===================  ======  ========  =====  ========  =====  =======  =======================
 
 The synthesis slack comes from the synthesis timer, without wires. The
@@ -146,11 +149,13 @@ because the ECO stages run no timing of their own, and the router's check
 of the spliced wiring for DRC. The ECO changes no cell, so the area is the
 base's.
 
-The repair rows give the final report that each mode and corner gets in a
-session of its own on OpenROAD's extraction. Its output groups read less
-than sign-off by the spread at their reference register less the credit,
-so the hold figure of ``pb_group`` there is an output group that sign-off
-reads as +14.1 (``repair_on_signoff_wires.rst``).
+The repair and budgets rows give the final report that each mode and
+corner gets in a session of its own on OpenROAD's extraction. In the
+repair rows its output groups read less than sign-off by the spread at
+their reference register less the credit, so the hold figure of
+``pb_group`` there is an output group that sign-off reads as +14.1. From
+the budgets rows on, the output budgets are read as sign-off reads them
+(``repair_on_signoff_wires.rst``).
 
 Runs of the own checks alone build no layout, so they have records but no
 row: ``own_checks.rst``, ``clock_flat.rst`` and, on the build of release

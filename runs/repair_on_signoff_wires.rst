@@ -8,15 +8,20 @@ delays (run record Views on sign-off's wires). The views, the read-back and
 flat timing already read OpenROAD's extraction with each gate input timed
 alone. This record moves the post-route repair of every level onto that
 extraction and timing, and sets the flow's final report beside sign-off
-group by group.
+group by group. A second run then reads the output budgets in those
+sessions as sign-off reads them, which brings the output groups into line
+too.
 
 Every figure is in ps. The build is a copy of a complete build of
 ``566d40a`` (the base build below), rebuilt by make from the changed
 stages on: the
 partitions from commit ``4a2264c`` (their final DEFs ``52db0dcd...`` and
 ``e0939eee...``) and the top from commit ``ee25302``, on those partitions'
-views. The sign-off runs are ``signoff run signoff/LEVEL.toml --only slack
---out build/signoff_repair/LEVEL``, one level at a time, the top's under the
+views. The second run, of commit ``ff2b11f``, rebuilt the same build
+from the repair stage of each partition on, and the top from its
+floorplan on, because the partitions' views changed. The sign-off runs
+are ``signoff run signoff/LEVEL.toml --only slack --out
+build/signoff_repair/LEVEL``, one level at a time, the top's under the
 machine's sign-off lock.
 
 The new stages
@@ -95,11 +100,11 @@ pb_top      FF      setup  output setup  226.12  247.67    -21.55
 pb_top      FF      hold   hold          8.43    8.80      -0.37
 ==========  ======  =====  ============  ======  ========  ======
 
-After
------
+After the first run
+-------------------
 
 ``make timing-correlation CORRELATION_SIGNOFF=build/signoff_repair/LEVEL``
-on this build, the flow's final reports against the three sign-off runs.
+on the first run, the flow's final reports against the three sign-off runs.
 Spread less credit and Remainder are explained in the next section.
 
 ==========  =====  ======  ============  =====  =========  =============  ==========  ===========  =======================  ==============
@@ -163,8 +168,8 @@ Every register group (``setup``, ``hold``, ``recovery``) now reads sign-off
 within 0.3 ps in both modes at both corners. Every output group stays
 apart, by 3.4 to 69.2 ps.
 
-Why the output groups stay apart
---------------------------------
+Why the output groups stood apart
+---------------------------------
 
 Every output budget is set with ``set_output_delay -reference_pin`` at the
 register nearest the mean clock arrival. The router's timer counts the
@@ -185,13 +190,8 @@ groups of ``pb_top`` in which the two timers' worst ends are different
 ports. At FF, sign-off's worst output setup is ``scan_out[25]`` (+246.8),
 which the flow reads as +230.0 with a spread of 38.9 and a credit of 22.1,
 so +246.8 as sign-off counts it. At SS, sign-off's worst output hold is
-``s_axi_rdata[20]`` (+134.0), which the flow reads as +128.4 with a spread
-of 66.4 and a credit of 60.8, so +134.0. The repairs therefore still
-see the outputs that much short, which the margins of ``pb_group``'s
-return outputs already allow for (``flow/pb_group/backend.tcl``). No
-router setting was found that reads a reference register as sign-off does,
-and restating the budgets in the flow would need another figure at each
-corner in sessions that load both.
+``s_axi_rdata[20]`` (+134.0), which the flow reads as +128.4, 5.6 short.
+The repairs therefore saw the outputs that much short.
 
 The top's inputs
 ----------------
@@ -207,58 +207,212 @@ the repair on the routed wires (52 on this build), and the hold repair
 then pads them again on the extracted wires: +45.3 of setup and +9.2 of
 hold in the final report.
 
+Output budgets read as sign-off reads them
+------------------------------------------
+
+Each post-route timing session now sets the output budgets again once the
+constraints and the extracted wires are read (``flow/output_budgets.tcl``):
+the repair of each partition and of the top, and the final report's
+session of each mode and corner. It reads the budgets back with
+``write_sdc``, takes the reference register's late clock arrival for each
+``-max`` budget and its early arrival for each ``-min`` budget, and sets
+the budget again as a plain value on its clock, less that arrival. The
+timer then counts each output from sign-off's side of the register, with
+no credit. The constraint files are unchanged, and sign-off reads them as
+before.
+
+Three details were found on the first run's layouts before the second
+run:
+
+- A plain budget on ``axi_clk``, which is generated at the clock gate in
+  ``u_clock_divider``, counts in the router's timer from that clock's
+  source latency at the gate, so only the arrival below the gate is taken
+  off. Without that the ``s_axi_*`` outputs read 411.5 ps too much setup
+  and 355.6 ps too little hold at SS. With it they read as sign-off:
+  OpenROAD's timer on the same DEF, parasitics and constraints reads
+  +133.97 on ``s_axi_rdata[20]`` at SS, which is the reference register's
+  early arrival (413.9) plus the hold uncertainty, the figure that the
+  restated budget gives. It takes the late latency down to the gate and
+  the early delays below it, less a credit for the path down to the gate,
+  and the two net to the early arrival.
+- With both corners loaded, the register that the constraints pick stands
+  nearest the mean arrival over both corners and a few ps from each
+  corner's own mean, where sign-off's register stands. Counted from that
+  register, ``pb_group``'s outputs read 3.0 ps more setup at SS and 2.1 ps
+  less hold at FF than sign-off. Its arrivals are therefore moved by its
+  distance from each corner's mean (``mean_clock_arrival``), after which
+  every output port of every level read sign-off within 0.7 ps at SS for
+  setup and at FF for hold.
+- One value serves both corners of a repair session, so the other corner
+  reads each output budget off by the change of its register's arrival
+  between the corners, and always in the optimistic direction. The repair
+  logs give up to 68.7, 90.6 and 181.5 ps more setup slack at FF and
+  54.7, 74.5 and 153.1 ps more hold slack at SS (``pb_group``,
+  ``pb_reorder``, ``pb_top``). Sign-off reads at least +115.8 of output
+  setup at FF and +65.6 of output hold at SS on every level of this
+  build, so no repair is lost there. The final report's session with both
+  corners loaded (clocks and cell mix) keeps the budgets as the
+  constraints set them, because its fast setup would read up to 185 ps
+  too much.
+
+In the final report's own sessions every output port of the partitions
+reads sign-off within 0.43 ps, port by port. At the top the ``clk``
+outputs read up to 1.6 ps more than sign-off in the functional mode at SS
+and 1.5 ps in the shift mode at FF, and the ``s_axi_*`` outputs within
+0.6 ps. The top's register and sign-off's stand equally near the mean,
+but the top's has the wider spread between early and late arrival, so its
+late arrival is later and its early one earlier.
+
+The inputs were checked the same way, path by path from every input
+port. In the partitions they read sign-off within 0.83 ps, so their
+budgets are left as set. At the top the ``clk`` inputs read 0.8 to 1.6 ps
+less than sign-off in the same two sessions, from the same register. The
+``s_axi_*`` inputs read 55.7 to 55.9 ps less at SS and 32.6 to 32.8 ps
+less at FF in the functional mode, for setup and hold alike. At SS that
+equals the spread between the late and early arrival at ``axi_clk``'s
+gate (55.8 ps), and the cause was not traced further. Their worst hold,
+``s_axi_arvalid`` into ``u_axi_slave.read_request`` at +7.9 in the flow
+and +40.7 at sign-off, is the flow's worst functional hold at FF, and it
+is also flat timing's.
+The input budgets were not set again, since sign-off's helper warns that
+OpenSTA can fail once an input delay with a reference pin is replaced.
+
+The table below is ``make timing-correlation
+CORRELATION_SIGNOFF=build/signoff_repair/LEVEL`` on the second run. With
+the budgets set again, the final report gives no spread or credit for the
+output groups, so the last two columns are zero or equal the gap. Every
+group of every level now reads sign-off within 3 ps: the output groups
+within 0.3 ps in the partitions and 1.4 ps at the top, the register
+groups within 0.3 ps in the partitions and 2.0 ps at the top, where the
+``s_axi_*`` input above sets the flow's worst functional hold at FF
+(+7.9) and sign-off's worst is a register path (+9.9).
+
+==========  =====  ======  ============  =====  =========  =============  ==========  ===========  =======================  ==============
+Level       Mode   Corner  Group         Check  Flow (ps)  Sign-off (ps)  Apart (ps)  Within 3 ps  Spread less credit (ps)  Remainder (ps)
+==========  =====  ======  ============  =====  =========  =============  ==========  ===========  =======================  ==============
+pb_group    func   FF      hold          hold   12.2       12.1           +0.1        yes
+pb_group    func   FF      output hold   hold   14.0       14.0           -0.0        yes          +0.0                     -0.0
+pb_group    func   FF      output setup  setup  115.7      115.8          -0.0        yes          +0.0                     -0.0
+pb_group    func   FF      setup         setup  229.7      229.6          +0.1        yes
+pb_group    func   SS      hold          hold   33.1       33.1           -0.0        yes
+pb_group    func   SS      output hold   hold   65.4       65.6           -0.2        yes          +0.0                     -0.2
+pb_group    func   SS      output setup  setup  35.9       36.1           -0.3        yes          +0.0                     -0.3
+pb_group    func   SS      setup         setup  52.7       52.9           -0.1        yes
+pb_group    shift  FF      hold          hold   12.2       12.1           +0.1        yes
+pb_group    shift  FF      output hold   hold   14.0       14.0           -0.0        yes          +0.0                     -0.0
+pb_group    shift  FF      output setup  setup  5394.4     5394.5         -0.1        yes          +0.0                     -0.1
+pb_group    shift  FF      setup         setup  5377.1     5377.0         +0.1        yes
+pb_group    shift  SS      hold          hold   33.1       33.1           -0.0        yes
+pb_group    shift  SS      output hold   hold   65.4       65.6           -0.2        yes          +0.0                     -0.2
+pb_group    shift  SS      output setup  setup  5306.9     5307.2         -0.3        yes          +0.0                     -0.3
+pb_group    shift  SS      setup         setup  5270.6     5270.5         +0.1        yes
+pb_reorder  func   FF      hold          hold   12.7       12.7           +0.0        yes
+pb_reorder  func   FF      output hold   hold   44.6       44.4           +0.1        yes          +0.0                     +0.1
+pb_reorder  func   FF      output setup  setup  121.9      122.1          -0.2        yes          +0.0                     -0.2
+pb_reorder  func   FF      setup         setup  184.3      184.1          +0.2        yes
+pb_reorder  func   SS      hold          hold   31.4       31.4           +0.0        yes
+pb_reorder  func   SS      output hold   hold   91.6       91.3           +0.2        yes          +0.0                     +0.2
+pb_reorder  func   SS      output setup  setup  46.6       46.7           -0.2        yes          +0.0                     -0.2
+pb_reorder  func   SS      setup         setup  45.9       45.6           +0.3        yes
+pb_reorder  shift  FF      hold          hold   12.7       12.7           +0.0        yes
+pb_reorder  shift  FF      output hold   hold   44.6       44.4           +0.1        yes          +0.0                     +0.1
+pb_reorder  shift  FF      output setup  setup  5352.7     5352.9         -0.2        yes          +0.0                     -0.2
+pb_reorder  shift  FF      setup         setup  5319.4     5319.3         +0.1        yes
+pb_reorder  shift  SS      hold          hold   31.4       31.4           +0.0        yes
+pb_reorder  shift  SS      output hold   hold   91.6       91.3           +0.2        yes          +0.0                     +0.2
+pb_reorder  shift  SS      output setup  setup  5211.8     5212.0         -0.2        yes          +0.0                     -0.2
+pb_reorder  shift  SS      setup         setup  5206.9     5206.9         +0.0        yes
+pb_top      func   FF      hold          hold   7.9        9.9            -2.0        yes
+pb_top      func   FF      output hold   hold   60.2       60.2           -0.0        yes          +0.0                     -0.0
+pb_top      func   FF      output setup  setup  245.8      245.9          -0.1        yes          +0.0                     -0.1
+pb_top      func   FF      recovery      setup  629.8      629.7          +0.1        yes
+pb_top      func   FF      setup         setup  248.8      248.8          +0.0        yes
+pb_top      func   SS      hold          hold   31.6       31.5           +0.1        yes
+pb_top      func   SS      output hold   hold   135.6      135.6          +0.0        yes          +0.0                     +0.0
+pb_top      func   SS      output setup  setup  126.7      125.3          +1.4        yes          +0.0                     +1.4
+pb_top      func   SS      recovery      setup  358.9      358.9          +0.0        yes
+pb_top      func   SS      setup         setup  51.1       52.5           -1.4        yes
+pb_top      shift  FF      hold          hold   9.5        9.9            -0.4        yes
+pb_top      shift  FF      output hold   hold   58.6       57.6           +1.0        yes          +0.0                     +1.0
+pb_top      shift  FF      output setup  setup  4781.3     4780.3         +1.0        yes          +0.0                     +1.0
+pb_top      shift  FF      recovery      setup  4740.8     4740.7         +0.0        yes
+pb_top      shift  FF      setup         setup  4728.7     4729.7         -1.0        yes
+pb_top      shift  SS      hold          hold   31.6       31.5           +0.1        yes
+pb_top      shift  SS      output hold   hold   130.1      130.1          +0.0        yes          +0.0                     +0.0
+pb_top      shift  SS      output setup  setup  4659.2     4659.1         +0.1        yes          +0.0                     +0.1
+pb_top      shift  SS      recovery      setup  4469.9     4469.9         -0.0        yes
+pb_top      shift  SS      setup         setup  4488.0     4487.9         +0.1        yes
+==========  =====  ======  ============  =====  =========  =============  ==========  ===========  =======================  ==============
+
+Most of the top's layout changed in this run, because the partitions'
+views changed and it was rebuilt from its floorplan. In ``pb_reorder``
+the repair put more of its hold buffers on output branches. On the same
+repair database, the repair step alone placed 354 hold buffers with the
+budgets set again and 326 without, and 11 output buffers against 4 were
+then driven by a hold buffer. Its output setup at SS fell from +60.1 to
++46.7 at sign-off and its output hold at FF rose from +39.7 to +44.4. The
+level's worst setup (+45.6, ``eg1_ready`` into the egress registers) is
+unchanged and stays below both.
+
 Timing against release 1.3
 --------------------------
 
 Sign-off's setup and hold of each level (the slack runs above) and flat
 timing (``make flat-timing FLAT_LEVEL_DIR=build/signoff_repair/LEVEL``),
-against the figures of release 1.3's record:
+against the figures of release 1.3's record. Change is the second run's
+against release 1.3:
 
-==============================  ===========  ==========  ======
-Figure                          Release 1.3  This build  Change
-==============================  ===========  ==========  ======
-``pb_group`` setup, SS          +35.9        +36.2       +0.3
-``pb_group`` hold, FF           +12.2        +12.1       -0.1
-``pb_reorder`` setup, SS        +46.9        +45.6       -1.3
-``pb_reorder`` hold, FF         +12.3        +12.7       +0.4
-``pb_top`` setup, SS            +51.6        +45.4       -6.1
-``pb_top`` hold, FF             +8.8         +9.5        +0.7
-Flat setup, SS                  +47.8        +48.7       +0.9
-Flat hold, FF                   +7.5         +9.2        +1.7
-==============================  ===========  ==========  ======
+==============================  ===========  =========  ==========  ======
+Figure                          Release 1.3  First run  Second run  Change
+==============================  ===========  =========  ==========  ======
+``pb_group`` setup, SS          +35.9        +36.2      +36.1       +0.2
+``pb_group`` hold, FF           +12.2        +12.1      +12.1       -0.1
+``pb_reorder`` setup, SS        +46.9        +45.6      +45.6       -1.3
+``pb_reorder`` hold, FF         +12.3        +12.7      +12.7       +0.4
+``pb_top`` setup, SS            +51.6        +45.4      +52.5       +0.9
+``pb_top`` hold, FF             +8.8         +9.5       +9.9        +1.1
+Flat setup, SS                  +47.8        +48.7      +52.7       +4.9
+Flat hold, FF                   +7.5         +9.2       +7.9        +0.4
+==============================  ===========  =========  ==========  ======
 
-``make cell-mix`` on this build gives hold buffers of 6.31%, 2.63% and
-3.79% of the cell area (``pb_group``, ``pb_reorder``, ``pb_top``; release
-1.3: 6.04%, 2.58%, 4.40%) and SLVT cells of 2.52%, 7.63% and 5.90%
-(2.54%, 7.63%, 5.99%), within the specification's 10% and 25%.
+``make cell-mix`` gives hold buffers of 6.35%, 2.69% and 2.46% of the
+cell area on the second run (``pb_group``, ``pb_reorder``, ``pb_top``;
+first run 6.31%, 2.63%, 3.79%; release 1.3: 6.04%, 2.58%, 4.40%) and SLVT
+cells of 2.50%, 7.62% and 2.69% (2.52%, 7.63%, 5.90%; 2.54%, 7.63%,
+5.99%), within the specification's 10% and 25%. Flat hold at FF is the
+``s_axi_arvalid`` input above, which the router's timer reads 32.7 ps
+short of sign-off.
 
-The top loses 6.1 ps of setup. The change of the post-route stages alone
-does not explain it: on the base build's top (its ``8_global_route.odb``
-and partition views, routed through the new stages of ``ee25302`` in a
-folder of their own), the final report reads +57.3 of setup and +7.5 of
-hold, where the base build's own final layout, on the new
-report, reads +58.9 and +6.1. As the new report reads it, which gives
+In the first run the top lost 6.1 ps of setup. The change of the
+post-route stages alone does not explain it: on the base build's top (its
+``8_global_route.odb`` and partition views, routed through the new stages
+of ``ee25302`` in a folder of their own), the final report reads +57.3 of
+setup and +7.5 of hold, where the base build's own final layout, on the
+new report, reads +58.9 and +6.1. As the new report reads it, which gives
 every register group within 0.3 ps of sign-off, the old stages thus left
-that top 2.7 ps
-of hold short of release 1.3 where the router's own extraction read
-+8.9, and the new ones give 1.4 ps of it back for 1.6 ps of setup. The
-loss comes from the partitions' new views. ``pb_reorder``'s macro root trim, now on OpenROAD's extraction,
-resized three roots where it resized two, and the registers' clock
-latency behind its ``clk`` pin grew from 227.3 to 230.2 (slow) and from
-152.1 to 155.0 (fast). The top's clock tree aims its registers at
-``pb_reorder``'s over both corners in whole delay buffers, and took four
-more top delay buffers and two more for each of ``u_group0`` and
-``u_group1``. The top's registers then stand 17.8 after ``pb_reorder``'s
-at SS (base build 11.2), and the read requests, which count from the top's
-registers and end in ``pb_reorder``, lose that time. The placement and
-repairs before routing took different paths from there (global route:
-+24.9 of setup against the base build's +53.0). The clock aim is left as
-it is here, since the top's clock root is reworked apart from this
-change.
+that top 2.7 ps of hold short of release 1.3 where the router's own
+extraction read +8.9, and the new ones give 1.4 ps of it back for 1.6 ps
+of setup. The loss comes from the partitions' new views. ``pb_reorder``'s
+macro root trim, now on OpenROAD's extraction, resized three roots where
+it resized two, and the registers' clock latency behind its ``clk`` pin
+grew from 227.3 to 230.2 (slow) and from 152.1 to 155.0 (fast). The top's
+clock tree aims its registers at ``pb_reorder``'s over both corners in
+whole delay buffers, and took four more top delay buffers and two more for
+each of ``u_group0`` and ``u_group1``. The top's registers then stand 17.8
+after ``pb_reorder``'s at SS (base build 11.2), and the read requests,
+which count from the top's registers and end in ``pb_reorder``, lose that
+time. The placement and repairs before routing took different paths from
+there (global route: +24.9 of setup against the base build's +53.0). The
+clock aim is left as it is here, since the top's clock root is reworked
+apart from this change.
 
 Not checked
 -----------
 
 The typical corner, which sign-off also times, has no counterpart in the
-flow's report. Pulse width and minimum period are not compared. No whole
-sign-off run, hand-off or read-back was made on this build.
+flow's report. Pulse width and minimum period are not compared. The input
+budgets are read as the constraints set them, with the top's ``s_axi_*``
+inputs 32.6 to 55.9 ps short of sign-off in the functional mode. Why the
+top's second run regained 7.1 ps of setup against the first, with the
+clock aim unchanged, was not traced. No whole sign-off run, hand-off or
+read-back was made on this build.
