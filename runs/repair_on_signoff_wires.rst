@@ -274,8 +274,17 @@ gate (55.8 ps), and the cause was not traced further. Their worst hold,
 ``s_axi_arvalid`` into ``u_axi_slave.read_request`` at +7.9 in the flow
 and +40.7 at sign-off, is the flow's worst functional hold at FF, and it
 is also flat timing's.
-The input budgets were not set again, since sign-off's helper warns that
-OpenSTA can fail once an input delay with a reference pin is replaced.
+
+A trial set those ``axi_clk`` input budgets again in the same way, plus
+the register's arrival below the gate, in the top's repair and in the
+final report. On the second run's layout the final report's functional
+sessions then read every ``s_axi_*`` input within 0.11 ps of sign-off.
+The top's repair times the functional mode only, though, and on the
+repaired layout no longer padded these inputs for hold, so the shift
+mode, in which they count from ``clk``, read -1.6 ps of hold at FF on
+``s_axi_awaddr[7]`` (second run: +9.5 on the worst ``s_axi_*`` input).
+The trial was not kept. The functional repair's short reading of these
+inputs is what pads them for the shift mode's hold.
 
 The table below is ``make timing-correlation
 CORRELATION_SIGNOFF=build/signoff_repair/LEVEL`` on the second run. With
