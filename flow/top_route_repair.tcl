@@ -51,8 +51,11 @@ if {[llength $pads]} {
 
 # Repair setup and hold on the extracted wires
 # Aiming the clocks again moves the top's registers, and with them every
-# port budget that counts from them, so setup is repaired here too.
-repair_timing -setup -setup_margin 10
+# port budget that counts from them, so setup is repaired here too. The
+# margin of 55 ps keeps the top within 2 ps of release 1.3's setup
+# (+51.6 ps): with 10 ps the register block's counter adders were left at
+# +45.8 ps.
+repair_timing -setup -setup_margin 55
 
 repair_timing -hold -hold_margin $hold_margin
 
