@@ -483,100 +483,17 @@ largest distance from a logic cell to a spare.
 
 .. include:: spare_cells.rst
 
-Release 1.3: the ECC summary bits as a metal change
----------------------------------------------------
+The ECC summary bits
+--------------------
 
-Release 1.3 adds STATUS[5] ``ecc_corrected_seen`` and STATUS[6]
-``ecc_uncorrectable_seen`` (interface document, Registers and ECC counters)
-to ``pb_top`` as a metal-only change on release 1.2's routed top. The
-partitions and every base layer of the top are release 1.2's. The change
-uses 34 spare cells of the top and changes M1, V1, M2, V2 and M3 only.
-
-The logic
-~~~~~~~~~
-
-Each summary bit is a spare flop whose next state is
-``reset_n & (event | seen & ~(STATUS write & data bit))``, where the event
-is the OR of the four groups' registered ECC pulses that the counters
-count. The read data register of the bit takes the summary bit on a read
-of word 1: the B input of the OAI21 that feeds it moves from its old term
-to ``term & ~(seen & select & word 1 & ~reset)``, so the register loads its
-old value OR the summary bit. ``eco/status_seen.tcl`` finds every net that
-the change reads by query of the routed database and proves the read decode
-on all 64 read words and the read select on its sources.
-
-=============================  ===========================================
-Spares                         Use
-=============================  ===========================================
-2 flops (``spare_8_flop_0``,   ``ecc_corrected_seen``,
-``spare_8_flop_1``)            ``ecc_uncorrectable_seen``
-12 gates                       next state of the two bits
-8 gates                        read path of bits 5 and 6
-12 buffers                     branches over 20 um from an existing net
-=============================  ===========================================
-
-Each function takes the free spare nearest the cells that it connects to,
-and a substitute kind (an OAI21 as a NOR2, an XOR2 as an inverter) counts
-10 um more. The read path takes its spares first, nearest the read gates,
-because it is the tightest. A spare over 20 um from every cell of an
-existing net that it reads is fed through a spare buffer taken nearest
-that net, so that the net's own paths see one buffer input. The spares in
-use stand in the inventory above with the net that each drives.
-
-Nets
-~~~~
-
-The change makes 34 nets and rewires 49 existing ones:
-
-- the 30 tie nets of the 15 clusters whose spares were taken, and the old
-  terms of read data bits 5 and 6, which lost a pin and are rewired whole;
-- 8 nets that gained a pin and lie on M1 to M3 alone, rewired whole;
-- 9 nets that gained a pin and keep every wire, each with one branch from
-  its nearest M2 or M3 segment: the clock leaf ``clknet_leaf_22_clk``,
-  three nets of the reset tree, the read select, the STATUS read decode, two
-  event registers' outputs and write data bit 6.
-
-.. image:: images/pb_top_eco.png
-   :alt: The ECO's nets highlighted over the top's cells in the west column and the spine
-   :width: 600
-
-The picture shows the nets that the ECO routed over the placed cells of the
-top's west part, from x = 25 to 135 um and y = 0 to 125 um.
-
-The route runs in a scratch session in which every other net is a special
-net with its wires as fixed shapes, so that the router can move nothing
-else. The wiring of the routed nets is then spliced into the connected
-database (``eco/route.tcl``, ``eco/splice.py``).
-
-Layers and masks
-~~~~~~~~~~~~~~~~
-
-The change alters M1, V1, M2, V2 and M3: M1 and V1 reach the cell pins, M2
-and M3 carry the wires, and V2 joins them. These five masks change. The
-base layers, V3 and every layer above it are release 1.2's, and the sign-off
-command's frozen check holds them so. Note that the check's ``layers`` key
-names the layers that stay unchanged, so ``signoff/pb_top.toml`` lists V3
-to Pad there.
-
-The clock
-~~~~~~~~~
-
-The clock pins of both spare flops leave the low tie of cluster 8 and join
-``clknet_leaf_22_clk``, the leaf nearest them, which clocks 49 other
-registers of the register block. Both new sinks arrive at 431.2 ps at the
-slow corner and 271.6 ps at the fast corner (mid arrivals), where the leaf's
-other sinks arrive at 430.0 to 431.4 ps and 270.4 to 271.8 ps, so their
-skew to the leaf is at most 1.2 ps. The register block's sinks span 425.1
-to 458.2 ps at the slow corner. The latest ``clk`` arrival stays 493.8 ps
-and the spread 75.8 ps (slow) and 60.6 ps (fast).
-
-Views
-~~~~~
-
-``pb_top``'s netlist, SPEF, timing views, constraints and GDS are written
-again from the ECO database. Its LEF equals the one written from release
-1.2's base (``make eco-lef-check``), because the change adds no pin and no
-blockage. The partitions' views are release 1.2's.
+STATUS[5] ``ecc_corrected_seen`` and STATUS[6] ``ecc_uncorrectable_seen``
+(interface document, Registers and ECC counters) are ordinary registers of
+``pb_top``'s register block from release 1.4 on. They are synthesized,
+scanned and stitched like every other functional flop, so only the eight
+reset synchronizer flops stand outside the chains. Release 1.3 added the
+same two bits as a metal-only change on release 1.2's routed top, with 34
+spare cells on M1 to M3. That change, its scripts and its picture stand in
+that release's commit, from which it is rebuilt (README, Releases).
 
 Power
 -----
@@ -586,8 +503,8 @@ on M9. The specification's static drop of 2% per rail is shared between the
 levels, because their drops add: 0.6% inside each partition and 1.4% across
 the top, with the partitions' power drawn through it.
 
-Power comes from the whole sign-off runs of release 1.3 (run record
-Release 1.3), at the typical corner on the activity
+Power comes from the whole sign-off runs of release 1.4 (run record
+Release 1.4), at the typical corner on the activity
 of the testbench's workload over its 1500 measured cycles (326.819 to
 1660.319 ns), where the slice accepts 1.997 writes and 1.747 reads a cycle.
 Macro power, and with it every drop, is an estimate (see Estimates). Each
@@ -597,16 +514,17 @@ each return buffer clocks its regfiles through a write gate and a read gate.
 =====================  ==========  ==============  ===========  =====================  ==========
 Level                  Total       Standard cells  Macros       Static drop            Limit
 =====================  ==========  ==============  ===========  =====================  ==========
-``pb_group``, each     35.53 mW    11.25 mW        24.27 mW     0.35%                  0.6%
-``pb_reorder``         94.03 mW    17.44 mW        76.59 mW     0.26%                  0.6%
-``pb_top``, own cells  17.96 mW    17.96 mW                     0.82%                  1.4%
-Slice                  254.09 mW   80.41 mW        173.68 mW
+``pb_group``, each     35.54 mW    11.27 mW        24.27 mW     0.35%                  0.6%
+``pb_reorder``         94.05 mW    17.46 mW        76.59 mW     0.26%                  0.6%
+``pb_top``, own cells  18.17 mW    18.17 mW                     0.82%                  1.4%
+Slice                  254.38 mW   80.71 mW        173.67 mW
 =====================  ==========  ==============  ===========  =====================  ==========
 
 On the same window release 1.0 drew 45.56, 123.32 and 17.66 mW, 323.24 mW
 for the slice (run record Power baseline of release 1.0), and release 1.1
-35.55, 94.19 and 17.50 mW, 253.87 mW for the slice, and release 1.2
-35.53, 94.03 and 17.95 mW, 254.08 mW.
+35.55, 94.19 and 17.50 mW, 253.87 mW for the slice, release 1.2
+35.53, 94.03 and 17.95 mW, 254.08 mW, and release 1.3 35.53, 94.03 and
+17.96 mW, 254.09 mW.
 
 The top's grid joins each partition's M6 supply pins from M7 straps of the
 two supplies that alternate every 2.7 um, because sign-off feeds a
@@ -629,19 +547,23 @@ return with that lead.
 What is open
 ------------
 
-Every level gives ``SIGNOFF PASS`` in the release runs of release 1.3, the
-project's own checks pass on its build, the views are built from its
-databases, and their read-back passes at every level. ``pb_top``'s setup
-is +51.6 ps at sign-off, on the read request inputs (``rd*``) into
-``pb_reorder``, whose hold is +12.4 ps. Against release 1.2 the groups of
-input ports lose 2.3 to 2.4 ps of setup and the groups of output ports gain
-as much, because sign-off took another register for the port budgets after
-the ECO (run record ECO of the ECC summary bits). The return-buffer lead is
-39.0 to 54.5 ps at the slow corner and 13.0 to 46.3 ps at the fast corner,
-outside its aim of 30 to 40 ps. It is an aim of the clock build and not a
-bar, and the returns keep at least 74.3 ps of hold at the fast corner. At
-the top 1,699 logic cells in the margins and channels lie up to 110.7 um
-from a spare, which only a base-layer release can mend.
+Every level gives ``SIGNOFF PASS`` in the whole and release runs of
+release 1.4,
+the project's own checks pass on its build, and the views are built from
+its databases. Their read-back passes at ``pb_group`` and ``pb_reorder``
+and fails at ``pb_top`` on the ``s_axi_*`` inputs alone, which read 54.9 ps
+less setup and 34.2 ps less hold in the view than at sign-off, because
+sign-off credits the AXI tree below the clock gate and the view cannot.
+The view is the reading to use (section Reading the budgets). ``pb_top``'s setup is
++52.0 ps at sign-off and its hold +7.1 ps, on the ``s_axi_*`` inputs in the
+shift mode. Flat setup at the slow corner is +8.3 ps, on the ``axi_phase``
+port, which carries four hold buffers that the route repair put ahead of
+its output buffer. Ten ``wr0_addr`` pins of the top moved 0.864 um along
+the west edge against release 1.3, and the partitions' LEFs are unchanged.
+The return-buffer lead is 46.5 to 59.4 ps at the slow corner and 16.0 to
+49.2 ps at the fast corner, outside its aim of 30 to 40 ps. It is an aim
+of the clock build and not a bar, and the returns keep at least 73.8 ps of
+hold at the fast corner.
 
 Macro timing and power remain estimates until the memories' own views are
 available.

@@ -122,6 +122,9 @@ pb_top      margins 3    GDS                  +53.4   0         +9.4   0        
 pb_group    budgets 1    GDS                  +35.9   0         +12.2  0         0      2,914.0  ``repair_on_signoff_wires.rst``
 pb_reorder  budgets 1    GDS                  +45.9   0         +12.7  0         0      3,693.1  ``repair_on_signoff_wires.rst``
 pb_top      budgets 1    GDS                  +51.1   0         +7.9   0         0      3,468.2  ``repair_on_signoff_wires.rst``
+pb_group    release 1.4  GDS                  +35.9   0         +12.2  0         0      2,914.0  ``release_1.4.rst``
+pb_reorder  release 1.4  GDS                  +45.9   0         +12.7  0         0      3,693.1  ``release_1.4.rst``
+pb_top      release 1.4  GDS                  +51.7   0         +6.4   0         0      3,462.9  ``release_1.4.rst``
 ==========  ===========  ===================  ======  ========  =====  ========  =====  =======  =======================
 
 The synthesis slack comes from the synthesis timer, without wires. The
@@ -160,8 +163,8 @@ because the ECO stages run no timing of their own, and the router's check
 of the spliced wiring for DRC. The ECO changes no cell, so the area is the
 base's.
 
-The repair and budgets rows give the final report that each mode and
-corner gets in a session of its own on OpenROAD's extraction. In the
+The repair, budgets and release 1.4 rows give the final report that each
+mode and corner gets in a session of its own on OpenROAD's extraction. In the
 repair rows its output groups read less than sign-off by the spread at
 their reference register less the credit, so the hold figure of
 ``pb_group`` there is an output group that sign-off reads as +14.1. From
