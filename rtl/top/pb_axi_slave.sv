@@ -4,7 +4,7 @@ module pb_axi_slave (
   input  logic        axi_clk,
   input  logic        reset_n,
   input  logic        register_reset_n,
-  input  logic        register_reset_sync_n,
+  input  logic        register_reset_early_n,
   input  logic        s_axi_awvalid,
   output logic        s_axi_awready,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -35,7 +35,7 @@ module pb_axi_slave (
   input  logic [31:0] read_data
 );
 
-  logic register_ready_q;
+  logic port_open_q;
   logic port_open;
   logic address_held;
   logic data_held;
@@ -48,19 +48,25 @@ module pb_axi_slave (
   logic read_accept;
   logic read_data_accept;
 
-  // Sample the register block's reset on AXI edges
+  // Sample the clk domain's reset on AXI edges, so that the master and the
+  // slave see the port close and open at the same edge. The early term falls
+  // as rst_n falls, which closes the port at the first AXI edge after it,
+  // before the register block is reset; the late term keeps the port closed
+  // until the register block has left reset.
   always_ff @(posedge axi_clk) begin
-    register_ready_q <= register_reset_n;
+    port_open_q <= register_reset_early_n & register_reset_n;
   end
 
-  // Force the handshakes low from either reset until the registers have left theirs
-  assign port_open = reset_n & register_reset_sync_n & register_ready_q;
+  // The AXI reset forces the handshakes low at once. The clk domain's reset
+  // closes the readies only, so that a response already offered is held
+  // until it is taken.
+  assign port_open = reset_n & port_open_q;
 
   assign s_axi_awready = ~address_held & port_open;
   assign s_axi_wready = ~data_held & port_open;
-  assign s_axi_bvalid = response_valid & port_open;
+  assign s_axi_bvalid = response_valid & reset_n;
   assign s_axi_arready = ~read_held & port_open;
-  assign s_axi_rvalid = read_valid & port_open;
+  assign s_axi_rvalid = read_valid & reset_n;
   assign s_axi_bresp = 2'b00;
   assign s_axi_rresp = 2'b00;
 

@@ -42,6 +42,9 @@ module pb_commit_control
   logic                 check_start;
   logic                 check_done;
   logic                 check_singular;
+  logic                 drain_refused;
+  logic [ADDR_W-1:0][ADDR_W-1:0] checked_matrix;
+  logic [ADDR_W-1:0]    checked_key;
 
   // Require the slice to stay empty for eight cycles, so that a cell moving between registered busy flags is seen.
   assign drained = pipeline_empty & (&quiet);
@@ -57,7 +60,23 @@ module pb_commit_control
     .singular(check_singular)
   );
 
-  // Step the commit. A slice that has not drained within 256 cycles of closing its ports refuses it.
+  // Keep the matrix and key that the check starts from, so that the commit applies what was checked while the
+  // shadow registers take new writes.
+  always_ff @(posedge clk) begin
+    if (check_start) begin
+      checked_matrix <= shadow_matrix;
+      checked_key <= shadow_key;
+    end
+  end
+
+  // Give each outcome in the cycle that ends the commit, so that its sticky bit is set at the edge at which busy
+  // falls. A slice that has not drained within 256 cycles of closing its ports refuses the commit.
+  assign drain_refused = (state == DRAIN) & ~check_start & (drained | (&window));
+  assign refused_busy = drain_refused;
+  assign refused_singular = (state == CHECK) & check_done & check_singular;
+  assign committed = state == FINISH;
+
+  // Step the commit
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       state <= IDLE;
@@ -65,13 +84,7 @@ module pb_commit_control
       window <= '0;
       quiet <= '0;
       load_select <= ADDR_W'(1);
-      refused_busy <= 1'b0;
-      refused_singular <= 1'b0;
-      committed <= 1'b0;
     end else begin
-      refused_busy <= 1'b0;
-      refused_singular <= 1'b0;
-      committed <= 1'b0;
       case (state)
         IDLE: begin
           window <= '0;
@@ -86,18 +99,16 @@ module pb_commit_control
           quiet <= pipeline_empty ? quiet + QUIET_W'(1) : '0;
           if (check_start) begin
             state <= CHECK;
-          end else if (drained || &window) begin
+          end else if (drain_refused) begin
             state <= IDLE;
             ports_closed <= 1'b0;
-            refused_busy <= 1'b1;
           end
         end
         CHECK: begin
           load_select <= ADDR_W'(1);
-          if (check_done && check_singular) begin
+          if (refused_singular) begin
             state <= IDLE;
             ports_closed <= 1'b0;
-            refused_singular <= 1'b1;
           end else if (check_done) begin
             state <= LOAD;
           end
@@ -110,7 +121,6 @@ module pb_commit_control
         default: begin
           state <= IDLE;
           ports_closed <= 1'b0;
-          committed <= 1'b1;
         end
       endcase
     end
@@ -124,8 +134,8 @@ module pb_commit_control
       end
       active_key <= '0;
     end else if (state == CHECK && check_done && !check_singular) begin
-      active_matrix <= shadow_matrix;
-      active_key <= shadow_key;
+      active_matrix <= checked_matrix;
+      active_key <= checked_key;
     end
   end
 

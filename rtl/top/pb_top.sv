@@ -64,7 +64,6 @@ module pb_top
   logic                                 clk_reset_sync_n;
   logic                                 egress_reset_sync_n;
   logic                                 axi_reset_sync_n;
-  logic                                 register_reset_sync_n;
   logic                                 partition_reset_n;
   logic                                 core_reset_n;
   logic                                 divider_stop;
@@ -175,13 +174,6 @@ module pb_top
     .clk(clk),
     .reset_in_n(rst_n),
     .reset_out_n(egress_reset_sync_n)
-  );
-
-  // Give the AXI port its own view of rst_n, so that its forced handshakes start from AXI registers only.
-  pb_reset_sync u_reset_sync_register (
-    .clk(axi_clk),
-    .reset_in_n(rst_n),
-    .reset_out_n(register_reset_sync_n)
   );
 
   // Distribute the clk reset through one register to the partitions
@@ -566,7 +558,7 @@ module pb_top
     .axi_clk(axi_clk),
     .reset_n(axi_reset_sync_n),
     .register_reset_n(core_reset_n),
-    .register_reset_sync_n(register_reset_sync_n),
+    .register_reset_early_n(clk_reset_sync_n),
     .s_axi_awvalid(s_axi_awvalid),
     .s_axi_awready(s_axi_awready),
     .s_axi_awaddr(s_axi_awaddr),
@@ -598,7 +590,6 @@ module pb_top
     .clk(clk),
     .reset_n(core_reset_n),
     .axi_phase(axi_phase),
-    .axi_running(axi_reset_sync_n),
     .write_request(write_request),
     .write_word(write_word),
     .write_data(write_data),
@@ -621,6 +612,7 @@ module pb_top
     .pipeline_empty(pipeline_empty),
     .stored_empty(stored_empty),
     .accept(accept),
+    .read_accept({rd1_valid & rd1_ready, rd0_valid & rd0_ready}),
     .freed(reorder_fr_valid),
     .ecc_corrected(ecc_corrected),
     .ecc_uncorrectable(ecc_uncorrectable),
