@@ -27,7 +27,7 @@ set tap_distance 25
 
 # Register block in the south-west corner, beside the register port, as
 # shares of the west column's width and of the die's height
-set register_block_pattern {^(u_register_block|u_axi_slave|u_clock_divider|u_reset_sync_axi|u_reset_sync_register)\.}
+set register_block_pattern {^(u_register_block|u_axi_slave|u_clock_divider|u_reset_sync_axi)\.}
 set register_block_share {0.5 0.3}
 
 # Spine wires across the cut between the group columns
