@@ -70,6 +70,7 @@ module pb_top
   logic                                 axi_clk;
 
   logic                                 ports_closed;
+  logic [LANES-1:0]                     read_accepted;
   logic                                 commit_busy;
   logic                                 commit_request;
   logic                                 refused_busy;
@@ -532,6 +533,14 @@ module pb_top
   assign fr0_valid = reorder_fr_valid[0] & egress_reset_sync_n;
   assign fr1_valid = reorder_fr_valid[1] & egress_reset_sync_n;
 
+  // Register the read acceptance beside the read ports for the register block's idle flag
+  always_ff @(posedge clk) begin
+    if (!core_reset_n)
+      read_accepted <= '0;
+    else
+      read_accepted <= {rd1_valid & rd1_ready, rd0_valid & rd0_ready};
+  end
+
   // Run the hash commit
   pb_commit_control u_commit_control (
     .clk(clk),
@@ -612,7 +621,7 @@ module pb_top
     .pipeline_empty(pipeline_empty),
     .stored_empty(stored_empty),
     .accept(accept),
-    .read_accept({rd1_valid & rd1_ready, rd0_valid & rd0_ready}),
+    .read_accepted(read_accepted),
     .freed(reorder_fr_valid),
     .ecc_corrected(ecc_corrected),
     .ecc_uncorrectable(ecc_uncorrectable),
