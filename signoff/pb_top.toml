@@ -65,7 +65,7 @@ reason = "registers are word aligned, and no register holds write data bits 19 a
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "an outside pin, asserted asynchronously and released through the clk-domain synchronizers of the core, the forced outputs and the register block"
+reason = "an outside pin, asserted asynchronously and released through the clk-domain synchronizers of the core and the forced outputs"
 
 [[crossing]]
 scheme = "reset"
