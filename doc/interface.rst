@@ -305,15 +305,17 @@ Status and occupancy
 
 STATUS.idle is 1 when the slice holds no write or read anywhere between its
 ports (skid buffers, write credits not yet returned, collision FIFOs, read queues, pipelines,
-trackers, return buffers and egress buffers) and STORED is 0. It is the same
-condition that a commit waits for.
+trackers, return buffers and egress buffers) and STORED is 0.
 
 STATUS.commit busy is 1 from the commit strobe until the ports reopen. At the
 end of every commit exactly one of commit_done (applied), refused_busy (not
-idle in time) and singular (matrix not invertible) is set.
+drained in time, or STORED not 0) and singular (matrix not invertible) is set.
 
-STORED rises by one for every accepted write and falls by one for every freed
-address, with both lanes counted in the same cycle. It stops at 0 and at 2,048.
+STORED rises by one for every accepted write, at the edge after its
+acceptance, and falls by one for every freed address, at the edge after the
+one at which the queue manager takes it from ``frL_valid``. The writes and
+freed addresses of one edge, both lanes included, are netted before STORED
+stops at 0 or 2,048.
 It equals the number of stored cells only while every address is written once
 and read once per allocation, which is how the queue manager uses the slice.
 
@@ -362,23 +364,25 @@ Let c be the ``clk`` edge at which the strobe takes effect, which is before
 ``s_axi_bvalid`` rises. The slice then closes its write and read ports, so no
 write is accepted after edge c+1 and no read after edge c+2 until the commit
 ends. Transfers accepted before then are completed as usual, and egress keeps
-delivering. The slice then waits up to 256 ``clk`` cycles for the pipelines,
-FIFOs, return buffers and trackers to drain, which it takes as done after 8
-consecutive empty cycles. It then checks STORED and refuses the commit at once
-if a cell is still stored.
+delivering. The slice then waits for its pipelines, FIFOs, return buffers and
+trackers to drain. The drain is complete when the pipelines read empty (the
+condition of STATUS.idle without STORED) at 8 consecutive edges, the last no
+later than c+256. Otherwise the commit is refused. Once drained, the commit is
+refused at once if STORED is not 0.
 
 ====================================  =========================================
 Situation at the commit               Outcome
 ====================================  =========================================
-Idle within 256 cycles, M invertible  New M and k become active, commit_done set
-Idle within 256 cycles, M singular    Active mapping unchanged, singular set
-Not idle within 256 cycles            Active mapping unchanged, refused_busy set
-Drained with STORED not 0             Refused at once, refused_busy set
+Drained, STORED 0, M invertible       New M and k become active, commit_done set
+Drained, STORED 0, M singular         Active mapping unchanged, singular set
+Drained, STORED not 0                 Active mapping unchanged, refused_busy set
+Not drained by c+256                  Active mapping unchanged, refused_busy set
 Commit already in progress            Strobe ignored
 ====================================  =========================================
 
 The invertibility check takes 11 to 22 cycles and loading the read side takes
-11 more, so the ports reopen no later than 300 cycles after c.
+11 more, so the ports reopen no later than 300 cycles after c. The write and
+read ports reopen at the same edge.
 ACTIVE_ROW and ACTIVE_KEY change only when a commit is applied. A write to the
 shadow registers while commit busy is 1 may or may not be part of that commit.
 
@@ -423,7 +427,8 @@ same edge as the write or later)        write to a accepted after r
 Write after read (read accepted at an   Order free, the read returns the old or the new data
 earlier edge than the write)
 Read of an address never written        Data, tag and ``egL_err`` undefined, counters may
-since the last ``clk`` reset            count
+since the last ``clk`` reset or the     count
+last applied commit
 Both lanes read one address             Each lane returns the cell and frees the address, so
                                         it is freed twice and STORED falls by two
 Both heads in one return buffer         One head is read per cycle and the other waits one
@@ -435,9 +440,10 @@ One egress lane stopped                 That lane holds at most 48 of the 64 slo
                                         group's return buffer, so the other lane keeps its
                                         full rate. The stopped lane's ``rdL_ready`` drops
                                         once its pipeline is full
-Writes to a group out of credit         Reads of that group wait at dispatch until the
-                                        writes have left the top. Reads of other groups on
-                                        the same lane wait behind them
+Writes to a group out of credit         Reads of that group wait at dispatch while any
+                                        write to the group is held at the top, however
+                                        long new writes keep it so. Reads of other groups
+                                        on the same lane wait behind them
 Commit while busy, with stored cells    See `Address hash and commit`_
 or with a singular matrix
 ======================================  ====================================================
@@ -455,19 +461,24 @@ order in which it stores writes to its two banks, and the order between a read
 and the writes waiting for the read's bank, is free. Writes to one address are
 still stored in acceptance order, and the read-after-write rule above holds
 whatever the order. You see the order only as delay, which stays within the
-following bounds.
+following bounds in these situations.
 
 ====================================================  ======================================
 Situation                                             Bound
 ====================================================  ======================================
-A write to one bank, read right after it is          The cell shows on egress 16 cycles or
-accepted, while the other lane streams writes to      fewer after the read is accepted
-the other bank of the group
-Writes offered every second cycle to one bank while   Accepted 3 cycles or fewer apart
+A write to one bank, read accepted one to three       The cell shows on egress 16 cycles or
+edges after the write, while the other lane streams   fewer after the read is accepted
+writes to the other bank of the group
+Writes to one bank, each offered from the second      Accepted 3 cycles or fewer apart
+edge after the previous one was accepted, while
 both read lanes read that bank
 Writes offered on both lanes to one bank while both   Each lane accepts a write at least
 read lanes read that bank                             every 24 cycles
 ====================================================  ======================================
+
+A read of a bank has no bound while writes to that bank keep the group's
+collision FIFO at four or more entries, as one lane writing that bank every
+cycle does. Uniformly random traffic does not.
 
 Resets
 ------

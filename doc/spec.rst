@@ -457,12 +457,17 @@ identity with a zero key.
 
 A commit runs as follows:
 
-1. The strobe closes the write ports and raises ``rd_hold``.
-2. The top waits up to 256 cycles for idle. Idle means both skid buffers empty,
-   every group's credit counter back at ``FIFO_DEPTH``, every ``busy`` low and
-   STORED at 0. Because ``busy`` arrives from a register, the condition must
-   hold in two consecutive cycles.
-3. Without idle in time the commit is refused with refused_busy.
+1. The strobe, at edge c, closes the write ports and raises ``rd_hold``.
+2. The top waits for the slice to drain. The pipelines read empty when both
+   skid buffers and every spine register are empty, every ``busy`` is low as
+   registered at the top, and no accepted write or freed address is still on
+   its way into STORED. This is STATUS.idle without STORED. Because each
+   ``busy`` comes from a register, a cell can pass between two of them
+   unseen, so the drain is complete only when the pipelines read empty at 8
+   consecutive edges, the last no later than c+256.
+3. A slice that has not drained by c+256 refuses the commit with
+   refused_busy. Once drained, it refuses the commit at once with
+   refused_busy if STORED is not 0.
 4. A serial Gauss-Jordan elimination runs on a copy of the shadow rows. It
    handles one column in one or two cycles, so it takes 11 to 22 cycles. A
    column without a pivot ends it with singular.
