@@ -489,8 +489,8 @@ The ECC summary bits
 STATUS[5] ``ecc_corrected_seen`` and STATUS[6] ``ecc_uncorrectable_seen``
 (interface document, Registers and ECC counters) are ordinary registers of
 ``pb_top``'s register block from release 1.4 on. They are synthesized,
-scanned and stitched like every other functional flop, so only the eight
-reset synchronizer flops stand outside the chains. Release 1.3 added the
+scanned and stitched like every other functional flop, so only the reset
+synchronizer flops stand outside the chains. Release 1.3 added the
 same two bits as a metal-only change on release 1.2's routed top, with 34
 spare cells on M1 to M3. That change, its scripts and its picture stand in
 that release's commit, from which it is rebuilt (README, Releases).

@@ -305,11 +305,13 @@ Status and occupancy
 
 STATUS.idle is 1 when the slice holds no write or read anywhere between its
 ports (skid buffers, write credits not yet returned, collision FIFOs, read queues, pipelines,
-trackers, return buffers and egress buffers) and STORED is 0.
+trackers, return buffers and egress buffers) and STORED is 0. A write or a
+read counts from the edge after its acceptance.
 
-STATUS.commit busy is 1 from the commit strobe until the ports reopen. At the
-end of every commit exactly one of commit_done (applied), refused_busy (not
-drained in time, or STORED not 0) and singular (matrix not invertible) is set.
+STATUS.commit busy rises at the edge at which the commit strobe takes effect
+and falls one edge before the write and read ports reopen. At the edge at which
+it falls, exactly one of commit_done (applied), refused_busy (not drained in
+time, or STORED not 0) and singular (matrix not invertible) is set.
 
 STORED rises by one for every accepted write, at the edge after its
 acceptance, and falls by one for every freed address, at the edge after the
@@ -357,8 +359,8 @@ You change the mapping as follows:
 2. Make sure every stored cell has been read and its address freed, so that
    STORED is 0.
 3. Write 1 to CTRL.commit.
-4. Poll STATUS until commit busy is 0, then read commit_done, refused_busy and
-   singular, and clear the one that is set.
+4. Poll STATUS until commit busy is 0. The same value shows which of
+   commit_done, refused_busy and singular is set. Clear that bit.
 
 Let c be the ``clk`` edge at which the strobe takes effect, which is before
 ``s_axi_bvalid`` rises. The slice then closes its write and read ports, so no
@@ -383,8 +385,9 @@ Commit already in progress            Strobe ignored
 The invertibility check takes 11 to 22 cycles and loading the read side takes
 11 more, so the ports reopen no later than 300 cycles after c. The write and
 read ports reopen at the same edge.
-ACTIVE_ROW and ACTIVE_KEY change only when a commit is applied. A write to the
-shadow registers while commit busy is 1 may or may not be part of that commit.
+ACTIVE_ROW and ACTIVE_KEY change only when a commit is applied. HASH_ROW and
+HASH_KEY take writes while commit busy is 1 as well. Such a write lands in its
+register and may or may not be part of the running commit.
 
 Error injection
 ---------------
@@ -509,8 +512,10 @@ Effect on ports, registers and clocks
      - Unaffected
      - As for ``rst_n`` alone
    * - AXI ready and valid outputs
-     - Low at once. No handshake completes before the first ``axi_clk``
-       edge after r4, and an access offered at once completes by the second
+     - Readies low from the first ``axi_clk`` edge after ``rst_n`` falls and
+       high again from the first ``axi_clk`` edge after r4, so the first
+       handshake is at the second. ``s_axi_bvalid`` and ``s_axi_rvalid``
+       unaffected
      - Low at once, first handshake at a3
      - Low at once, first handshake at a3 (r8 at the earliest)
    * - Registers
@@ -587,10 +592,9 @@ The lengths follow from what each reset must clear.
 * The AXI flops have no distribution stages and are reset at every ``axi_clk``
   edge while the AXI synchronizer is asserted. With ``axi_rst_n`` low at two
   edges, ``s_axi_bvalid`` and ``s_axi_rvalid`` are cleared before the
-  synchronizer releases, and the ``clk`` domain, which ignores AXI-side strobes
-  while the AXI reset is asserted, has seen it for at least one edge. Any pulse
-  of three periods covers two edges with room for the synchronizer's recovery
-  and removal windows.
+  synchronizer releases, and so are the write and read requests that the
+  ``clk`` domain acts on. Any pulse of three periods covers two edges with
+  room for the synchronizer's recovery and removal windows.
 * A joint reset stops ``axi_clk``, so its length cannot be counted in
   ``axi_clk`` edges. Instead the AXI synchronizer cannot release before
   ``axi_clk`` has run for two edges, which it does only after the ``clk``
@@ -605,17 +609,20 @@ notice.
 Accesses that meet a reset
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-When ``rst_n`` falls during an AXI access, the AXI slave keeps its state but
-its ready and valid outputs are held low until the register block has left
-reset. The access then completes with OKAY. A write that reached the registers
-while they were in reset is lost, and a read whose value was sampled during the
-reset returns 0. Note that a ``s_axi_bvalid`` or ``s_axi_rvalid`` that was
-already high when ``rst_n`` fell is taken low and raised again with the same
-response, which an AXI master must tolerate.
+When ``rst_n`` falls during an AXI access, the AXI slave keeps its state. Its
+readies close at the first ``axi_clk`` edge after ``rst_n`` falls, and a
+handshake at that edge completes for the master and the slave alike.
+``s_axi_bvalid`` and ``s_axi_rvalid`` do not depend on ``rst_n``. A response
+already shown stays, with ``s_axi_rdata`` unchanged, until its handshake, and a
+response owed for an access accepted before the readies closed is given during
+the reset. Every such access completes with OKAY. A write that reaches the
+registers while they are in reset is lost, and a read whose value is sampled
+during the reset returns 0.
 
-When ``axi_rst_n`` falls, an access whose address and data handshakes have both
-completed may or may not reach its register, and its response is not given. A
-half-accepted write is dropped. Nothing in the ``clk`` domain is reset.
+When ``axi_rst_n`` falls, a write whose address and data handshakes have both
+completed acts whole in the ``clk`` domain, whatever register it writes, but a
+response that has not been taken is lost. A half-accepted write is dropped.
+Nothing in the ``clk`` domain is reset.
 
 A write lane or read lane transfer offered in the cycle after r5 is accepted at
 r6, and an AXI access offered at once after a2 completes its handshakes at a3.

@@ -460,21 +460,26 @@ A commit runs as follows:
 1. The strobe, at edge c, closes the write ports and raises ``rd_hold``.
 2. The top waits for the slice to drain. The pipelines read empty when both
    skid buffers and every spine register are empty, every ``busy`` is low as
-   registered at the top, and no accepted write or freed address is still on
-   its way into STORED. This is STATUS.idle without STORED. Because each
-   ``busy`` comes from a register, a cell can pass between two of them
-   unseen, so the drain is complete only when the pipelines read empty at 8
-   consecutive edges, the last no later than c+256.
+   registered at the top, no accepted write or freed address is still on its
+   way into STORED, and no read accepted at the ports is still on its way
+   into B's ``busy`` as registered at the top. This is STATUS.idle without
+   STORED. Because each ``busy`` comes from a register, a cell can pass
+   between two of them unseen, so the drain is complete only when the
+   pipelines read empty at 8 consecutive edges, the last no later than c+256.
 3. A slice that has not drained by c+256 refuses the commit with
    refused_busy. Once drained, it refuses the commit at once with
    refused_busy if STORED is not 0.
-4. A serial Gauss-Jordan elimination runs on a copy of the shadow rows. It
+4. At the edge at which the drain completes, the shadow rows and key are
+   copied. A serial Gauss-Jordan elimination runs on the copy of the rows. It
    handles one column in one or two cycles, so it takes 11 to 22 cycles. A
-   column without a pivot ends it with singular.
-5. If M is invertible, the active M and k are replaced and sent to B over
-   ``hash_load``, ``hash_row`` and ``hash_key`` in 11 cycles, row 0 first, and
-   commit_done is set.
-6. The ports reopen.
+   column without a pivot ends it with singular. HASH_ROW and HASH_KEY take
+   writes throughout, and the copy keeps them out of a running check.
+5. If M is invertible, the copied M and k become active and are sent to B
+   over ``hash_load``, ``hash_row`` and ``hash_key`` in 11 cycles, row 0
+   first, and the commit ends with commit_done.
+6. The commit ends at one edge. Commit busy falls, the hold on the write
+   ports and ``rd_hold`` are released, and the outcome bit (refused_busy,
+   singular or commit_done) is set. The readies rise at the next edge.
 
 The window of 256 cycles covers draining two full trackers (128 cells) through
 one return buffer at one cell per cycle, with the read latency to spare.
@@ -537,20 +542,23 @@ registered readies and valids are cleared by the distributed reset, which
 arrives two edges later, and the minimum reset length in the interface is set
 so that they are low before the gates open.
 
-The AXI ready and valid outputs are held low from the assertion of either
-reset until both the AXI synchronizer and the register block's distributed
-reset have released. The release from the distributed reset is registered on
-``axi_clk`` before it reaches the gates. A ``clk`` register that changes at an
-edge between two ``axi_clk`` edges would otherwise have 179 ps to reach an
-output that must be valid 710 ps before the next ``axi_clk`` edge.
+The AXI synchronizer output holds every AXI ready and valid output low at
+once. The ``clk`` domain's reset closes only the readies, through a register
+on ``axi_clk`` that samples the ``clk`` synchronizer output and the register
+block's distributed reset. The readies therefore close at the first
+``axi_clk`` edge after ``rst_n`` falls, where the master and the slave see the
+same handshakes, and open at the first ``axi_clk`` edge after the register
+block has left reset. Taken from the ``clk`` side directly, the close would
+fall anywhere in the cycle, and a ``clk`` register that changes at the edge
+between two ``axi_clk`` edges would have 179 ps to reach an output that must
+be valid 710 ps before the next ``axi_clk`` edge. ``s_axi_bvalid`` and
+``s_axi_rvalid`` are not gated by the ``clk`` reset, so a response already
+offered is held until it is taken.
 
-The path from the ``clk`` synchronizer output to the AXI outputs carries a
-timing exception. It can change those outputs only as it asserts, which is
-asynchronous, because at its release the distributed reset still holds them
-low for two more edges.
-
-The ``clk`` domain ignores AXI-side strobes while the AXI reset, as registered
-on ``axi_clk``, is asserted.
+The ``clk`` domain acts on the AXI slave's write and read requests as they
+stand, without a qualifier from the AXI reset. The requests come from
+``axi_clk`` registers, which the AXI reset clears at its next ``axi_clk``
+edge, so a write whose handshakes have both completed acts whole.
 
 Note that the toggle register sees the second reset's assertion
 asynchronously. A short ``axi_clk`` pulse can therefore occur as a joint reset
