@@ -555,6 +555,12 @@ be valid 710 ps before the next ``axi_clk`` edge. ``s_axi_bvalid`` and
 ``s_axi_rvalid`` are not gated by the ``clk`` reset, so a response already
 offered is held until it is taken.
 
+Note that this register samples an asynchronously asserted signal without a
+second stage. It has about 1 ns, the ``axi_clk`` period less the output
+budget, to settle before the master samples the readies. A second stage would
+close the port one ``axi_clk`` edge later, after the register block is already
+in reset.
+
 The ``clk`` domain acts on the AXI slave's write and read requests as they
 stand, without a qualifier from the AXI reset. The requests come from
 ``axi_clk`` registers, which the AXI reset clears at its next ``axi_clk``
