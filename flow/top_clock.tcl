@@ -126,7 +126,7 @@ proc aim_delay {load_pin prefix measure target location update} {
 # whose arrival misses the target least. Only the cells change, so the
 # wires stay valid, and an empty update script serves on extracted wires.
 proc size_return {measure target update} {
-  global leaf_buffers feed_buffer
+  global return_buffers
   set db [ord::get_db]
   set repeaters [lsort -decreasing [lmap inst [[ord::get_db_block] getInsts] {
     expr {[string match register_clock_return* [$inst getName]] ? [$inst getName] : [continue]}
@@ -134,7 +134,7 @@ proc size_return {measure target update} {
   foreach name $repeaters {
     set repeater [[ord::get_db_block] findInst $name]
     set best {}
-    foreach master [concat $leaf_buffers $feed_buffer] {
+    foreach master $return_buffers {
       $repeater swapMaster [$db findMaster $master]
       uplevel #0 $update
       set miss [expr {abs([uplevel #0 $measure] - $target)}]

@@ -26,22 +26,32 @@ restate_output_budgets slow fast
 # estimated wires, and on the routed wires those pads read up to 30 ps
 # more hold than needed, which the read requests pay for in setup. The
 # pads on each input's chain of buffers are taken out here and hold is
-# repaired again below on the extracted wires. The cells that the repairs
-# change are routed in a second, incremental pass.
+# repaired again below on the extracted wires. The read requests' chains
+# are followed through every branch, because rd0_valid and rd1_valid also
+# feed the top's read-acceptance flags, and a pad left beyond the branch
+# would stay in the worst setup path. The cells that the repairs change
+# are routed in a second, incremental pass.
 global_route -start_incremental
 set block [ord::get_db_block]
+set read_request_names [lmap port [get_ports {rd0_valid rd0_addr* rd1_valid rd1_addr*}] {get_full_name $port}]
 set pads {}
 foreach port [all_inputs -no_clocks] {
-  set net [$block findNet [get_full_name $port]]
-  while {$net ne "NULL"} {
+  set name [get_full_name $port]
+  set branches [expr {$name in $read_request_names}]
+  set nets [list [$block findNet $name]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
     set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    if {[llength $loads] != 1} break
-    set inst [[lindex $loads 0] getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} break
-    if {[string match ${hold_buffer_prefix}* [$inst getName]]} {
-      lappend pads [$inst getName]
+    if {[llength $loads] != 1 && !$branches} continue
+    foreach load $loads {
+      set inst [$load getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      if {[string match ${hold_buffer_prefix}* [$inst getName]]} {
+        lappend pads [$inst getName]
+      }
+      lappend nets [[$inst findITerm Y] getNet]
     }
-    set net [[$inst findITerm Y] getNet]
   }
 }
 puts "route repair: [llength $pads] hold buffers taken off the inputs"
@@ -57,6 +67,14 @@ if {[llength $pads]} {
 # +45.8 ps.
 repair_timing -setup -setup_margin 55
 
+# Repair hold but on the read requests
+# The read requests are left to the SLVT pad below, by a late early
+# budget in this pass alone. This pass would pad them with RVT buffers,
+# which cost about twice the setup at the slow corner for the same hold:
+# with rd0_valid and rd1_valid also feeding the read-acceptance flags, it
+# padded rd1_valid with one and left it 13 ps under release 1.4's setup.
+set read_requests [get_ports {rd0_valid rd0_addr* rd1_valid rd1_addr*}]
+set_input_delay {*}[at_mean_arrival clk] -min 100 $read_requests
 repair_timing -hold -hold_margin $hold_margin
 
 # Pad the read requests for hold
@@ -69,7 +87,6 @@ repair_timing -hold -hold_margin $hold_margin
 # corner, where it carries the top's worst path. rd0_valid and rd1_valid also
 # carry the worst setup, so the pad is made of SLVT buffers, whose delay
 # grows least from the fast to the slow corner.
-set read_requests [get_ports {rd0_valid rd0_addr* rd1_valid rd1_addr*}]
 set slower_buffers [get_lib_cells {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L HB*_ASAP7_75t_R HB*_ASAP7_75t_L}]
 set_input_delay {*}[at_mean_arrival clk] -min -8 $read_requests
 set_dont_use $slower_buffers

@@ -16,6 +16,13 @@ set feed_buffer BUFx16f_ASAP7_75t_L
 set feed_spacing 90.0
 set leaf_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
+# Return repeaters take the two largest sizes only. The smaller ones slow
+# most from the fast to the slow corner, and with them the top's registers
+# stood 34 ps further behind pb_reorder's at the slow corner than at the
+# fast one. The read requests are padded for hold at the fast corner and
+# paid that spread in setup at the slow one, 13 ps under release 1.4.
+set return_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+
 # Delay buffers are SLVT, whose delay grows least from the fast to the
 # slow corner, so that a balance aimed over both corners is nearest at
 # each of them.
