@@ -9,7 +9,6 @@ module pb_register_block
   input  logic                           clk,
   input  logic                           reset_n,
   input  logic                           axi_phase,
-  input  logic                           axi_running,
   input  logic                           write_request,
   input  logic [5:0]                     write_word,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -34,6 +33,7 @@ module pb_register_block
   output logic                           pipeline_empty,
   output logic                           stored_empty,
   input  logic [LANES-1:0]               accept,
+  input  logic [LANES-1:0]               read_accept,
   input  logic [LANES-1:0]               freed,
   input  logic [GROUPS-1:0]              ecc_corrected,
   input  logic [GROUPS-1:0]              ecc_uncorrectable,
@@ -87,14 +87,18 @@ module pb_register_block
   logic [GROUPS-1:0]                   group_busy_q;
   logic                                reorder_busy_q;
   logic [LANES-1:0]                    accepted_q;
+  logic [LANES-1:0]                    read_accepted_q;
+  logic [LANES-1:0]                    read_entering_q;
   logic [LANES-1:0]                    freed_q;
   logic [STORED_W-1:0]                 stored;
   logic [STORED_W:0]                   stored_raised;
   logic [1:0]                          stored_lowered;
 
   // Act on the first clk edge of an AXI cycle only, because the AXI registers hold a request for two clk edges.
-  assign register_write = write_request & ~axi_phase & axi_running;
-  assign register_read = read_request & ~axi_phase & axi_running;
+  // The requests come from AXI registers, which the AXI reset clears at its next AXI edge, so they need no other
+  // qualifier and a write acts whole.
+  assign register_write = write_request & ~axi_phase;
+  assign register_read = read_request & ~axi_phase;
 
   // Widen the strobes over the mapping bits
   assign byte_mask = {{3{write_strobe[1]}}, {8{write_strobe[0]}}};
@@ -111,14 +115,14 @@ module pb_register_block
       clear_counters <= register_write & (write_word == CTRL_WORD) & write_strobe[0] & write_data[1];
   end
 
-  // Write the shadow mapping while no commit runs
+  // Write the shadow mapping. A commit checks and applies its own copy, taken as its check starts.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       for (int i = 0; i < ADDR_W; i++) begin
         shadow_matrix[i] <= ADDR_W'(1) << i;
       end
       shadow_key <= '0;
-    end else if (register_write && !commit_busy) begin
+    end else if (register_write) begin
       for (int i = 0; i < ADDR_W; i++) begin
         if (write_word == HASH_ROW_WORD + 6'(i))
           shadow_matrix[i] <= (shadow_matrix[i] & ~byte_mask) | (write_data[ADDR_W-1:0] & byte_mask);
@@ -250,12 +254,24 @@ module pb_register_block
       stored <= STORED_W'(stored_raised - (STORED_W + 1)'(stored_lowered));
   end
 
-  // Judge idle for the commit
+  // Follow each accepted read until the read-reorder partition's busy, registered there and here, includes it
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      read_accepted_q <= '0;
+      read_entering_q <= '0;
+    end else begin
+      read_accepted_q <= read_accept;
+      read_entering_q <= read_accepted_q;
+    end
+  end
+
+  // Judge idle for the commit and for STATUS. A write or a read counts from the edge after its acceptance.
   always_ff @(posedge clk) begin
     if (!reset_n)
       pipeline_empty <= 1'b0;
     else
-      pipeline_empty <= ~write_path_busy & ~|group_busy_q & ~reorder_busy_q & ~|accepted_q & ~|freed_q;
+      pipeline_empty <= ~write_path_busy & ~|group_busy_q & ~reorder_busy_q & ~|accepted_q & ~|freed_q
+                      & ~|read_accepted_q & ~|read_entering_q;
   end
 
   assign stored_empty = stored == '0;
