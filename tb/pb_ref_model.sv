@@ -195,6 +195,59 @@ package pb_ref_model;
     endfunction
   endclass
 
+  // Shadow mapping history
+
+  typedef struct {
+    matrix_t rows;
+    address_t key;
+    longint from_cycle;
+  } mapping_t;
+
+  // Keep every matrix and key that the shadow registers held, from the edge at which each took effect
+  // A commit checks and applies one of them, taken whole as its check starts, so the active mapping after the commit
+  // must be one that was held at some edge between the strobe and the commit's end.
+  class shadow_history;
+    mapping_t held [$];
+
+    function void start(matrix_t rows, address_t key, longint cycle);
+      mapping_t mapping;
+      held.delete();
+      mapping.rows = rows;
+      mapping.key = key;
+      mapping.from_cycle = cycle;
+      held.push_back(mapping);
+    endfunction
+
+    function void write_row(int index, address_t row, longint cycle);
+      mapping_t mapping;
+      mapping = held[$];
+      mapping.rows[index] = row;
+      mapping.from_cycle = cycle;
+      held.push_back(mapping);
+    endfunction
+
+    function void write_key(address_t key, longint cycle);
+      mapping_t mapping;
+      mapping = held[$];
+      mapping.key = key;
+      mapping.from_cycle = cycle;
+      held.push_back(mapping);
+    endfunction
+
+    // Tell whether a mapping was held at some edge from first_cycle to last_cycle
+    function bit held_between(matrix_t rows, address_t key, longint first_cycle, longint last_cycle);
+      foreach (held[i]) begin
+        longint until_cycle;
+        until_cycle = (i + 1 < held.size()) ? held[i + 1].from_cycle - 1 : last_cycle;
+        if (held[i].rows == rows && held[i].key == key && held[i].from_cycle <= last_cycle
+            && until_cycle >= first_cycle) begin
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+  endclass
+
   // Cell versions and requests
 
   typedef struct {
