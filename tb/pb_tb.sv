@@ -171,6 +171,7 @@ module pb_tb;
 
   // Bench state
   reference_model model;
+  shadow_history shadow_held;
   random_source rng;
   address_pool free_pool;
   address_pool full_pool;
@@ -234,6 +235,16 @@ module pb_tb;
   bit axi_read_open;
   bit axi_abort;
   bit axi_hold_bready;
+  bit axi_hold_rready;
+
+  // AXI port closure and output timing
+  bit phase_before_edge;
+  bit axi_port_closed;
+  int clk_release_edges;
+  realtime last_clk_rise;
+  realtime last_axi_rise;
+  realtime last_axi_reset_fall;
+  realtime axi_output_changes [$];
 
   // Throughput and latency bookkeeping
   bit measuring;
@@ -448,12 +459,58 @@ module pb_tb;
     if (line != "") $display("trace %0d%s", cycle, line);
   endfunction
 
+  // Follow the clk reset at each clk edge, and the port closure that each axi_clk edge registers
+  // Edges are counted as r1, r2 and so on from the release. The port samples the clk reset at every axi_clk edge,
+  // and the logic behind it is reset through r4.
+  always @(negedge clk) begin : phase_sampler
+    phase_before_edge = axi_phase === 1'b1;
+  end
+
+  always @(posedge clk) begin : closure_tracker
+    last_clk_rise = $realtime;
+    if (rst_n !== 1'b1) begin
+      clk_release_edges = 0;
+    end
+    else if (clk_release_edges < 1000) begin
+      clk_release_edges++;
+    end
+    if (phase_before_edge) begin
+      last_axi_rise = $realtime;
+      axi_port_closed = rst_n !== 1'b1 || (clk_release_edges >= 1 && clk_release_edges <= 4);
+    end
+  end
+
+  always @(negedge axi_rst_n) begin : axi_reset_watch
+    last_axi_reset_fall = $realtime;
+  end
+
+  // Note every change of an AXI output, to be judged at the next falling clk edge
+  // A master samples the port at rising axi_clk edges only, so an output may change only with such an edge or as
+  // axi_rst_n falls. The bench never moves a pin at a rising clk edge, so equal times are exact.
+  always @(awready, wready, bvalid, bresp, arready, rvalid, rdata, rresp) begin : axi_output_watch
+    axi_output_changes.push_back($realtime);
+  end
+
+  always @(negedge clk) begin : axi_output_timing
+    if (checks_on) begin
+      foreach (axi_output_changes[i]) begin
+        realtime moment;
+        moment = axi_output_changes[i];
+        if (moment != last_axi_rise && moment != last_axi_reset_fall) begin
+          fail($sformatf("AXI output changed at %0.3f ns, neither at a rising axi_clk edge (last at %0.3f ns) nor as axi_rst_n fell",
+                         moment, last_axi_rise));
+        end
+      end
+    end
+    axi_output_changes.delete();
+  end
+
   // Pin rules that hold in every cycle
   function automatic void check_pins();
     bit clk_reset;
-    bit any_reset;
+    bit axi_reset;
     clk_reset = rst_n !== 1'b1;
-    any_reset = clk_reset || axi_rst_n !== 1'b1;
+    axi_reset = axi_rst_n !== 1'b1;
 
     if (clk_reset) begin
       for (int lane = 0; lane < 2; lane++) begin
@@ -495,16 +552,24 @@ module pb_tb;
       eg_held_err[lane] = eg_err[lane];
     end
 
-    if (any_reset) begin
-      if (awready !== 1'b0) fail($sformatf("s_axi_awready is %b in reset", awready));
-      if (wready !== 1'b0) fail($sformatf("s_axi_wready is %b in reset", wready));
-      if (arready !== 1'b0) fail($sformatf("s_axi_arready is %b in reset", arready));
-      if (bvalid !== 1'b0) fail($sformatf("s_axi_bvalid is %b in reset", bvalid));
-      if (rvalid !== 1'b0) fail($sformatf("s_axi_rvalid is %b in reset", rvalid));
+    // Force every AXI handshake low in the AXI reset, and only the readies in the clk reset
+    // The clk reset closes the readies at the first axi_clk edge after rst_n falls and keeps them closed through r4,
+    // while a response already offered stays until its handshake.
+    if (axi_reset) begin
+      if (awready !== 1'b0) fail($sformatf("s_axi_awready is %b in the AXI reset", awready));
+      if (wready !== 1'b0) fail($sformatf("s_axi_wready is %b in the AXI reset", wready));
+      if (arready !== 1'b0) fail($sformatf("s_axi_arready is %b in the AXI reset", arready));
+      if (bvalid !== 1'b0) fail($sformatf("s_axi_bvalid is %b in the AXI reset", bvalid));
+      if (rvalid !== 1'b0) fail($sformatf("s_axi_rvalid is %b in the AXI reset", rvalid));
       b_stalled = 0;
       r_stalled = 0;
     end
-    else if (axi_edge) begin
+    else begin
+      if (axi_port_closed && (awready !== 1'b0 || wready !== 1'b0 || arready !== 1'b0)) begin
+        fail($sformatf("AXI readies %b%b%b after an axi_clk edge inside the clk reset", awready, wready, arready));
+      end
+    end
+    if (!axi_reset && axi_edge) begin
       if (bvalid === 1'b1 && !axi_write_open) fail("write response with no write outstanding");
       if (rvalid === 1'b1 && !axi_read_open) fail("read response with no read outstanding");
       if (b_stalled && bvalid !== 1'b1) fail("s_axi_bvalid dropped before s_axi_bready");
@@ -903,7 +968,7 @@ module pb_tb;
     axi_abort = 0;
     arvalid = 1;
     araddr = address;
-    rready = 1;
+    rready = !axi_hold_rready;
     axi_read_open = 1;
     ar_cycle = -1;
     waited = 0;
@@ -923,6 +988,7 @@ module pb_tb;
         return;
       end
       if (axi_edge) begin
+        rready = !axi_hold_rready;
         if (ar_fire) begin
           arvalid = 0;
           ar_cycle = cycle;
@@ -1089,6 +1155,9 @@ module pb_tb;
     do begin
       reg_read(REG_STATUS, status);
       polls++;
+      if (!status[STATUS_BUSY] && status[4:2] == 3'b000) begin
+        fail($sformatf("STATUS %h after a commit strobe, commit busy 0 with no outcome bit", status));
+      end
     end while ((status[STATUS_BUSY] || status[4:2] == 3'b000) && polls < 300);
     closure_mark_seen = closure_mark;
     closure_mark = 0;
@@ -1214,6 +1283,13 @@ module pb_tb;
     axi_read_open = 0;
     axi_abort = 0;
     axi_hold_bready = 0;
+    axi_hold_rready = 0;
+    axi_port_closed = 0;
+    clk_release_edges = 1000;
+    last_clk_rise = 0;
+    last_axi_rise = -1;
+    last_axi_reset_fall = -1;
+    axi_output_changes.delete();
     axi_edge = 0;
     previous_phase = 0;
     last_axi_edge = 0;
@@ -1308,6 +1384,7 @@ module pb_tb;
     trace = $test$plusargs("trace");
     clear_bench_state();
     model = new();
+    shadow_held = new();
     rng = new(longint'(seed) * 1000 + longint'(test_name.len()));
     free_pool = new();
     full_pool = new();
@@ -2322,6 +2399,99 @@ module pb_tb;
     step(30);
   endtask
 
+  // Drop rst_n at one of eight points across an AXI period while handshakes are offered
+  // Even trials offer AW, W and AR, odd trials B and R with their readies high. The AXI tasks wait for a response to
+  // every handshake that the bench saw, so a handshake seen by one side only hangs them.
+  task automatic clk_reset_under_handshakes(int trial);
+    logic [31:0] key;
+    logic [31:0] row;
+    logic [31:0] value;
+    int index;
+    bit responses;
+    bit write_done;
+    bit read_done;
+    longint closing_edge;
+    longint accepted;
+    key = 32'(rng.below(1 << ADDR_W) | 1);
+    index = trial % ADDR_W;
+    responses = trial % 2 == 1;
+    axi_hold_bready = responses;
+    axi_hold_rready = responses;
+    fork
+      axi_write(REG_HASH_KEY, key, 4'hF, write_done);
+      axi_read(REG_HASH_ROW + 8'(4 * index), row, read_done);
+      begin
+        if (responses) begin
+          while (!(bvalid === 1'b1 && rvalid === 1'b1)) step();
+        end
+        axi_align();
+        if (responses) begin
+          axi_hold_bready = 0;
+          axi_hold_rready = 0;
+          bready = 1;
+          rready = 1;
+        end
+        closing_edge = axi_edge_after(cycle);
+        #(period_ns * (0.05 + 0.21 * (trial / 2)));
+        assert_clk_reset();
+        step(RESET_CLK_CYCLES);
+        rst_n = 1;
+        watch_clk_release(0, 0);
+      end
+    join
+    axi_hold_bready = 0;
+    axi_hold_rready = 0;
+    if (!write_done || !read_done) fail("AXI access offered as rst_n fell did not complete");
+
+    // Check what each access did
+    accepted = aw_cycle > w_cycle ? aw_cycle : w_cycle;
+    if (responses && row != 32'(1) << index) fail($sformatf("HASH_ROW%0d read %h, expected %h", index, row, 32'(1) << index));
+    if (!responses && row != 32'(1) << index && row != 0) fail($sformatf("HASH_ROW%0d read %h across rst_n", index, row));
+    reg_read(REG_HASH_KEY, value);
+    if (value != key && value != 0) fail($sformatf("HASH_KEY reads %h after rst_n, expected %h or 0", value, key));
+    if (!responses && accepted > closing_edge && value != key) begin
+      fail($sformatf("HASH_KEY reads %h, write of %h accepted after the port reopened was lost", value, key));
+    end
+    reg_write(REG_HASH_KEY, 0);
+  endtask
+
+  // Hold a write response and a read response, then drop rst_n alone at a point of either clk cycle
+  task automatic responses_held_across_clk_reset(int trial);
+    logic [31:0] row;
+    logic [31:0] held_data;
+    int index;
+    bit write_done;
+    bit read_done;
+    index = (trial + 3) % ADDR_W;
+    axi_hold_bready = 1;
+    axi_hold_rready = 1;
+    fork
+      axi_write(REG_HASH_KEY, 32'h2AA, 4'hF, write_done);
+      axi_read(REG_HASH_ROW + 8'(4 * index), row, read_done);
+      begin
+        while (!(bvalid === 1'b1 && rvalid === 1'b1)) step();
+        step(trial % 2);
+        held_data = rdata;
+        #(period_ns * (0.03 + 0.1 * trial));
+        assert_clk_reset();
+        step(RESET_CLK_CYCLES);
+        rst_n = 1;
+        for (int count = 1; count <= 8; count++) begin
+          step();
+          if (bvalid !== 1'b1 || rvalid !== 1'b1 || rdata !== held_data) begin
+            fail($sformatf("held responses at r%0d: s_axi_bvalid %b, s_axi_rvalid %b, s_axi_rdata %h, expected 1, 1, %h",
+                           count, bvalid, rvalid, rdata, held_data));
+          end
+        end
+        axi_hold_bready = 0;
+        axi_hold_rready = 0;
+      end
+    join
+    if (!write_done || !read_done) fail("AXI access held across rst_n did not complete");
+    if (row != 32'(1) << index) fail($sformatf("HASH_ROW%0d read %h across rst_n, expected %h", index, row, 32'(1) << index));
+    reg_expect(REG_HASH_KEY, 0);
+  endtask
+
   // Reset of the clk domain alone
 
   task automatic test_reset_clk();
@@ -2332,6 +2502,7 @@ module pb_tb;
       logic [31:0] key;
       bit done;
       longint fall;
+      longint closing_edge;
       longint first_edge;
       longint accepted;
       key = 32'(rng.below(1 << ADDR_W) | 1);
@@ -2344,6 +2515,7 @@ module pb_tb;
         begin
           step(offset);
           fall = cycle;
+          closing_edge = axi_edge_after(fall);
           assert_clk_reset();
           step(RESET_CLK_CYCLES);
           first_cycle_access(offset % 2);
@@ -2354,12 +2526,12 @@ module pb_tb;
       join
       if (!done) fail("AXI write open across rst_n did not complete");
       accepted = aw_cycle > w_cycle ? aw_cycle : w_cycle;
-      if (accepted > fall && accepted < first_edge) begin
+      if (accepted > closing_edge && accepted < first_edge) begin
         fail($sformatf("AXI write handshake %0d cycles before the first axi_clk edge after r4", first_edge - accepted));
       end
       reg_read(REG_HASH_KEY, value);
-      if (accepted > fall && value != key) begin
-        fail($sformatf("HASH_KEY reads %h, write of %h accepted after rst_n fell was lost", value, key));
+      if (accepted > closing_edge && value != key) begin
+        fail($sformatf("HASH_KEY reads %h, write of %h accepted after the port reopened was lost", value, key));
       end
       if (value != key && value != 0) fail($sformatf("HASH_KEY reads %h after rst_n, expected %h or 0", value, key));
       reg_write(REG_HASH_KEY, key ^ 32'h7FF);
@@ -2438,6 +2610,16 @@ module pb_tb;
       wait_quiet();
     end
 
+    $display("reset_clk: rst_n at eight points of an AXI period while every channel offers a handshake");
+    for (int trial = 0; trial < 16; trial++) begin
+      clk_reset_under_handshakes(trial);
+    end
+
+    $display("reset_clk: rst_n at eight points of an AXI period with both responses held");
+    for (int trial = 0; trial < 8; trial++) begin
+      responses_held_across_clk_reset(trial);
+    end
+
     $display("reset_clk: commit in progress abandoned");
     hold_cell_at_egress();
     load_shadow(rng.invertible_matrix(), 11'h5);
@@ -2450,6 +2632,42 @@ module pb_tb;
     check_active_mapping();
     step(300);
     reg_expect(REG_STATUS, 32'h1, 32'h1F);
+  endtask
+
+  // Complete both handshakes of a write, then drop axi_rst_n at a point of the clk cycle in which the write acts
+  // The write acts at the first clk edge after the axi_clk edge of its last handshake.
+  task automatic axi_reset_as_write_acts(logic [7:0] address, logic [31:0] value, int point);
+    bit address_done;
+    bit data_done;
+    int waited;
+    axi_align();
+    awvalid = 1;
+    awaddr = address;
+    wvalid = 1;
+    wdata = value;
+    wstrb = 4'hF;
+    bready = 1;
+    axi_write_open = 1;
+    address_done = 0;
+    data_done = 0;
+    waited = 0;
+    while (!(address_done && data_done) && waited < 400) begin
+      step();
+      waited++;
+      if (axi_edge && aw_fire) begin
+        awvalid = 0;
+        address_done = 1;
+      end
+      if (axi_edge && w_fire) begin
+        wvalid = 0;
+        data_done = 1;
+      end
+    end
+    if (waited >= 400) fail($sformatf("AXI write to %h not accepted", address));
+    #(period_ns * (0.02 + 0.1 * point));
+    assert_axi_reset();
+    step(2 * RESET_AXI_CYCLES);
+    void'(release_axi_reset());
   endtask
 
   // Reset of the AXI domain alone
@@ -2523,6 +2741,58 @@ module pb_tb;
     stop_traffic();
     wait_quiet();
     drain_stored();
+
+    $display("reset_axi: axi_rst_n inside the clk cycle in which a completed write acts");
+    reg_write(REG_STATUS, 32'h1C);
+    for (int point = 0; point < 8; point++) begin
+      logic [7:0] target;
+      logic [31:0] written;
+      target = point % 2 == 0 ? REG_HASH_KEY : REG_HASH_ROW + 8'(4 * point);
+      written = 32'(rng.below(1 << ADDR_W));
+      axi_reset_as_write_acts(target, written, point);
+      reg_expect(target, written);
+    end
+    load_shadow(identity_matrix(), '0);
+    for (int trial = 0; trial < 2; trial++) begin
+      address_t address;
+      logic [31:0] word;
+      int group;
+      int baseline;
+      group = rng.below(GROUPS);
+      word = inject_word(group, 20 + trial, 90 + trial, 1, 1);
+      axi_reset_as_write_acts(REG_INJECT, word, 7 - 4 * trial);
+      reg_expect(REG_INJECT, word);
+      address = address_in_group(group);
+      suspect_group = group;
+      suspect_kind = INJECT_DOUBLE;
+      queue_write(trial, address);
+      wait_quiet();
+      suspect_group = -1;
+      expect_disarmed();
+      baseline = model.uncorrectable_seen[group];
+      queue_read(trial ^ 1, address);
+      wait_quiet();
+      if (model.uncorrectable_seen[group] != baseline + 1) begin
+        fail($sformatf("INJECT written as axi_rst_n fell did not corrupt the next write to group %0d", group));
+      end
+      expected_uncorrectable[group]++;
+    end
+    for (int trial = 0; trial < 2; trial++) begin
+      matrix_t rows;
+      address_t mapping_key;
+      commit_t outcome;
+      rows = rng.invertible_matrix();
+      mapping_key = address_t'(rng.next());
+      load_shadow(rows, mapping_key);
+      axi_reset_as_write_acts(REG_CTRL, 32'h1, 6 + trial);
+      finish_commit(rows, mapping_key, outcome);
+      if (outcome != COMMIT_DONE) fail($sformatf("commit written as axi_rst_n fell ended as %s", outcome.name()));
+      background_traffic(80, 80, 100);
+      step(100);
+      stop_traffic();
+      wait_quiet();
+      drain_stored();
+    end
 
     $display("reset_axi: commit in progress continues");
     hold_cell_at_egress();
@@ -2810,6 +3080,49 @@ module pb_tb;
 
     $display("registers: STATUS.idle stays low while a group drains writes after extra frees");
     idle_during_group_drain();
+
+    $display("registers: STATUS.idle low from the second edge after a read is accepted, STORED at 0");
+    idle_after_read_accepted();
+  endtask
+
+  // Sweep the acceptance of a read against the edge at which a STATUS read samples
+  // The register read samples at the first clk edge after its AR handshake. A read accepted at edge t holds idle low
+  // from t+2 on, and its cell cannot leave before the plain latency. The cell was written and freed once, so a
+  // second read frees it again and STORED stays 0.
+  task automatic idle_after_read_accepted();
+    address_t address;
+    bit seen [int];
+    address = address_in_group(rng.below(GROUPS));
+    queue_write(0, address);
+    wait_quiet();
+    queue_read(1, address);
+    wait_quiet();
+    reg_expect(REG_STORED, 32'h0);
+    for (int delay = 0; delay < 12; delay++) begin
+      logic [31:0] value;
+      longint accepted;
+      int offset;
+      free_pool.remove(address);
+      fork
+        begin
+          step(delay / 2);
+          reg_read(REG_STATUS, value);
+        end
+        begin
+          queue_read(delay % 2, address, delay % 3);
+          wait_read_accepted(delay % 2, address, accepted);
+        end
+      join
+      offset = int'(ar_cycle + 1 - accepted);
+      seen[offset] = 1;
+      if (offset >= 2 && offset < PLAIN_LATENCY && value[0] !== 1'b0) begin
+        fail($sformatf("STATUS.idle reads 1 when sampled %0d edges after a read was accepted", offset));
+      end
+      wait_quiet();
+    end
+    for (int offset = 1; offset <= 6; offset++) begin
+      if (!seen.exists(offset)) fail($sformatf("no STATUS read sampled %0d edges after a read was accepted", offset));
+    end
   endtask
 
   // Rewrite INJECT with byte 3 unstrobed while a stream into its group takes the injection
@@ -3036,6 +3349,7 @@ module pb_tb;
   // Commit refusals and new mappings
 
   task automatic test_commit();
+    commit_t polled_outcomes [3] = '{COMMIT_DONE, COMMIT_REFUSED, COMMIT_SINGULAR};
     commit_t outcome;
     address_t address;
     matrix_t rows;
@@ -3134,6 +3448,136 @@ module pb_tb;
       wait_quiet();
       drain_stored();
     end
+
+    foreach (polled_outcomes[i]) begin
+      $display("commit: STATUS read back to back through %s commits, first read at varied delays after the strobe",
+               polled_outcomes[i].name());
+      if (polled_outcomes[i] == COMMIT_REFUSED) begin
+        for (int trial = 0; trial < 12; trial++) begin
+          status_through_commit(polled_outcomes[i], (trial / 4) * 2, trial % 4);
+        end
+      end
+      else begin
+        for (int delay = 0; delay < 6; delay++) begin
+          status_through_commit(polled_outcomes[i], delay, -1);
+        end
+      end
+    end
+
+    $display("commit: HASH_ROW3 and HASH_KEY written while a commit runs");
+    begin
+      int decisive;
+      decisive = 0;
+      for (int delay = 0; delay <= 16; delay += 2) begin
+        shadow_writes_during_commit(delay, decisive);
+      end
+      $display("commit: %0d of 9 commits were still busy after both writes", decisive);
+      if (decisive == 0) fail("no shadow write fell while commit busy was 1");
+    end
+  endtask
+
+  // Poll STATUS from a varied delay after the strobe until the commit ends
+  // finish_commit fails on a STATUS value with commit busy 0 and no outcome bit. A refused commit has a stored cell.
+  // A second write, queued race cycles after the commit write starts, shifts the end of the drain by single cycles
+  // when it is accepted before the ports close, and otherwise waits until the commit has ended.
+  task automatic status_through_commit(commit_t expected, int delay, int race);
+    matrix_t rows;
+    address_t key;
+    address_t address;
+    address_t racing;
+    commit_t outcome;
+    rows = rng.invertible_matrix();
+    key = address_t'(rng.next());
+    if (expected == COMMIT_SINGULAR) rows[delay + 1] = rows[delay + 4];
+    if (expected == COMMIT_REFUSED) begin
+      address = address_in_group(delay % GROUPS);
+      queue_write(0, address);
+      wait_quiet();
+      do begin
+        racing = address_in_group((delay + 1) % GROUPS);
+      end while (racing == address);
+    end
+    load_shadow(rows, key);
+    if (race >= 0) queue_write(1, racing, race);
+    start_commit();
+    step(delay);
+    finish_commit(rows, key, outcome);
+    if (outcome != expected) fail($sformatf("commit ended as %s, expected %s", outcome.name(), expected.name()));
+    if (expected == COMMIT_REFUSED) begin
+      wait_quiet();
+      queue_read(1, address);
+      if (race >= 0) queue_read(0, racing);
+      wait_quiet();
+    end
+  endtask
+
+  // Write HASH_ROW3 and then HASH_KEY a delay after the strobe, read both back after the commit, and hold the
+  // applied mapping to one that the shadow registers held between the strobe and the commit's end
+  task automatic shadow_writes_during_commit(int delay, inout int decisive);
+    matrix_t rows;
+    matrix_t changed;
+    matrix_t applied;
+    address_t key;
+    address_t new_key;
+    address_t applied_key;
+    logic [31:0] status;
+    logic [31:0] value;
+    longint strobe;
+    longint last_edge;
+    int polls;
+    rows = rng.invertible_matrix();
+    key = address_t'(rng.next());
+    do begin
+      changed = rows;
+      changed[3] = address_t'(rng.next());
+    end while (!is_invertible(changed) || changed[3] == rows[3]);
+    do begin
+      new_key = address_t'(rng.next());
+    end while (new_key == key);
+
+    // Strobe, then write the row and the key
+    load_shadow(rows, key);
+    shadow_held.start(rows, key, cycle);
+    start_commit();
+    strobe = w_cycle + 1;
+    step(delay);
+    reg_write(REG_HASH_ROW + 8'h0C, 32'(changed[3]));
+    shadow_held.write_row(3, changed[3], (aw_cycle > w_cycle ? aw_cycle : w_cycle) + 1);
+    reg_write(REG_HASH_KEY, 32'(new_key));
+    shadow_held.write_key(new_key, (aw_cycle > w_cycle ? aw_cycle : w_cycle) + 1);
+
+    // Wait for the outcome
+    polls = 0;
+    do begin
+      reg_read(REG_STATUS, status);
+      polls++;
+      if (polls == 1 && status[STATUS_BUSY]) decisive++;
+      if (!status[STATUS_BUSY] && status[4:2] == 3'b000) begin
+        fail($sformatf("STATUS %h after a commit strobe, commit busy 0 with no outcome bit", status));
+      end
+    end while (status[STATUS_BUSY] && polls < 300);
+    last_edge = ar_cycle + 1;
+    closure_mark = 0;
+    if (status[4:1] != 4'b1000) fail($sformatf("commit with shadow writes during busy ended with STATUS %h", status));
+    reg_write(REG_STATUS, 32'h1C);
+
+    // Expect both writes in the shadow registers
+    reg_expect(REG_HASH_ROW + 8'h0C, 32'(changed[3]));
+    reg_expect(REG_HASH_KEY, 32'(new_key));
+
+    // Expect an applied mapping that the shadow registers held whole
+    for (int i = 0; i < ADDR_W; i++) begin
+      reg_read(REG_ACTIVE_ROW + 8'(4 * i), value);
+      applied[i] = value[ADDR_W-1:0];
+    end
+    reg_read(REG_ACTIVE_KEY, value);
+    applied_key = value[ADDR_W-1:0];
+    if (!shadow_held.held_between(applied, applied_key, strobe, last_edge)) begin
+      fail($sformatf("commit with writes %0d cycles after its strobe applied a matrix and key (%h) that the shadow registers never held whole",
+                     delay, applied_key));
+    end
+    active_rows = applied;
+    active_key = applied_key;
   endtask
 
   // Replace the last column by a sum of the others, so that only the last pivot is missing
