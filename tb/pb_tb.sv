@@ -1150,13 +1150,16 @@ module pb_tb;
   task automatic finish_commit(matrix_t rows, address_t key, output commit_t outcome);
     logic [31:0] status;
     int polls;
+    bit reported;
     polls = 0;
+    reported = 0;
     outcome = COMMIT_LOST;
     do begin
       reg_read(REG_STATUS, status);
       polls++;
-      if (!status[STATUS_BUSY] && status[4:2] == 3'b000) begin
+      if (!status[STATUS_BUSY] && status[4:2] == 3'b000 && !reported) begin
         fail($sformatf("STATUS %h after a commit strobe, commit busy 0 with no outcome bit", status));
+        reported = 1;
       end
     end while ((status[STATUS_BUSY] || status[4:2] == 3'b000) && polls < 300);
     closure_mark_seen = closure_mark;
@@ -3467,12 +3470,16 @@ module pb_tb;
     $display("commit: HASH_ROW3 and HASH_KEY written while a commit runs");
     begin
       int decisive;
+      int late;
       decisive = 0;
+      late = 0;
       for (int delay = 0; delay <= 16; delay += 2) begin
-        shadow_writes_during_commit(delay, decisive);
+        shadow_writes_during_commit(delay, decisive, late);
       end
-      $display("commit: %0d of 9 commits were still busy after both writes", decisive);
+      $display("commit: %0d of 9 commits were still busy after both writes, %0d had the row written after the drain",
+               decisive, late);
       if (decisive == 0) fail("no shadow write fell while commit busy was 1");
+      if (late == 0) fail("no shadow write fell after the drain of its commit");
     end
   endtask
 
@@ -3512,8 +3519,11 @@ module pb_tb;
   endtask
 
   // Write HASH_ROW3 and then HASH_KEY a delay after the strobe, read both back after the commit, and hold the
-  // applied mapping to one that the shadow registers held between the strobe and the commit's end
-  task automatic shadow_writes_during_commit(int delay, inout int decisive);
+  // applied mapping to one that the shadow registers held between the strobe and the end of the drain
+  // The slice is idle, so the drain ends 8 empty cycles after the ports close at c+1. Edge c+10 bounds it with one
+  // edge to spare, and a write that acts later cannot be part of the commit.
+  task automatic shadow_writes_during_commit(int delay, inout int decisive, inout int late);
+    localparam int IDLE_DRAIN_EDGES = 10;
     matrix_t rows;
     matrix_t changed;
     matrix_t applied;
@@ -3543,6 +3553,7 @@ module pb_tb;
     step(delay);
     reg_write(REG_HASH_ROW + 8'h0C, 32'(changed[3]));
     shadow_held.write_row(3, changed[3], (aw_cycle > w_cycle ? aw_cycle : w_cycle) + 1);
+    if ((aw_cycle > w_cycle ? aw_cycle : w_cycle) + 1 > strobe + IDLE_DRAIN_EDGES) late++;
     reg_write(REG_HASH_KEY, 32'(new_key));
     shadow_held.write_key(new_key, (aw_cycle > w_cycle ? aw_cycle : w_cycle) + 1);
 
@@ -3556,7 +3567,7 @@ module pb_tb;
         fail($sformatf("STATUS %h after a commit strobe, commit busy 0 with no outcome bit", status));
       end
     end while (status[STATUS_BUSY] && polls < 300);
-    last_edge = ar_cycle + 1;
+    last_edge = strobe + IDLE_DRAIN_EDGES;
     closure_mark = 0;
     if (status[4:1] != 4'b1000) fail($sformatf("commit with shadow writes during busy ended with STATUS %h", status));
     reg_write(REG_STATUS, 32'h1C);
@@ -3573,7 +3584,7 @@ module pb_tb;
     reg_read(REG_ACTIVE_KEY, value);
     applied_key = value[ADDR_W-1:0];
     if (!shadow_held.held_between(applied, applied_key, strobe, last_edge)) begin
-      fail($sformatf("commit with writes %0d cycles after its strobe applied a matrix and key (%h) that the shadow registers never held whole",
+      fail($sformatf("commit with writes %0d cycles after its strobe applied a mapping (key %h) not held whole by its drain's end",
                      delay, applied_key));
     end
     active_rows = applied;
