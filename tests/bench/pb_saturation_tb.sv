@@ -87,7 +87,7 @@ module pb_saturation_tb;
     .pipeline_empty(),
     .stored_empty(),
     .accept('0),
-    .read_accept('0),
+    .read_accepted('0),
     .freed('0),
     .ecc_corrected(ecc_corrected),
     .ecc_uncorrectable(ecc_uncorrectable),

@@ -33,7 +33,7 @@ module pb_register_block
   output logic                           pipeline_empty,
   output logic                           stored_empty,
   input  logic [LANES-1:0]               accept,
-  input  logic [LANES-1:0]               read_accept,
+  input  logic [LANES-1:0]               read_accepted,
   input  logic [LANES-1:0]               freed,
   input  logic [GROUPS-1:0]              ecc_corrected,
   input  logic [GROUPS-1:0]              ecc_uncorrectable,
@@ -87,7 +87,6 @@ module pb_register_block
   logic [GROUPS-1:0]                   group_busy_q;
   logic                                reorder_busy_q;
   logic [LANES-1:0]                    accepted_q;
-  logic [LANES-1:0]                    read_accepted_q;
   logic [LANES-1:0]                    read_entering_q;
   logic [LANES-1:0]                    freed_q;
   logic [STORED_W-1:0]                 stored;
@@ -256,13 +255,10 @@ module pb_register_block
 
   // Follow each accepted read until the read-reorder partition's busy, registered there and here, includes it
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      read_accepted_q <= '0;
+    if (!reset_n)
       read_entering_q <= '0;
-    end else begin
-      read_accepted_q <= read_accept;
-      read_entering_q <= read_accepted_q;
-    end
+    else
+      read_entering_q <= read_accepted;
   end
 
   // Judge idle for the commit and for STATUS. A write or a read counts from the edge after its acceptance.
@@ -271,7 +267,7 @@ module pb_register_block
       pipeline_empty <= 1'b0;
     else
       pipeline_empty <= ~write_path_busy & ~|group_busy_q & ~reorder_busy_q & ~|accepted_q & ~|freed_q
-                      & ~|read_accepted_q & ~|read_entering_q;
+                      & ~|read_accepted & ~|read_entering_q;
   end
 
   assign stored_empty = stored == '0;
