@@ -9,7 +9,11 @@ set block [ord::get_db_block]
 set out [open flow/$level/pins.tcl w]
 puts $out "# $level pins"
 puts $out ""
-puts $out "# Written by flow/freeze_pins.tcl from the routed layout on which the top is floorplanned."
+set source "the routed layout on which the top is floorplanned"
+if {[info exists ::env(PINS_SOURCE)] && $::env(PINS_SOURCE) ne ""} {
+  set source $::env(PINS_SOURCE)
+}
+puts $out "# Written by flow/freeze_pins.tcl from $source."
 puts $out "# The floorplan places every signal pin from this list."
 set count 0
 foreach name [lsort -dictionary [lmap bterm [$block getBTerms] {$bterm getName}]] {

@@ -54,7 +54,8 @@ top_inputs = $(call layout_inputs,pb_top) flow/top_setup.tcl \
   $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/$(level)_slow.lib)
 
 $(BUILD)/pb_top/floorplan.stamp: $(BUILD)/pb_top/synth.v $(foreach level,$(PARTITIONS),$(call abstract_files,$(level))) FORCE
-	@scripts/content_stamp.sh $@ $(filter-out FORCE,$^) flow/top_floorplan.tcl constraints/pb_top.func.sdc $(top_inputs)
+	@scripts/content_stamp.sh $@ $(filter-out FORCE,$^) flow/top_floorplan.tcl $(wildcard flow/pb_top/pins.tcl) \
+	  constraints/pb_top.func.sdc $(top_inputs)
 $(BUILD)/pb_top/1_floorplan.odb: $(BUILD)/pb_top/floorplan.stamp
 	@$(call run_layout,pb_top,top_floorplan)
 
@@ -173,3 +174,15 @@ doc/images/pb_top_route.png: $(BUILD)/pb_top/final.def flow/top_route_picture.tc
 doc/images/pb_top_small.png: doc/images/pb_top_route.png
 	@echo "picture: $@"
 	@convert $< -resize 800x400 $@
+
+# Frozen pins of the top
+# The top's pins are kept at a release's routed layout, so that a respin
+# keeps the slice's LEF. PINS_DATABASE names that layout's final database
+# and PINS_SOURCE says which release it is.
+freeze-pins-top: FORCE
+	@test -s "$(PINS_DATABASE)" || { echo "freeze pins: PINS_DATABASE must name a routed top database"; exit 1; }
+	@mkdir -p $(BUILD)/pb_top/logs
+	@LEVEL=pb_top DATABASE=$(PINS_DATABASE) PINS_SOURCE="$(PINS_SOURCE)" \
+	  $(layout) -log $(BUILD)/pb_top/logs/freeze_pins.log flow/freeze_pins.tcl > /dev/null \
+	  || { tail -20 $(BUILD)/pb_top/logs/freeze_pins.log; exit 1; }
+	@grep '^freeze pins' $(BUILD)/pb_top/logs/freeze_pins.log

@@ -170,77 +170,92 @@ proc ports_of {inst patterns} {
   lsort -dictionary -unique $names
 }
 
-# Place the write lanes on the west edge
-set write_pins [ports_matching wr*]
-set_io_pin_constraint -pin_names $write_pins -region "left:*"
+# Keep the pins of a release
+# A respin keeps the slice's pins where the frozen list puts them, so that
+# the chip's routing to the slice stays valid. Without the list the pins
+# are placed from the partitions and the netlist as below.
+if {[file exists flow/pb_top/pins.tcl]} {
+  source flow/pb_top/pins.tcl
+  set unplaced [lmap bterm [$block getBTerms] {
+    expr {[$bterm getSigType] in {POWER GROUND} || [$bterm getFirstPinPlacementStatus] ni {NONE UNPLACED}
+      ? [continue] : [$bterm getName]}
+  }]
+  if {[llength $unplaced]} {
+    error "floorplan: [llength $unplaced] ports have no place in flow/pb_top/pins.tcl, [lrange $unplaced 0 4]"
+  }
+} else {
+  # Place the write lanes on the west edge
+  set write_pins [ports_matching wr*]
+  set_io_pin_constraint -pin_names $write_pins -region "left:*"
 
-# Face pb_reorder's own pins
-# Each egress, read request and freed address port takes the place of
-# the pin of pb_reorder that has its name, on the die edge across the
-# margin, so that its wire and port buffer stay on one track. Ports
-# placed in order over the whole edge fanned out from the pins' spans and
-# overflowed the vertical tracks of the east margin.
-proc face_partition_pins {inst patterns side} {
-  global block
-  set die [$block getDieArea]
-  set placed {}
-  foreach iterm [$inst getITerms] {
-    set name [[$iterm getMTerm] getName]
-    set bterm [$block findBTerm $name]
-    if {$bterm eq "NULL"} continue
-    foreach pattern $patterns {
-      if {![string match $pattern $name]} continue
-      set box [$iterm getBBox]
-      set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
-      if {$side eq "right"} {
-        set location [list [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$box yCenter]]]
-      } else {
-        set location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$die yMax]]]
+  # Face pb_reorder's own pins
+  # Each egress, read request and freed address port takes the place of
+  # the pin of pb_reorder that has its name, on the die edge across the
+  # margin, so that its wire and port buffer stay on one track. Ports
+  # placed in order over the whole edge fanned out from the pins' spans and
+  # overflowed the vertical tracks of the east margin.
+  proc face_partition_pins {inst patterns side} {
+    global block
+    set die [$block getDieArea]
+    set placed {}
+    foreach iterm [$inst getITerms] {
+      set name [[$iterm getMTerm] getName]
+      set bterm [$block findBTerm $name]
+      if {$bterm eq "NULL"} continue
+      foreach pattern $patterns {
+        if {![string match $pattern $name]} continue
+        set box [$iterm getBBox]
+        set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+        if {$side eq "right"} {
+          set location [list [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$box yCenter]]]
+        } else {
+          set location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$die yMax]]]
+        }
+        place_pin -pin_name $name -layer [$layer getName] -location $location -force_to_die_boundary
+        lappend placed $name
       }
-      place_pin -pin_name $name -layer [$layer getName] -location $location -force_to_die_boundary
-      lappend placed $name
+    }
+    return $placed
+  }
+  set east_pins [face_partition_pins $reorder {eg0_* eg1_*} right]
+  set north_pins [face_partition_pins $reorder {rd* fr*} top]
+
+  # Place the scan ports of pb_reorder below the channel beside it
+  # Its scan pins sit low on its west edge, which faces that channel.
+  set reorder_scan_pins [ports_of $reorder {scan_in* scan_out*}]
+  set reorder_box [$reorder getBBox]
+  set channel_west [ord::dbu_to_microns [[[dict get $groups 3] getBBox] xMax]]
+  set_io_pin_constraint -pin_names $reorder_scan_pins \
+    -region [format "bottom:%.3f-%.3f" [expr {$channel_west + 0.5}] [expr {[ord::dbu_to_microns [$reorder_box xMin]] - 0.5}]]
+
+  # Place each group's scan ports below its column
+  set placed [concat $write_pins $east_pins $north_pins $reorder_scan_pins]
+  foreach inst [dict values $groups] {
+    set box [$inst getBBox]
+    set pins [ports_of $inst {scan_in* scan_out*}]
+    set_io_pin_constraint -pin_names $pins \
+      -region [format "bottom:%.3f-%.3f" [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]]
+    set placed [concat $placed $pins]
+  }
+
+  # Place the register port below the register block
+  set region_width [expr {[lindex $register_block_share 0] * $west_column}]
+  set register_pins [ports_matching s_axi_* axi_phase axi_rst_n]
+  set_io_pin_constraint -pin_names $register_pins -region [format "bottom:%.3f-%.3f" $margin $region_width]
+
+  # Place the rest below the west column
+  # The clock, rst_n, scan enable and the top's own chains leave through the
+  # south edge of the west column, east of the register port.
+  set placed [concat $placed $register_pins]
+  set south_pins {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getName] ni $placed} {
+      lappend south_pins [$bterm getName]
     }
   }
-  return $placed
+  set_io_pin_constraint -pin_names $south_pins -region [format "bottom:%.3f-%.3f" $region_width $west_column]
+  place_pins -hor_layers M4 -ver_layers M5
 }
-set east_pins [face_partition_pins $reorder {eg0_* eg1_*} right]
-set north_pins [face_partition_pins $reorder {rd* fr*} top]
-
-# Place the scan ports of pb_reorder below the channel beside it
-# Its scan pins sit low on its west edge, which faces that channel.
-set reorder_scan_pins [ports_of $reorder {scan_in* scan_out*}]
-set reorder_box [$reorder getBBox]
-set channel_west [ord::dbu_to_microns [[[dict get $groups 3] getBBox] xMax]]
-set_io_pin_constraint -pin_names $reorder_scan_pins \
-  -region [format "bottom:%.3f-%.3f" [expr {$channel_west + 0.5}] [expr {[ord::dbu_to_microns [$reorder_box xMin]] - 0.5}]]
-
-# Place each group's scan ports below its column
-set placed [concat $write_pins $east_pins $north_pins $reorder_scan_pins]
-foreach inst [dict values $groups] {
-  set box [$inst getBBox]
-  set pins [ports_of $inst {scan_in* scan_out*}]
-  set_io_pin_constraint -pin_names $pins \
-    -region [format "bottom:%.3f-%.3f" [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]]
-  set placed [concat $placed $pins]
-}
-
-# Place the register port below the register block
-set region_width [expr {[lindex $register_block_share 0] * $west_column}]
-set register_pins [ports_matching s_axi_* axi_phase axi_rst_n]
-set_io_pin_constraint -pin_names $register_pins -region [format "bottom:%.3f-%.3f" $margin $region_width]
-
-# Place the rest below the west column
-# The clock, rst_n, scan enable and the top's own chains leave through the
-# south edge of the west column, east of the register port.
-set placed [concat $placed $register_pins]
-set south_pins {}
-foreach bterm [$block getBTerms] {
-  if {[$bterm getName] ni $placed} {
-    lappend south_pins [$bterm getName]
-  }
-}
-set_io_pin_constraint -pin_names $south_pins -region [format "bottom:%.3f-%.3f" $region_width $west_column]
-place_pins -hor_layers M4 -ver_layers M5
 puts "floorplan: [llength [$block getBTerms]] pins placed"
 
 # Cut rows at the keep-outs and add taps
