@@ -32,16 +32,16 @@ pb_reorder,wire_length_um,307060
 pb_top,bench_read_latency,11
 pb_top,bench_read_rate,1.747
 pb_top,bench_write_rate,1.997
-pb_top,cell_area_um2,3307.02
+pb_top,cell_area_um2,3306.55
 pb_top,core_area_um2,114452
 pb_top,die_area_um2,114452
 pb_top,excepted_endpoints,24
 pb_top,exceptions,6
-pb_top,hold_slack_ns,0.009205
+pb_top,hold_slack_ns,0.009845
 pb_top,max_delays_ns,5.889
 pb_top,period_ns,0.889
-pb_top,power_mw,254.346
-pb_top,setup_slack_ns,0.048343
+pb_top,power_mw,254.157
+pb_top,setup_slack_ns,0.042848
 pb_top,synth_cells,14229
 pb_top,timed_endpoints,27192
-pb_top,wire_length_um,580446
+pb_top,wire_length_um,575356
