@@ -315,7 +315,8 @@ South   ``s_axi_*``, ``axi_phase``, ``clk``, ``rst_n``,      155
 ======  ===================================================  =====
 
 The queue manager sits on the west and north sides, the egress fabric on the
-east, and the register bus, clock and test access on the south.
+east, and the register bus, clock and test access on the south. The pins
+stand where release 1.4 placed them, and a later layout keeps them there.
 
 Clocks
 ------
@@ -547,23 +548,20 @@ return with that lead.
 What is open
 ------------
 
-Every level gives ``SIGNOFF PASS`` in the whole and release runs of
-release 1.4,
+Every level gives ``SIGNOFF PASS`` in the whole run of commit ``2ec15ed``,
 the project's own checks pass on its build, and the views are built from
 its databases. Their read-back passes at ``pb_group`` and ``pb_reorder``
-and fails at ``pb_top`` on the ``s_axi_*`` inputs alone, which read 54.9 ps
-less setup and 34.2 ps less hold in the view than at sign-off, because
+and fails at ``pb_top`` on the ``s_axi_*`` inputs alone, which read 53.6 ps
+less setup and 32.2 ps less hold in the view than at sign-off, because
 sign-off credits the AXI tree below the clock gate and the view cannot.
-The view is the reading to use (section Reading the budgets). ``pb_top``'s setup is
-+52.0 ps at sign-off and its hold +7.1 ps, on the ``s_axi_*`` inputs in the
-shift mode. Flat setup at the slow corner is +8.3 ps, on the ``axi_phase``
-port, which carries four hold buffers that the route repair put ahead of
-its output buffer. Ten ``wr0_addr`` pins of the top moved 0.864 um along
-the west edge against release 1.3, and the partitions' LEFs are unchanged.
-The return-buffer lead is 46.5 to 59.4 ps at the slow corner and 16.0 to
-49.2 ps at the fast corner, outside its aim of 30 to 40 ps. It is an aim
-of the clock build and not a bar, and the returns keep at least 73.8 ps of
-hold at the fast corner.
+The view is the reading to use (section Reading the budgets). ``pb_top``'s
+setup is +42.8 ps at sign-off and its hold +9.8 ps. The top's pins
+are placed from a list written from release 1.4's routed top, so its LEF
+keeps release 1.4's pins, and the partitions' LEFs are unchanged. The
+return-buffer lead is 47.6 to 59.8 ps at the slow corner and 17.2 to 49.4 ps at the
+fast corner, outside its aim of 30 to 40 ps. It is an aim of the clock
+build and not a bar, and the returns keep at least 77.7 ps of hold at
+the fast corner.
 
 Macro timing and power remain estimates until the memories' own views are
 available.

@@ -125,6 +125,11 @@ pb_top      budgets 1    GDS                  +51.1   0         +7.9   0        
 pb_group    release 1.4  GDS                  +35.9   0         +12.2  0         0      2,914.0  ``release_1.4.rst``
 pb_reorder  release 1.4  GDS                  +45.9   0         +12.7  0         0      3,693.1  ``release_1.4.rst``
 pb_top      release 1.4  GDS                  +51.7   0         +6.4   0         0      3,462.9  ``release_1.4.rst``
+pb_top      mends 1      GDS                  +39.2   0         +7.7   0         0      3,479.0  ``register_port_mends.rst``
+pb_top      mends 2      GDS                  +32.1   0         +7.2   0         0      3,479.4  ``register_port_mends.rst``
+pb_top      mends 3      GDS                  +39.7   0         +7.2   0         0      3,479.9  ``register_port_mends.rst``
+pb_top      mends 4      GDS                  +48.4   0         +9.3   0         0      3,509.8  ``register_port_mends.rst``
+pb_top      mends 5      GDS                  +43.3   0         +8.5   0         0      3,509.3  ``register_port_mends.rst``
 ==========  ===========  ===================  ======  ========  =====  ========  =====  =======  =======================
 
 The synthesis slack comes from the synthesis timer, without wires. The
@@ -163,7 +168,7 @@ because the ECO stages run no timing of their own, and the router's check
 of the spliced wiring for DRC. The ECO changes no cell, so the area is the
 base's.
 
-The repair, budgets and release 1.4 rows give the final report that each
+The repair, budgets, release 1.4 and mends rows give the final report that each
 mode and corner gets in a session of its own on OpenROAD's extraction. In the
 repair rows its output groups read less than sign-off by the spread at
 their reference register less the credit, so the hold figure of

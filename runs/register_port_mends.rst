@@ -116,6 +116,7 @@ mends 2      pads followed through the read flags'       +32.1        +7.2      
 mends 3      general hold pass leaves the read           +39.7        +7.2        +13.9 / -20.1
              requests to the SLVT pad
 mends 4      return repeaters BUFx12f or BUFx16f         +48.4        +9.3        +13.6 / -10.7
+mends 5      pins kept at release 1.4's places           +43.3        +8.5        +8.3 / -13.1
 ===========  ==========================================  ===========  ==========  ===================
 
 Setup and hold are the flow's final report in ps (functional mode). The
@@ -145,40 +146,74 @@ to the SLVT-only pad (mends 3) the pads are SLVT, and with the return
 repeaters held to the two largest sizes and three SLVT delay buffers ahead
 of the root making up the balance (mends 4) the spread is 24.3 ps.
 
+The top's pins had been placed from the netlist, and the mended RTL moved
+584 of them against release 1.4, the write lanes' pins on the west edge by
+up to 56 um, which would change the slice's LEF for the chip. The floorplan
+now places every top pin from ``flow/pb_top/pins.tcl``, which ``make
+freeze-pins-top`` wrote from the routed top of release 1.4 (``934eed6``
+rebuilt in an empty build, final DEF sha256 ``315c11d4a4ea3863``, the
+release's). With those pins (mends 5) the write lanes' flops and the top's
+clock tree came out differently. The spread is 21.4 ps, but the top's
+registers lead ``pb_reorder``'s by 13.1 ps at the fast corner, so the read
+requests carry more hold pad, and the flow reads 5.1 ps less setup than
+in mends 4. Mends 5 is the layout signed off below.
+
+
 Sign-off
 --------
 
-``make -j3 THREADS=4 SIGNOFF_FLAGS=--record signoff`` on the working build
-of ``ff50832`` gave ``SIGNOFF PASS`` at ``pb_group`` (28 passed),
-``pb_reorder`` (28) and ``pb_top`` (29), and the own checks passed. The
-pb_top bench check, coverage and mutants had passed before in a run of
-their own: 100% of lines and branches with every bench, 99.6% and 99.5% by
-the testbench alone, and 30 of 30 and 20 of 20 mutants caught.
+A whole sign-off of mends 4 in the working build of ``ff50832``
+(``make -j3 THREADS=4 signoff``) gave ``SIGNOFF PASS`` at every level, with
+``pb_top`` at +48.3 ps of setup and +9.2 ps of hold and flat timing at
++49.4 ps (SS) and +10.1 ps (FF). The layout of record is mends 5, commit
+``2ec15ed``, which was built and signed off in a fresh clone with
+``build/`` empty:
+
+1. ``make -j3 THREADS=4 SIGNOFF_FLAGS=--record signoff`` (69 minutes, exit
+   0). ``pb_group`` and ``pb_reorder`` gave ``SIGNOFF PASS`` (28 passed) and
+   ``pb_top`` ``SIGNOFF PASS`` (29 passed), and ``make -k checks`` passed.
+   The partitions' final DEFs are byte-equal to release 1.4's, and
+   ``pb_top``'s (sha256 ``1a459ac660cde8df``) equals that of the working
+   build of the same commit.
+2. ``make THREADS=4 handoff`` (exit 0) and ``make THREADS=4
+   handoff-readback``, which failed on ``pb_top``'s ``s_axi_*`` inputs alone,
+   53.6 ps under sign-off in setup at SS and 32.2 ps in hold at FF (release
+   1.4: 54.9 and 34.2 ps). ``make THREADS=4 checks-bad-inputs`` passed.
+3. ``make placed-cells spare-inventory clock-table handoff-readback-table
+   route-pictures doc/images/pb_top_route.png doc/images/pb_top_small.png
+   scan-unscanned power-report`` wrote the tables and pictures committed
+   with this record, and ``runs/signoff.csv`` is that run's record.
+
+No release run (``--release``) was made.
 
 ==============================  =================  =================
-Figure                          Release 1.4        Mends, ``ff50832``
+Figure                          Release 1.4        ``2ec15ed``
 ==============================  =================  =================
-``pb_top`` setup / hold         +52.0 / +7.1 ps    +48.3 / +9.2 ps
-Flat setup (SS) / hold (FF)     +8.3 / +6.4 ps     +49.4 / +10.1 ps
+``pb_top`` setup / hold         +52.0 / +7.1 ps    +42.8 / +9.8 ps
+Flat setup (SS) / hold (FF)     +8.3 / +6.4 ps     +40.6 / +8.5 ps
 Flow against sign-off           51 of 52 groups    52 of 52 groups
-Slice power                     254.38 mW          254.35 mW
-``pb_top`` static drop          0.82%              0.77%
-``pb_top`` hold buffers / SLVT  3.69% / 2.26%      2.82% / 3.35%
-``clk`` spread, SS / FF         74.3 / 62.3 ps     71.7 / 62.3 ps
-Return hold (FF), worst         +73.8 ps           +77.1 ps
+Slice power                     254.38 mW          254.16 mW
+``pb_top`` static drop          0.82%              0.81%
+``pb_top`` hold buffers / SLVT  3.69% / 2.26%      2.67% / 3.18%
+``clk`` spread, SS / FF         74.3 / 62.3 ps     72.9 / 62.3 ps
+Return hold (FF), worst         +73.8 ps           +77.7 ps
 Unscanned flops of the top      8 of 4,457         6 of 4,588
 ``pb_top`` cells at synthesis   13,684             14,229
+Top pins moved against 1.4      \-                 none of 1,351
 ==============================  =================  =================
 
-The partitions' figures equal release 1.4's, because their layouts are
-byte-equal. ``pb_top``'s setup is 3.7 ps below release 1.4's, on
-``rd1_valid`` into ``u_reorder``, where the top's registers still stand
-24.3 ps further behind ``pb_reorder``'s at the slow corner than at the fast
-one, against 21.5 ps in release 1.4. Flat setup at the slow corner is back
-at +49.4 ps, because the new route repair put no hold buffers ahead of the
-``axi_phase`` port.
+The partitions' figures equal release 1.4's. ``pb_top``'s worst setup is
+``rd0_valid`` into ``u_reorder``::
 
-``make handoff-readback`` still fails on ``pb_top``'s ``s_axi_*`` inputs
-alone, which read 54.0 ps less setup (SS) and 32.1 ps less hold (FF) in the
-view than at sign-off (release 1.4: 54.9 and 34.2 ps), for the reason that
-the integration notes give. ``make checks-bad-inputs`` passed.
+  42.8 u_reorder/rd0_valid <- rd0_valid
+  48.8 u_reorder/rd1_valid <- rd1_valid
+  62.4 u_reorder/rd1_addr[5] <- rd1_addr[5]
+
+It stands 9.2 ps below release 1.4, which is the top's largest loss here.
+With the pins placed from the netlist (mends 4) sign-off read +48.3 ps,
+and the 5.5 ps between the two is the price of keeping the slice's pins.
+Flat setup at the slow corner is +40.6 ps where release 1.4 read +8.3 ps,
+because the route repair no longer pads the ``axi_phase`` port.
+
+Not run: the typical corner, pulse width and minimum period in the
+correlation, and any gate simulation with cell delays.
